@@ -1,0 +1,171 @@
+module core_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         cfg_req,
+  input  logic [294:0] cfg_data,
+  output logic         cfg_ack,
+  output logic         cfg_need,
+  output logic         configured,
+  output logic         enable,
+  output logic [253:0] code,
+  output logic [14:0]  threshold,
+  output logic [3:0]   forget,
+  output logic [15:0]  delta,
+  output logic [4:0]   shift,
+
+  input  logic         locked,
+  input  logic [127:0] weights,
+  input  logic         weights_valid,
+  input  logic         overrun,
+  input  logic         window_end,
+  input  logic [31:0]  report,
+  input  logic         report_valid,
+  input  logic [4:0]   queue_peak,
+  output logic         sts_req,
+  output logic [255:0] sts_data,
+  input  logic         sts_ack
+);
+
+  // settings copy
+  logic cfg_req_sync;
+  logic cfg_copy;
+
+  sync_bit u_cfg_req_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (cfg_req),
+    .data_out (cfg_req_sync)
+  );
+
+  assign cfg_copy = cfg_req_sync & ~cfg_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req_sync;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+      cfg_need   <= 1'b1;
+    end else if (cfg_copy) begin
+      configured <= 1'b1;
+      cfg_need   <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable    <= 1'b0;
+      code      <= '0;
+      threshold <= 15'h0400;
+      forget    <= 4'd8;
+      delta     <= 16'h0100;
+      shift     <= 5'd12;
+    end else if (cfg_copy) begin
+      enable    <= cfg_data[0];
+      code      <= cfg_data[254:1];
+      threshold <= cfg_data[269:255];
+      forget    <= cfg_data[273:270];
+      delta     <= cfg_data[289:274];
+      shift     <= cfg_data[294:290];
+    end
+  end
+
+  // event counters
+  logic [15:0]  lost;
+  logic [15:0]  windows;
+  logic [15:0]  report_count;
+  logic [31:0]  last_report;
+  logic [127:0] last_weights;
+  logic         weights_exist;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else if (overrun && lost != 16'hFFFF) begin
+      lost <= lost + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      windows <= '0;
+    end else if (window_end) begin
+      windows <= windows + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_count <= '0;
+      last_report  <= '0;
+    end else if (report_valid) begin
+      report_count <= report_count + 16'd1;
+      last_report  <= report;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weights_exist <= 1'b0;
+      last_weights  <= '0;
+    end else if (weights_valid) begin
+      weights_exist <= 1'b1;
+      last_weights  <= weights;
+    end
+  end
+
+  // status transfer to hclk
+  logic         sts_ack_sync;
+  logic         sts_running;
+  logic         sts_loaded;
+  logic         sts_start;
+  logic [215:0] sts_hold;
+
+  sync_bit u_sts_ack_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (sts_ack),
+    .data_out (sts_ack_sync)
+  );
+
+  // the holding registers have no reset and are not loaded during reset,
+  // so that a copy in flight when the core resets still reads stable data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_running <= 1'b0;
+    end else begin
+      sts_running <= 1'b1;
+    end
+  end
+
+  assign sts_start = sts_running & ~sts_req & ~sts_loaded & ~sts_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (sts_start) begin
+      sts_hold <= {queue_peak, last_report, report_count, windows, lost, last_weights, weights_exist, configured, locked};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_loaded <= 1'b0;
+      sts_req    <= 1'b0;
+    end else begin
+      sts_loaded <= sts_start;
+      if (sts_loaded) begin
+        sts_req <= 1'b1;
+      end else if (sts_ack_sync) begin
+        sts_req <= 1'b0;
+      end
+    end
+  end
+
+  assign sts_data = {40'd0, sts_hold};
+
+endmodule
