@@ -1,0 +1,78 @@
+module lane_rx (
+  input  logic        lane_clk,
+  input  logic        write_rst_n,
+  input  logic        capture_rst_n,
+  input  logic [33:0] lane_word,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic [3:0]  write_gray_sync,
+  input  logic [2:0]  read_index,
+  output logic [32:0] head_word
+);
+
+  // input capture
+  logic        capture_clear_n;
+  logic        capture_valid;
+  logic [32:0] capture_word;
+
+  assign capture_clear_n = capture_rst_n & write_rst_n;
+
+  always_ff @(posedge lane_clk or negedge capture_clear_n) begin
+    if (!capture_clear_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= lane_word[33];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    capture_word <= lane_word[32:0];
+  end
+
+  // write pointer
+  // the pointer exists only as a Gray count, so a capture reset asserted at a
+  // clock edge can disturb only the one bit that is about to toggle
+  logic [3:0] write_gray;
+  logic [3:0] write_binary;
+  logic [3:0] write_binary_next;
+  logic [3:0] write_gray_next;
+
+  assign write_binary[3] = write_gray[3];
+  assign write_binary[2] = write_binary[3] ^ write_gray[2];
+  assign write_binary[1] = write_binary[2] ^ write_gray[1];
+  assign write_binary[0] = write_binary[1] ^ write_gray[0];
+
+  assign write_binary_next = write_binary + 4'd1;
+  assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
+
+  always_ff @(posedge lane_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_gray <= 4'd0;
+    end else if (capture_valid) begin
+      write_gray <= write_gray_next;
+    end
+  end
+
+  // buffer entries
+  logic [32:0] entry [8];
+
+  always_ff @(posedge lane_clk) begin
+    if (capture_valid) begin
+      entry[write_binary[2:0]] <= capture_word;
+    end
+  end
+
+  // pointer towards the core
+  for (genvar i = 0; i < 4; i++) begin : g_sync
+    sync_bit u_sync (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .data_in  (write_gray[i]),
+      .data_out (write_gray_sync[i])
+    );
+  end
+
+  // head of the buffer, read in the core domain
+  assign head_word = entry[read_index];
+
+endmodule
