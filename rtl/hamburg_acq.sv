@@ -39,7 +39,7 @@ module hamburg_acq (
   input  logic        phy_restart
 );
 
-  localparam int CORR_TAPS = 28;
+  localparam int CORR_TAPS = 24;
 
   logic [3:0]   lane_clk;
   logic [3:0]   lane_rst_n;

@@ -1,0 +1,250 @@
+module beamformer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         window_done,
+  input  logic         done_half,
+  input  logic [127:0] weights,
+  input  logic         weights_valid,
+  input  logic [4:0]   shift,
+  output logic         acc_read,
+  output logic [6:0]   acc_address,
+  input  logic         acc_grant,
+  input  logic [255:0] acc_data,
+  input  logic         acc_data_valid,
+  output logic         out_valid,
+  output logic         out_half,
+  output logic [6:0]   out_index,
+  output logic [55:0]  out_data
+);
+
+  localparam int LAST_WORD = 126;
+
+  // window waiting for its weights
+  logic waiting;
+  logic waiting_half;
+  logic active;
+  logic start;
+  logic finish;
+
+  assign start = weights_valid & waiting & ~active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting      <= 1'b0;
+      waiting_half <= 1'b0;
+    end else begin
+      waiting <= window_done | (waiting & ~start);
+      if (window_done) begin
+        waiting_half <= done_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active   <= 1'b0;
+      out_half <= 1'b0;
+    end else if (start) begin
+      active   <= 1'b1;
+      out_half <= waiting_half;
+    end else if (finish) begin
+      active <= 1'b0;
+    end
+  end
+
+  // weights and shift of the window
+  logic signed [15:0] weight_i [4];
+  logic signed [15:0] weight_q [4];
+  logic [4:0]         shift_held;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int a = 0; a < 4; a++) begin
+        weight_i[a] <= weights[32*a +: 16];
+        weight_q[a] <= weights[32*a+16 +: 16];
+      end
+      shift_held <= shift;
+    end
+  end
+
+  // accumulator reads
+  // A read is issued at most every fourth cycle, so that each word is done
+  // with its four phases before the next one arrives.
+  logic       reading;
+  logic [1:0] read_gap;
+  logic       issued;
+
+  assign acc_read = reading & (read_gap == 2'd0);
+  assign issued   = acc_read & acc_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading     <= 1'b0;
+      read_gap    <= 2'd0;
+      acc_address <= 7'd0;
+    end else if (start) begin
+      reading     <= 1'b1;
+      read_gap    <= 2'd0;
+      acc_address <= 7'd0;
+    end else if (issued) begin
+      read_gap    <= 2'd3;
+      acc_address <= acc_address + 7'd1;
+      if (acc_address == 7'(LAST_WORD)) begin
+        reading <= 1'b0;
+      end
+    end else if (read_gap != 2'd0) begin
+      read_gap <= read_gap - 2'd1;
+    end
+  end
+
+  // word held for its four phases
+  logic [255:0] word;
+  logic         phase_run;
+  logic [1:0]   phase;
+
+  always_ff @(posedge clk) begin
+    if (acc_data_valid) begin
+      word <= acc_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_run <= 1'b0;
+      phase     <= 2'd0;
+    end else if (acc_data_valid) begin
+      phase_run <= 1'b1;
+      phase     <= 2'd0;
+    end else if (phase_run) begin
+      phase <= phase + 2'd1;
+      if (phase == 2'd3) begin
+        phase_run <= 1'b0;
+      end
+    end
+  end
+
+  // products
+  logic signed [7:0]  sample_i [4];
+  logic signed [7:0]  sample_q [4];
+  logic signed [23:0] product_ii [4];
+  logic signed [23:0] product_qq [4];
+  logic signed [23:0] product_iq [4];
+  logic signed [23:0] product_qi [4];
+  logic               product_valid;
+  logic [1:0]         product_phase;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      sample_i[a] = word[64*a + 16*phase + 8 +: 8];
+      sample_q[a] = word[64*a + 16*phase +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      product_ii[a] <= weight_i[a] * sample_i[a];
+      product_qq[a] <= weight_q[a] * sample_q[a];
+      product_iq[a] <= weight_i[a] * sample_q[a];
+      product_qi[a] <= weight_q[a] * sample_i[a];
+    end
+    product_phase <= phase;
+  end
+
+  // antenna pairs
+  logic signed [25:0] pair_i [2];
+  logic signed [25:0] pair_q [2];
+  logic               pair_valid;
+  logic [1:0]         pair_phase;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      pair_i[h] <= 26'(product_ii[2*h]) + 26'(product_qq[2*h])
+                 + 26'(product_ii[2*h+1]) + 26'(product_qq[2*h+1]);
+      pair_q[h] <= 26'(product_iq[2*h]) - 26'(product_qi[2*h])
+                 + 26'(product_iq[2*h+1]) - 26'(product_qi[2*h+1]);
+    end
+    pair_phase <= product_phase;
+  end
+
+  // sum with rounding
+  logic signed [31:0] rounding;
+  logic signed [31:0] total_i;
+  logic signed [31:0] total_q;
+  logic               total_valid;
+  logic [1:0]         total_phase;
+
+  always_comb begin
+    rounding = 32'sd0;
+    if (shift_held != 5'd0) begin
+      rounding[shift_held - 5'd1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total_i     <= 32'(pair_i[0]) + 32'(pair_i[1]) + rounding;
+    total_q     <= 32'(pair_q[0]) + 32'(pair_q[1]) + rounding;
+    total_phase <= pair_phase;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      pair_valid    <= 1'b0;
+      total_valid   <= 1'b0;
+    end else begin
+      product_valid <= phase_run;
+      pair_valid    <= product_valid;
+      total_valid   <= pair_valid;
+    end
+  end
+
+  // shift and saturate
+  logic signed [31:0] shifted_i;
+  logic signed [31:0] shifted_q;
+  logic [6:0]         output_i;
+  logic [6:0]         output_q;
+
+  function automatic logic [6:0] saturate(input logic signed [31:0] value);
+    if (value > 32'sd63) begin
+      return 7'h3F;
+    end else if (value < -32'sd64) begin
+      return 7'h40;
+    end
+    return value[6:0];
+  endfunction
+
+  assign shifted_i = total_i >>> shift_held;
+  assign shifted_q = total_q >>> shift_held;
+  assign output_i  = saturate(shifted_i);
+  assign output_q  = saturate(shifted_q);
+
+  // output word
+  logic [6:0] word_count;
+  logic       word_complete;
+
+  assign word_complete = total_valid & (total_phase == 2'd3);
+  assign finish        = word_complete & (word_count == 7'(LAST_WORD));
+
+  always_ff @(posedge clk) begin
+    if (total_valid) begin
+      out_data[14*total_phase +: 14] <= {output_i, output_q};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_index  <= 7'd0;
+      word_count <= 7'd0;
+    end else begin
+      out_valid <= word_complete;
+      if (start) begin
+        word_count <= 7'd0;
+      end else if (word_complete) begin
+        out_index  <= word_count;
+        word_count <= word_count + 7'd1;
+      end
+    end
+  end
+
+endmodule
