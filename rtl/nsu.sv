@@ -1,0 +1,649 @@
+module nsu (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         word_valid,
+  input  logic [127:0] word_data,
+  input  logic [6:0]   word_index,
+  input  logic [3:0]   symbol_index,
+  input  logic         abandon,
+  input  logic         configured,
+  input  logic [3:0]   forget,
+  input  logic [15:0]  delta,
+  output logic         ready,
+  output logic [127:0] weights,
+  output logic         weights_valid,
+  output logic [4:0]   queue_peak
+);
+
+  localparam logic [2:0] QUEUE_WORD = 3'd5;
+
+  // element e of the factor: r00 r01 r02 r03 r11 r12 r13 r22 r23 r33
+  // word k holds element low[k] in bits 31:0 and high[k] in bits 63:32
+  localparam logic [3:0] LOW  [5] = '{4'd0, 4'd2, 4'd4, 4'd6, 4'd7};
+  localparam logic [3:0] HIGH [5] = '{4'd1, 4'd3, 4'd5, 4'd9, 4'd8};
+  localparam logic [1:0] ROW  [10] = '{2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd3};
+  localparam logic [1:0] COLUMN [10] = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3};
+  localparam logic [3:0] DIAGONAL [4] = '{4'd0, 4'd4, 4'd7, 4'd9};
+  localparam logic [2:0] WORD [10] = '{3'd0, 3'd0, 3'd1, 3'd1, 3'd2, 3'd2, 3'd3, 3'd4, 3'd4, 3'd3};
+
+  // the unit keeps no state across abandon: the tag comes from the word and symbol index
+  logic unused_abandon;
+  assign unused_abandon = abandon;
+
+  // arithmetic clock
+  logic arith_clk;
+  logic arith_enable;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (arith_enable),
+    .test_enable (test_enable),
+    .gated_clk   (arith_clk)
+  );
+
+  // start-up
+  typedef enum logic [1:0] {
+    WAIT_CONFIG,
+    CLEAR,
+    RUN
+  } mode_t;
+
+  mode_t      mode;
+  logic [2:0] clear_word;
+  logic [3:0] phase;
+  logic       running;
+
+  assign running = (mode == RUN);
+  assign ready   = running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode       <= WAIT_CONFIG;
+      clear_word <= 3'd0;
+      phase      <= 4'd0;
+    end else begin
+      case (mode)
+        WAIT_CONFIG: begin
+          if (configured) begin
+            mode <= CLEAR;
+          end
+        end
+        CLEAR: begin
+          clear_word <= clear_word + 3'd1;
+          if (clear_word == 3'd4) begin
+            mode <= RUN;
+          end
+        end
+        default: begin
+          phase <= phase + 4'd1;
+        end
+      endcase
+    end
+  end
+
+  // snapshot capture
+  logic        pending_valid;
+  logic [36:0] pending_entry;
+  logic        capture;
+  logic [31:0] capture_samples;
+
+  assign capture = running && word_valid && (word_index[3:0] == 4'd0);
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      capture_samples[8*a +: 8] = word_data[32*a +: 8];
+    end
+  end
+
+  // queue
+  logic [3:0] head;
+  logic [3:0] tail;
+  logic [4:0] count;
+  logic       hold;
+  logic       queue_write;
+  logic       queue_pop;
+  logic       write_phase;
+
+  assign write_phase = (phase == 4'd5) || (phase >= 4'd10 && phase <= 4'd13);
+  assign queue_write = running && write_phase && pending_valid && (count != 5'd16);
+  assign queue_pop   = running && (phase == 4'd14) && (count != 5'd0) && !hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_entry <= 37'd0;
+      head          <= 4'd0;
+      tail          <= 4'd0;
+      count         <= 5'd0;
+      queue_peak    <= 5'd0;
+    end else begin
+      if (capture) begin
+        pending_valid <= 1'b1;
+        pending_entry <= {(symbol_index == 4'd15) && (word_index == 7'd112), forget, capture_samples};
+      end else if (queue_write) begin
+        pending_valid <= 1'b0;
+      end
+      if (mode == CLEAR) begin
+        head          <= 4'd0;
+        tail          <= 4'd0;
+        count         <= 5'd0;
+        pending_valid <= 1'b0;
+      end else if (queue_write) begin
+        tail  <= tail + 4'd1;
+        count <= count + 5'd1;
+        if (count + 5'd1 > queue_peak) begin
+          queue_peak <= count + 5'd1;
+        end
+      end else if (queue_pop) begin
+        head  <= head + 4'd1;
+        count <= count - 5'd1;
+      end
+    end
+  end
+
+  // factor staging, one register per element after forgetting
+  logic [31:0] stage [10];
+  logic [9:0]  dirty;
+
+  // macro access
+  logic        memory_enable;
+  logic        memory_write;
+  logic [5:0]  memory_address;
+  logic [63:0] memory_write_data;
+  logic [63:0] memory_mask;
+  logic [63:0] memory_read_data;
+  logic        read_issue;
+  logic [2:0]  read_word;
+
+  function automatic logic [63:0] element_mask(input logic low_dirty, input logic high_dirty);
+    return {{32{high_dirty}}, {32{low_dirty}}};
+  endfunction
+
+  always_comb begin
+    logic [2:0] word;
+    logic       is_write;
+    memory_enable     = 1'b0;
+    memory_write      = 1'b0;
+    memory_address    = 6'd0;
+    memory_write_data = 64'd0;
+    memory_mask       = 64'd0;
+    read_issue        = 1'b0;
+    read_word         = 3'd0;
+    word              = 3'd0;
+    is_write          = 1'b0;
+    if (mode == CLEAR) begin
+      memory_enable     = 1'b1;
+      memory_write      = 1'b1;
+      memory_address    = {3'd0, clear_word};
+      memory_mask       = {64{1'b1}};
+      case (clear_word)
+        3'd0: memory_write_data = {32'd0, 16'd0, delta};
+        3'd2: memory_write_data = {32'd0, 16'd0, delta};
+        3'd3: memory_write_data = {16'd0, delta, 32'd0};
+        3'd4: memory_write_data = {32'd0, 16'd0, delta};
+        default: memory_write_data = 64'd0;
+      endcase
+    end else if (running) begin
+      case (phase)
+        4'd0: begin
+          read_issue = 1'b1;
+          read_word  = 3'd0;
+        end
+        4'd1: begin
+          is_write = 1'b1;
+          word     = 3'd1;
+        end
+        4'd2: begin
+          read_issue = 1'b1;
+          read_word  = 3'd1;
+        end
+        4'd3: begin
+          is_write = 1'b1;
+          word     = 3'd2;
+        end
+        4'd4: begin
+          read_issue = 1'b1;
+          read_word  = 3'd2;
+        end
+        4'd6: begin
+          is_write = 1'b1;
+          word     = 3'd4;
+        end
+        4'd7: begin
+          read_issue = 1'b1;
+          read_word  = 3'd4;
+        end
+        4'd8: begin
+          is_write = 1'b1;
+          word     = 3'd3;
+        end
+        4'd9: begin
+          read_issue = 1'b1;
+          read_word  = 3'd3;
+        end
+        4'd14: begin
+          read_issue = queue_pop;
+          read_word  = QUEUE_WORD;
+        end
+        4'd15: begin
+          is_write = 1'b1;
+          word     = 3'd0;
+        end
+        default: begin
+          is_write = 1'b0;
+        end
+      endcase
+      if (read_issue) begin
+        memory_enable  = 1'b1;
+        memory_address = (read_word == QUEUE_WORD) ? {2'b10, head} : {3'd0, read_word};
+      end else if (is_write && (dirty[LOW[word]] || dirty[HIGH[word]])) begin
+        memory_enable     = 1'b1;
+        memory_write      = 1'b1;
+        memory_address    = {3'd0, word};
+        memory_write_data = {stage[HIGH[word]], stage[LOW[word]]};
+        memory_mask       = element_mask(dirty[LOW[word]], dirty[HIGH[word]]);
+      end else if (queue_write) begin
+        memory_enable     = 1'b1;
+        memory_write      = 1'b1;
+        memory_address    = {2'b10, tail};
+        memory_write_data = {27'd0, pending_entry};
+        memory_mask       = {64{1'b1}};
+      end
+    end
+  end
+
+  sram_1p_64x64 u_memory (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_write_data),
+    .write_mask (memory_mask),
+    .read_data  (memory_read_data)
+  );
+
+  // read data register, one cycle after the read
+  logic        read_valid1;
+  logic [2:0]  read_word1;
+  logic        read_valid2;
+  logic [2:0]  read_word2;
+  logic [63:0] read_data2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid1 <= 1'b0;
+      read_valid2 <= 1'b0;
+      read_word1  <= 3'd0;
+      read_word2  <= 3'd0;
+    end else begin
+      read_valid1 <= read_issue && memory_enable;
+      read_word1  <= read_word;
+      read_valid2 <= read_valid1;
+      read_word2  <= read_word1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid1) begin
+      read_data2 <= memory_read_data;
+    end
+  end
+
+  // rows in flight, row i holds snapshot n-i
+  logic              row_valid  [4];
+  logic              row_tag    [4];
+  logic [3:0]        row_forget [4];
+  logic signed [15:0] row_x_i   [4][4];
+  logic signed [15:0] row_x_q   [4][4];
+  logic              hand_valid  [4];
+  logic              hand_tag    [4];
+  logic [3:0]        hand_forget [4];
+  logic signed [15:0] hand_x_i  [4][4];
+  logic signed [15:0] hand_x_q  [4][4];
+  logic              popped;
+
+  assign popped = read_valid2 && (read_word2 == QUEUE_WORD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        row_valid[i]  <= 1'b0;
+        row_tag[i]    <= 1'b0;
+        hand_valid[i] <= 1'b0;
+        hand_tag[i]   <= 1'b0;
+      end
+      hold <= 1'b0;
+    end else begin
+      if (weights_valid) begin
+        hold <= 1'b0;
+      end
+      if (running) begin
+        case (phase)
+          4'd0: begin
+            row_valid[0] <= popped;
+            row_tag[0]   <= popped && read_data2[36];
+            if (popped && read_data2[36]) begin
+              hold <= 1'b1;
+            end
+          end
+          4'd5: begin
+            row_valid[1] <= hand_valid[1];
+            row_tag[1]   <= hand_tag[1];
+          end
+          4'd8: begin
+            row_valid[2] <= hand_valid[2];
+            row_tag[2]   <= hand_tag[2];
+          end
+          4'd10: begin
+            row_valid[3] <= hand_valid[3];
+            row_tag[3]   <= hand_tag[3];
+          end
+          4'd15: begin
+            hand_valid[1] <= row_valid[0];
+            hand_tag[1]   <= row_tag[0];
+          end
+          4'd2: begin
+            hand_valid[2] <= row_valid[1];
+            hand_tag[2]   <= row_tag[1];
+          end
+          4'd4: begin
+            hand_valid[3] <= row_valid[2];
+            hand_tag[3]   <= row_tag[2];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      4'd0: begin
+        row_forget[0] <= read_data2[35:32];
+        for (int a = 0; a < 4; a++) begin
+          row_x_i[0][a] <= 16'($signed(read_data2[8*a+4 +: 4])) <<< 5;
+          row_x_q[0][a] <= -(16'($signed(read_data2[8*a +: 4])) <<< 5);
+        end
+      end
+      4'd5: begin
+        row_forget[1] <= hand_forget[1];
+        row_x_i[1]    <= hand_x_i[1];
+        row_x_q[1]    <= hand_x_q[1];
+      end
+      4'd8: begin
+        row_forget[2] <= hand_forget[2];
+        row_x_i[2]    <= hand_x_i[2];
+        row_x_q[2]    <= hand_x_q[2];
+      end
+      4'd10: begin
+        row_forget[3] <= hand_forget[3];
+        row_x_i[3]    <= hand_x_i[3];
+        row_x_q[3]    <= hand_x_q[3];
+      end
+      4'd15: begin
+        hand_forget[1] <= row_forget[0];
+      end
+      4'd2: begin
+        hand_forget[2] <= row_forget[1];
+      end
+      4'd4: begin
+        hand_forget[3] <= row_forget[2];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // forgetting with the decrement rounded, applied as each word arrives
+  function automatic logic signed [15:0] decay(input logic signed [15:0] part, input logic [3:0] shift);
+    logic signed [16:0] biased;
+    biased = 17'(part) + 17'((17'd1 << shift) >> 1);
+    return part - 16'(biased >>> shift);
+  endfunction
+
+  function automatic logic [31:0] forgotten(input logic [31:0] element, input logic apply, input logic [3:0] shift);
+    if (apply) begin
+      return {decay(element[31:16], shift), decay(element[15:0], shift)};
+    end
+    return element;
+  endfunction
+
+  // rotation
+  logic               rotate_issue;
+  logic [3:0]         rotate_element;
+  logic [1:0]         rotate_row;
+  logic [1:0]         rotate_column;
+  logic               rotate_valid;
+  logic [3:0]         rotated_element;
+  logic signed [15:0] rotated_r_i;
+  logic signed [15:0] rotated_r_q;
+  logic signed [15:0] rotated_x_i;
+  logic signed [15:0] rotated_x_q;
+  logic signed [17:0] coefficient_c;
+  logic signed [17:0] coefficient_s_i;
+  logic signed [17:0] coefficient_s_q;
+
+  always_comb begin
+    rotate_element = 4'd0;
+    rotate_issue   = 1'b0;
+    if (phase >= 4'd12) begin
+      rotate_element = phase - 4'd12;
+      rotate_issue   = 1'b1;
+    end else if (phase <= 4'd5) begin
+      rotate_element = phase + 4'd4;
+      rotate_issue   = 1'b1;
+    end
+    rotate_row    = ROW[rotate_element];
+    rotate_column = COLUMN[rotate_element];
+  end
+
+  nsu_rotate u_rotate (
+    .clk         (arith_clk),
+    .in_valid    (running && rotate_issue && row_valid[rotate_row]),
+    .in_element  (rotate_element),
+    .c           (coefficient_c),
+    .s_i         (coefficient_s_i),
+    .s_q         (coefficient_s_q),
+    .r_i         (stage[rotate_element][15:0]),
+    .r_q         (stage[rotate_element][31:16]),
+    .x_i         (row_x_i[rotate_row][rotate_column]),
+    .x_q         (row_x_q[rotate_row][rotate_column]),
+    .out_valid   (rotate_valid),
+    .out_element (rotated_element),
+    .out_r_i     (rotated_r_i),
+    .out_r_q     (rotated_r_q),
+    .out_x_i     (rotated_x_i),
+    .out_x_q     (rotated_x_q)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dirty <= 10'd0;
+    end else begin
+      if (running && memory_write) begin
+        for (int e = 0; e < 10; e++) begin
+          if (memory_address == {3'd0, WORD[e]}) begin
+            dirty[e] <= 1'b0;
+          end
+        end
+      end
+      if (rotate_valid) begin
+        dirty[rotated_element] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid2 && read_word2 != QUEUE_WORD) begin
+      stage[LOW[read_word2]]  <= forgotten(read_data2[31:0], row_valid[ROW[LOW[read_word2]]], row_forget[ROW[LOW[read_word2]]]);
+      stage[HIGH[read_word2]] <= forgotten(read_data2[63:32], row_valid[ROW[HIGH[read_word2]]], row_forget[ROW[HIGH[read_word2]]]);
+    end
+    if (rotate_valid) begin
+      if (ROW[rotated_element] == COLUMN[rotated_element]) begin
+        stage[rotated_element] <= {16'd0, rotated_r_i};
+      end else begin
+        stage[rotated_element] <= {rotated_r_q, rotated_r_i};
+        hand_x_i[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_x_i;
+        hand_x_q[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_x_q;
+      end
+    end
+  end
+
+  // boundary: rotation coefficients for valid rows, the reference reciprocal otherwise
+  logic               boundary_issue;
+  logic [1:0]         boundary_row;
+  logic [3:0]         boundary_tag;
+  logic signed [15:0] boundary_r;
+  logic signed [15:0] boundary_x_i;
+  logic signed [15:0] boundary_x_q;
+  logic               boundary_valid;
+  logic [3:0]         boundary_out_tag;
+  logic signed [17:0] boundary_c;
+  logic signed [17:0] boundary_s_i;
+  logic signed [17:0] boundary_s_q;
+  logic [17:0]        boundary_y1;
+  logic [3:0]         boundary_z;
+  logic               recip_request;
+  logic [15:0]        recip_value;
+  logic               recip_accept;
+  logic               row_phase;
+
+  always_comb begin
+    row_phase    = 1'b1;
+    boundary_row = 2'd0;
+    case (phase)
+      4'd3:    boundary_row = 2'd0;
+      4'd7:    boundary_row = 2'd1;
+      4'd10:   boundary_row = 2'd2;
+      4'd12:   boundary_row = 2'd3;
+      default: row_phase = 1'b0;
+    endcase
+    recip_accept = running && !row_phase && recip_request;
+    if (row_phase) begin
+      boundary_tag = {1'b0, row_tag[boundary_row], boundary_row};
+      boundary_r   = stage[DIAGONAL[boundary_row]][15:0];
+      boundary_x_i = row_x_i[boundary_row][boundary_row];
+      boundary_x_q = row_x_q[boundary_row][boundary_row];
+    end else begin
+      boundary_tag = 4'b1000;
+      boundary_r   = recip_value;
+      boundary_x_i = 16'sd0;
+      boundary_x_q = 16'sd0;
+    end
+    boundary_issue = running && ((row_phase && row_valid[boundary_row]) || recip_accept);
+  end
+
+  nsu_boundary u_boundary (
+    .clk       (arith_clk),
+    .in_valid  (boundary_issue),
+    .in_tag    (boundary_tag),
+    .in_r      (boundary_r),
+    .in_x_i    (boundary_x_i),
+    .in_x_q    (boundary_x_q),
+    .out_valid (boundary_valid),
+    .out_tag   (boundary_out_tag),
+    .out_c     (boundary_c),
+    .out_s_i   (boundary_s_i),
+    .out_s_q   (boundary_s_q),
+    .out_y1    (boundary_y1),
+    .out_z     (boundary_z)
+  );
+
+  logic [71:0] inverse_y1;
+  logic [15:0] inverse_z;
+  logic [3:0]  inverse_ready;
+
+  assign coefficient_c   = boundary_c;
+  assign coefficient_s_i = boundary_s_i;
+  assign coefficient_s_q = boundary_s_q;
+
+  // reciprocal of each row's newest diagonal, ready once the row has taken the window's last snapshot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_ready <= 4'd0;
+    end else begin
+      if (weights_valid) begin
+        inverse_ready <= 4'd0;
+      end else if (boundary_valid && boundary_out_tag[3:2] == 2'b01) begin
+        inverse_ready[boundary_out_tag[1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary_valid && !boundary_out_tag[3]) begin
+      inverse_y1[18*boundary_out_tag[1:0] +: 18] <= boundary_y1;
+      inverse_z[4*boundary_out_tag[1:0] +: 4]    <= boundary_z;
+    end
+  end
+
+  // window end
+  logic        last_issue;
+  logic        last_done;
+  logic [319:0] elements;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_issue <= 1'b0;
+      last_done  <= 1'b0;
+    end else begin
+      // rows 0 to 2 hold their last rotation from phase 6, and the solve needs nothing of row 3 but its reciprocal
+      last_issue <= running && (phase == 4'd6) && row_valid[2] && row_tag[2];
+      last_done  <= last_issue;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 10; e++) begin
+      elements[32*e +: 32] = stage[e];
+    end
+  end
+
+  // arithmetic clock runs while rows, the solve or a recent result are in flight
+  logic [1:0] idle_count;
+  logic       activity;
+  logic       solve_busy;
+
+  always_comb begin
+    activity = popped || solve_busy || recip_request;
+    for (int i = 0; i < 4; i++) begin
+      activity = activity || row_valid[i] || hand_valid[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 2'd0;
+    end else if (!running) begin
+      idle_count <= 2'd0;
+    end else if (activity) begin
+      idle_count <= 2'd3;
+    end else if (idle_count != 2'd0) begin
+      idle_count <= idle_count - 2'd1;
+    end
+  end
+
+  assign arith_enable = running && (activity || idle_count != 2'd0);
+
+  nsu_solve u_solve (
+    .clk           (arith_clk),
+    .rst_n         (rst_n),
+    .start         (last_done),
+    .elements      (elements),
+    .inverse_y1    (inverse_y1),
+    .inverse_z     (inverse_z),
+    .inverse_ready (inverse_ready),
+    .recip_request (recip_request),
+    .recip_value   (recip_value),
+    .recip_accept  (recip_accept),
+    .recip_done    (boundary_valid && boundary_out_tag[3]),
+    .recip_y1      (boundary_y1),
+    .recip_z       (boundary_z),
+    .weights       (weights),
+    .weights_valid (weights_valid),
+    .busy          (solve_busy)
+  );
+
+endmodule
