@@ -20,12 +20,12 @@ module nsu (
 
   // element e of the factor: r00 r01 r02 r03 r11 r12 r13 r22 r23 r33
   // word k holds element low[k] in bits 31:0 and high[k] in bits 63:32
-  localparam logic [3:0] LOW  [5] = '{4'd0, 4'd2, 4'd4, 4'd6, 4'd7};
-  localparam logic [3:0] HIGH [5] = '{4'd1, 4'd3, 4'd5, 4'd9, 4'd8};
+  localparam logic [3:0] LOW  [5] = '{4'd0, 4'd2, 4'd3, 4'd6, 4'd7};
+  localparam logic [3:0] HIGH [5] = '{4'd1, 4'd4, 4'd5, 4'd9, 4'd8};
   localparam logic [1:0] ROW  [10] = '{2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd3};
   localparam logic [1:0] COLUMN [10] = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3};
   localparam logic [3:0] DIAGONAL [4] = '{4'd0, 4'd4, 4'd7, 4'd9};
-  localparam logic [2:0] WORD [10] = '{3'd0, 3'd0, 3'd1, 3'd1, 3'd2, 3'd2, 3'd3, 3'd4, 3'd4, 3'd3};
+  localparam logic [2:0] WORD [10] = '{3'd0, 3'd0, 3'd1, 3'd2, 3'd1, 3'd2, 3'd3, 3'd4, 3'd4, 3'd3};
 
   // the unit keeps no state across abandon: the tag comes from the word and symbol index
   logic unused_abandon;
@@ -105,9 +105,9 @@ module nsu (
   logic       queue_pop;
   logic       write_phase;
 
-  assign write_phase = (phase == 4'd5) || (phase >= 4'd10 && phase <= 4'd13);
+  assign write_phase = (phase == 4'd0) || (phase >= 4'd6 && phase <= 4'd9);
   assign queue_write = running && write_phase && pending_valid && (count != 5'd16);
-  assign queue_pop   = running && (phase == 4'd14) && (count != 5'd0) && !hold;
+  assign queue_pop   = running && (phase == 4'd4) && (count != 5'd0) && !hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,56 +179,56 @@ module nsu (
       memory_mask       = {64{1'b1}};
       case (clear_word)
         3'd0: memory_write_data = {32'd0, 16'd0, delta};
-        3'd2: memory_write_data = {32'd0, 16'd0, delta};
+        3'd1: memory_write_data = {16'd0, delta, 32'd0};
         3'd3: memory_write_data = {16'd0, delta, 32'd0};
         3'd4: memory_write_data = {32'd0, 16'd0, delta};
         default: memory_write_data = 64'd0;
       endcase
     end else if (running) begin
       case (phase)
-        4'd0: begin
-          read_issue = 1'b1;
-          read_word  = 3'd0;
-        end
         4'd1: begin
-          is_write = 1'b1;
-          word     = 3'd1;
-        end
-        4'd2: begin
-          read_issue = 1'b1;
-          read_word  = 3'd1;
-        end
-        4'd3: begin
-          is_write = 1'b1;
-          word     = 3'd2;
-        end
-        4'd4: begin
-          read_issue = 1'b1;
-          read_word  = 3'd2;
-        end
-        4'd6: begin
-          is_write = 1'b1;
-          word     = 3'd4;
-        end
-        4'd7: begin
-          read_issue = 1'b1;
-          read_word  = 3'd4;
-        end
-        4'd8: begin
           is_write = 1'b1;
           word     = 3'd3;
         end
-        4'd9: begin
+        4'd2: begin
           read_issue = 1'b1;
           read_word  = 3'd3;
         end
-        4'd14: begin
+        4'd3: begin
+          is_write = 1'b1;
+          word     = 3'd0;
+        end
+        4'd4: begin
           read_issue = queue_pop;
           read_word  = QUEUE_WORD;
         end
-        4'd15: begin
+        4'd5: begin
+          read_issue = 1'b1;
+          read_word  = 3'd0;
+        end
+        4'd10: begin
           is_write = 1'b1;
-          word     = 3'd0;
+          word     = 3'd4;
+        end
+        4'd11: begin
+          read_issue = 1'b1;
+          read_word  = 3'd4;
+        end
+        4'd12: begin
+          is_write = 1'b1;
+          word     = 3'd1;
+        end
+        4'd13: begin
+          read_issue = 1'b1;
+          read_word  = 3'd1;
+        end
+        4'd14: begin
+          is_write = 1'b1;
+          word     = 3'd2;
+        end
+        4'd15: begin
+          read_issue = 1'b1;
+          read_word  = 3'd2;
         end
         default: begin
           is_write = 1'b0;
@@ -305,6 +305,7 @@ module nsu (
 
   assign popped = read_valid2 && (read_word2 == QUEUE_WORD);
 
+  // rows take their snapshot in phases 6, 12, 7 and 14, and hand it on in phases 4, 12 and 7
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
@@ -320,36 +321,32 @@ module nsu (
       end
       if (running) begin
         case (phase)
-          4'd0: begin
+          4'd4: begin
+            hand_valid[1] <= row_valid[0];
+            hand_tag[1]   <= row_tag[0];
+          end
+          4'd6: begin
             row_valid[0] <= popped;
             row_tag[0]   <= popped && read_data2[36];
             if (popped && read_data2[36]) begin
               hold <= 1'b1;
             end
           end
-          4'd5: begin
-            row_valid[1] <= hand_valid[1];
-            row_tag[1]   <= hand_tag[1];
+          4'd7: begin
+            row_valid[2]  <= hand_valid[2];
+            row_tag[2]    <= hand_tag[2];
+            hand_valid[3] <= row_valid[2];
+            hand_tag[3]   <= row_tag[2];
           end
-          4'd8: begin
-            row_valid[2] <= hand_valid[2];
-            row_tag[2]   <= hand_tag[2];
-          end
-          4'd10: begin
-            row_valid[3] <= hand_valid[3];
-            row_tag[3]   <= hand_tag[3];
-          end
-          4'd15: begin
-            hand_valid[1] <= row_valid[0];
-            hand_tag[1]   <= row_tag[0];
-          end
-          4'd2: begin
+          4'd12: begin
+            row_valid[1]  <= hand_valid[1];
+            row_tag[1]    <= hand_tag[1];
             hand_valid[2] <= row_valid[1];
             hand_tag[2]   <= row_tag[1];
           end
-          4'd4: begin
-            hand_valid[3] <= row_valid[2];
-            hand_tag[3]   <= row_tag[2];
+          4'd14: begin
+            row_valid[3] <= hand_valid[3];
+            row_tag[3]   <= hand_tag[3];
           end
           default: begin
           end
@@ -360,36 +357,32 @@ module nsu (
 
   always_ff @(posedge clk) begin
     case (phase)
-      4'd0: begin
+      4'd4: begin
+        hand_forget[1] <= row_forget[0];
+      end
+      4'd6: begin
         row_forget[0] <= read_data2[35:32];
         for (int a = 0; a < 4; a++) begin
           row_x_i[0][a] <= 16'($signed(read_data2[8*a+4 +: 4])) <<< 5;
           row_x_q[0][a] <= -(16'($signed(read_data2[8*a +: 4])) <<< 5);
         end
       end
-      4'd5: begin
-        row_forget[1] <= hand_forget[1];
-        row_x_i[1]    <= hand_x_i[1];
-        row_x_q[1]    <= hand_x_q[1];
+      4'd7: begin
+        row_forget[2]  <= hand_forget[2];
+        row_x_i[2]     <= hand_x_i[2];
+        row_x_q[2]     <= hand_x_q[2];
+        hand_forget[3] <= row_forget[2];
       end
-      4'd8: begin
-        row_forget[2] <= hand_forget[2];
-        row_x_i[2]    <= hand_x_i[2];
-        row_x_q[2]    <= hand_x_q[2];
+      4'd12: begin
+        row_forget[1]  <= hand_forget[1];
+        row_x_i[1]     <= hand_x_i[1];
+        row_x_q[1]     <= hand_x_q[1];
+        hand_forget[2] <= row_forget[1];
       end
-      4'd10: begin
+      4'd14: begin
         row_forget[3] <= hand_forget[3];
         row_x_i[3]    <= hand_x_i[3];
         row_x_q[3]    <= hand_x_q[3];
-      end
-      4'd15: begin
-        hand_forget[1] <= row_forget[0];
-      end
-      4'd2: begin
-        hand_forget[2] <= row_forget[1];
-      end
-      4'd4: begin
-        hand_forget[3] <= row_forget[2];
       end
       default: begin
       end
@@ -410,52 +403,79 @@ module nsu (
     return element;
   endfunction
 
-  // rotation
-  logic               rotate_issue;
+  logic [31:0] loaded_low;
+  logic [31:0] loaded_high;
+
+  assign loaded_low  = forgotten(read_data2[31:0], row_valid[ROW[LOW[read_word2]]], row_forget[ROW[LOW[read_word2]]]);
+  assign loaded_high = forgotten(read_data2[63:32], row_valid[ROW[HIGH[read_word2]]], row_forget[ROW[HIGH[read_word2]]]);
+
+  // rotation order: row 0 in phases 0 to 6, row 2 in 7 and 8, row 1 in 10 to 14, row 3 in 15
+  logic               rotate_load;
   logic [3:0]         rotate_element;
+  logic               rotate_first;
   logic [1:0]         rotate_row;
   logic [1:0]         rotate_column;
   logic               rotate_valid;
+  logic               rotate_remainder;
   logic [3:0]         rotated_element;
-  logic signed [15:0] rotated_r_i;
-  logic signed [15:0] rotated_r_q;
-  logic signed [15:0] rotated_x_i;
-  logic signed [15:0] rotated_x_q;
-  logic signed [17:0] coefficient_c;
-  logic signed [17:0] coefficient_s_i;
-  logic signed [17:0] coefficient_s_q;
+  logic signed [15:0] rotated_i;
+  logic signed [15:0] rotated_q;
+  logic signed [17:0] boundary_c;
+  logic signed [17:0] boundary_s_i;
+  logic signed [17:0] boundary_s_q;
 
   always_comb begin
+    rotate_load    = 1'b1;
+    rotate_first   = 1'b0;
     rotate_element = 4'd0;
-    rotate_issue   = 1'b0;
-    if (phase >= 4'd12) begin
-      rotate_element = phase - 4'd12;
-      rotate_issue   = 1'b1;
-    end else if (phase <= 4'd5) begin
-      rotate_element = phase + 4'd4;
-      rotate_issue   = 1'b1;
-    end
+    case (phase)
+      4'd15: begin
+        rotate_element = 4'd0;
+        rotate_first   = 1'b1;
+      end
+      4'd0:  rotate_element = 4'd1;
+      4'd2:  rotate_element = 4'd2;
+      4'd4:  rotate_element = 4'd3;
+      4'd6: begin
+        rotate_element = 4'd7;
+        rotate_first   = 1'b1;
+      end
+      4'd7:  rotate_element = 4'd8;
+      4'd9: begin
+        rotate_element = 4'd4;
+        rotate_first   = 1'b1;
+      end
+      4'd10: rotate_element = 4'd5;
+      4'd12: rotate_element = 4'd6;
+      4'd14: begin
+        rotate_element = 4'd9;
+        rotate_first   = 1'b1;
+      end
+      default: rotate_load = 1'b0;
+    endcase
     rotate_row    = ROW[rotate_element];
     rotate_column = COLUMN[rotate_element];
   end
 
   nsu_rotate u_rotate (
-    .clk         (arith_clk),
-    .in_valid    (running && rotate_issue && row_valid[rotate_row]),
-    .in_element  (rotate_element),
-    .c           (coefficient_c),
-    .s_i         (coefficient_s_i),
-    .s_q         (coefficient_s_q),
-    .r_i         (stage[rotate_element][15:0]),
-    .r_q         (stage[rotate_element][31:16]),
-    .x_i         (row_x_i[rotate_row][rotate_column]),
-    .x_q         (row_x_q[rotate_row][rotate_column]),
-    .out_valid   (rotate_valid),
-    .out_element (rotated_element),
-    .out_r_i     (rotated_r_i),
-    .out_r_q     (rotated_r_q),
-    .out_x_i     (rotated_x_i),
-    .out_x_q     (rotated_x_q)
+    .clk               (arith_clk),
+    .rst_n             (rst_n),
+    .load              (running && rotate_load && row_valid[rotate_row]),
+    .load_element      (rotate_element),
+    .load_diagonal     (rotate_first),
+    .load_coefficients (rotate_first),
+    .c                 (boundary_c),
+    .s_i               (boundary_s_i),
+    .s_q               (boundary_s_q),
+    .r_i               (stage[rotate_element][15:0]),
+    .r_q               (stage[rotate_element][31:16]),
+    .x_i               (row_x_i[rotate_row][rotate_column]),
+    .x_q               (row_x_q[rotate_row][rotate_column]),
+    .out_valid         (rotate_valid),
+    .out_remainder     (rotate_remainder),
+    .out_element       (rotated_element),
+    .out_i             (rotated_i),
+    .out_q             (rotated_q)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -469,7 +489,7 @@ module nsu (
           end
         end
       end
-      if (rotate_valid) begin
+      if (rotate_valid && !rotate_remainder) begin
         dirty[rotated_element] <= 1'b1;
       end
     end
@@ -477,87 +497,102 @@ module nsu (
 
   always_ff @(posedge clk) begin
     if (read_valid2 && read_word2 != QUEUE_WORD) begin
-      stage[LOW[read_word2]]  <= forgotten(read_data2[31:0], row_valid[ROW[LOW[read_word2]]], row_forget[ROW[LOW[read_word2]]]);
-      stage[HIGH[read_word2]] <= forgotten(read_data2[63:32], row_valid[ROW[HIGH[read_word2]]], row_forget[ROW[HIGH[read_word2]]]);
+      stage[LOW[read_word2]]  <= loaded_low;
+      stage[HIGH[read_word2]] <= loaded_high;
     end
-    if (rotate_valid) begin
+    if (rotate_valid && !rotate_remainder) begin
       if (ROW[rotated_element] == COLUMN[rotated_element]) begin
-        stage[rotated_element] <= {16'd0, rotated_r_i};
+        stage[rotated_element] <= {16'd0, rotated_i};
       end else begin
-        stage[rotated_element] <= {rotated_r_q, rotated_r_i};
-        hand_x_i[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_x_i;
-        hand_x_q[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_x_q;
+        stage[rotated_element] <= {rotated_q, rotated_i};
       end
+    end
+    if (rotate_valid && rotate_remainder) begin
+      hand_x_i[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_i;
+      hand_x_q[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_q;
     end
   end
 
-  // boundary: rotation coefficients for valid rows, the reference reciprocal otherwise
+  // boundary: rotation coefficients for valid rows, the reference reciprocal when the rows are empty
   logic               boundary_issue;
   logic [1:0]         boundary_row;
   logic [3:0]         boundary_tag;
   logic signed [15:0] boundary_r;
   logic signed [15:0] boundary_x_i;
   logic signed [15:0] boundary_x_q;
-  logic               boundary_valid;
-  logic [3:0]         boundary_out_tag;
-  logic signed [17:0] boundary_c;
-  logic signed [17:0] boundary_s_i;
-  logic signed [17:0] boundary_s_q;
-  logic [17:0]        boundary_y1;
-  logic [3:0]         boundary_z;
+  logic               reciprocal_valid;
+  logic [3:0]         reciprocal_tag;
+  logic [17:0]        reciprocal_y1;
+  logic [3:0]         reciprocal_z;
   logic               recip_request;
   logic [15:0]        recip_value;
   logic               recip_accept;
   logic               row_phase;
+  logic               boundary_busy;
 
+  // rows 0 and 1 take their diagonal straight from the read register, rows 2 and 3 from the stage
   always_comb begin
     row_phase    = 1'b1;
     boundary_row = 2'd0;
+    boundary_r   = 16'sd0;
     case (phase)
-      4'd3:    boundary_row = 2'd0;
-      4'd7:    boundary_row = 2'd1;
-      4'd10:   boundary_row = 2'd2;
-      4'd12:   boundary_row = 2'd3;
+      4'd7: begin
+        boundary_row = 2'd0;
+        boundary_r   = loaded_low[15:0];
+      end
+      4'd15: begin
+        boundary_row = 2'd1;
+        boundary_r   = loaded_high[15:0];
+      end
+      4'd14: begin
+        boundary_row = 2'd2;
+        boundary_r   = stage[DIAGONAL[2]][15:0];
+      end
+      4'd6: begin
+        boundary_row = 2'd3;
+        boundary_r   = stage[DIAGONAL[3]][15:0];
+      end
       default: row_phase = 1'b0;
     endcase
-    recip_accept = running && !row_phase && recip_request;
-    if (row_phase) begin
-      boundary_tag = {1'b0, row_tag[boundary_row], boundary_row};
-      boundary_r   = stage[DIAGONAL[boundary_row]][15:0];
-      boundary_x_i = row_x_i[boundary_row][boundary_row];
-      boundary_x_q = row_x_q[boundary_row][boundary_row];
-    end else begin
+    // the reference goes in only while every row is empty, so it takes no row's multiplier cycles
+    recip_accept = running && recip_request && !(row_valid[0] || row_valid[1] || row_valid[2] || row_valid[3]) && !boundary_busy;
+    if (recip_accept) begin
       boundary_tag = 4'b1000;
       boundary_r   = recip_value;
       boundary_x_i = 16'sd0;
       boundary_x_q = 16'sd0;
+    end else begin
+      boundary_tag = {1'b0, row_tag[boundary_row], boundary_row};
+      boundary_x_i = row_x_i[boundary_row][boundary_row];
+      boundary_x_q = row_x_q[boundary_row][boundary_row];
     end
     boundary_issue = running && ((row_phase && row_valid[boundary_row]) || recip_accept);
   end
 
   nsu_boundary u_boundary (
     .clk       (arith_clk),
+    .rst_n     (rst_n),
     .in_valid  (boundary_issue),
     .in_tag    (boundary_tag),
     .in_r      (boundary_r),
     .in_x_i    (boundary_x_i),
     .in_x_q    (boundary_x_q),
-    .out_valid (boundary_valid),
-    .out_tag   (boundary_out_tag),
+    .out_valid (reciprocal_valid),
+    .out_tag   (reciprocal_tag),
+    .out_y1    (reciprocal_y1),
+    .out_z     (reciprocal_z),
     .out_c     (boundary_c),
     .out_s_i   (boundary_s_i),
     .out_s_q   (boundary_s_q),
-    .out_y1    (boundary_y1),
-    .out_z     (boundary_z)
+    .busy      (boundary_busy)
   );
 
   logic [71:0] inverse_y1;
   logic [15:0] inverse_z;
   logic [3:0]  inverse_ready;
-
-  assign coefficient_c   = boundary_c;
-  assign coefficient_s_i = boundary_s_i;
-  assign coefficient_s_q = boundary_s_q;
+  logic [71:0] inverse_y1_now;
+  logic [15:0] inverse_z_now;
+  logic [3:0]  inverse_ready_now;
 
   // reciprocal of each row's newest diagonal, ready once the row has taken the window's last snapshot
   always_ff @(posedge clk or negedge rst_n) begin
@@ -566,32 +601,62 @@ module nsu (
     end else begin
       if (weights_valid) begin
         inverse_ready <= 4'd0;
-      end else if (boundary_valid && boundary_out_tag[3:2] == 2'b01) begin
-        inverse_ready[boundary_out_tag[1:0]] <= 1'b1;
+      end else if (reciprocal_valid && reciprocal_tag[3:2] == 2'b01) begin
+        inverse_ready[reciprocal_tag[1:0]] <= 1'b1;
       end
     end
   end
 
+  // the solve may take a row's reciprocal in the cycle it appears
+  always_comb begin
+    inverse_y1_now    = inverse_y1;
+    inverse_z_now     = inverse_z;
+    inverse_ready_now = inverse_ready;
+    if (reciprocal_valid && reciprocal_tag[3:2] == 2'b01) begin
+      inverse_y1_now[18*reciprocal_tag[1:0] +: 18] = reciprocal_y1;
+      inverse_z_now[4*reciprocal_tag[1:0] +: 4]    = reciprocal_z;
+      inverse_ready_now[reciprocal_tag[1:0]]       = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (boundary_valid && !boundary_out_tag[3]) begin
-      inverse_y1[18*boundary_out_tag[1:0] +: 18] <= boundary_y1;
-      inverse_z[4*boundary_out_tag[1:0] +: 4]    <= boundary_z;
+    if (reciprocal_valid && !reciprocal_tag[3]) begin
+      inverse_y1[18*reciprocal_tag[1:0] +: 18] <= reciprocal_y1;
+      inverse_z[4*reciprocal_tag[1:0] +: 4]    <= reciprocal_z;
     end
   end
 
   // window end
-  logic        last_issue;
-  logic        last_done;
+  logic         row1_last;
+  logic         row2_last;
+  logic         last_issue;
+  logic         last_done;
+  logic         rows_final;
   logic [319:0] elements;
 
+  // the solve starts once row 1 has rotated the window's last snapshot, and its step for u3 waits for row 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row1_last  <= 1'b0;
+      row2_last  <= 1'b0;
       last_issue <= 1'b0;
       last_done  <= 1'b0;
+      rows_final <= 1'b0;
     end else begin
-      // rows 0 to 2 hold their last rotation from phase 6, and the solve needs nothing of row 3 but its reciprocal
-      last_issue <= running && (phase == 4'd6) && row_valid[2] && row_tag[2];
+      // rows 1 and 2 take their next snapshot before their rotations are done, so the tag is kept
+      if (running && phase == 4'd9) begin
+        row1_last <= row_valid[1] && row_tag[1];
+      end
+      if (running && phase == 4'd6) begin
+        row2_last <= row_valid[2] && row_tag[2];
+      end
+      last_issue <= running && (phase == 4'd15) && row1_last;
       last_done  <= last_issue;
+      if (weights_valid) begin
+        rows_final <= 1'b0;
+      end else if (running && phase == 4'd10 && row2_last) begin
+        rows_final <= 1'b1;
+      end
     end
   end
 
@@ -631,16 +696,17 @@ module nsu (
     .clk           (arith_clk),
     .rst_n         (rst_n),
     .start         (last_done),
+    .rows_final    (rows_final),
     .elements      (elements),
-    .inverse_y1    (inverse_y1),
-    .inverse_z     (inverse_z),
-    .inverse_ready (inverse_ready),
+    .inverse_y1    (inverse_y1_now),
+    .inverse_z     (inverse_z_now),
+    .inverse_ready (inverse_ready_now),
     .recip_request (recip_request),
     .recip_value   (recip_value),
     .recip_accept  (recip_accept),
-    .recip_done    (boundary_valid && boundary_out_tag[3]),
-    .recip_y1      (boundary_y1),
-    .recip_z       (boundary_z),
+    .recip_done    (reciprocal_valid && reciprocal_tag[3]),
+    .recip_y1      (reciprocal_y1),
+    .recip_z       (reciprocal_z),
     .weights       (weights),
     .weights_valid (weights_valid),
     .busy          (solve_busy)

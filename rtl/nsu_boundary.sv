@@ -1,48 +1,112 @@
 module nsu_boundary (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               in_valid,
   input  logic [3:0]         in_tag,
   input  logic signed [15:0] in_r,
   input  logic signed [15:0] in_x_i,
   input  logic signed [15:0] in_x_q,
-  output logic               out_valid,
-  output logic [3:0]         out_tag,
   output logic signed [17:0] out_c,
   output logic signed [17:0] out_s_i,
   output logic signed [17:0] out_s_q,
+  output logic               out_valid,
+  output logic [3:0]         out_tag,
   output logic [17:0]        out_y1,
-  output logic [3:0]         out_z
+  output logic [3:0]         out_z,
+  output logic               busy
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 7;
 
-  logic               valid [STAGES];
-  logic [3:0]         tag [STAGES];
+  logic       valid [STAGES];
+  logic [3:0] tag [STAGES];
 
-  always_ff @(posedge clk) begin
-    valid[0] <= in_valid;
-    tag[0]   <= in_tag;
-    for (int k = 1; k < STAGES; k++) begin
-      valid[k] <= valid[k-1];
-      tag[k]   <= tag[k-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < STAGES; k++) begin
+        valid[k] <= 1'b0;
+      end
+    end else begin
+      valid[0] <= in_valid;
+      for (int k = 1; k < STAGES; k++) begin
+        valid[k] <= valid[k-1];
+      end
     end
   end
 
-  // squares
+  always_ff @(posedge clk) begin
+    tag[0] <= in_tag;
+    for (int k = 1; k < STAGES; k++) begin
+      tag[k] <= tag[k-1];
+    end
+  end
+
+  // three multipliers shared by the stages: squares in cycle 0, t in 3, y in 4, coefficients in 6
+  logic signed [17:0] left [3];
+  logic signed [18:0] right [3];
+  logic signed [36:0] product [3];
+  logic               t_stage;
+  logic               y_stage;
+  logic               coefficient_stage;
+
+  logic               zero3;
+  logic [3:0]         z3;
+  logic [15:0]        mantissa3;
+  logic [15:0]        guess3;
+  logic [15:0]        square3;
+  logic signed [17:0] rn3;
+  logic signed [17:0] xin3;
+  logic signed [17:0] xqn3;
+  logic [15:0]        guess4;
+  logic [17:0]        y6;
+  logic signed [17:0] rn6;
+  logic signed [17:0] xin6;
+  logic signed [17:0] xqn6;
+
+  assign t_stage           = valid[2];
+  assign y_stage           = valid[3];
+  assign coefficient_stage = valid[5];
+
+  always_comb begin
+    left[0]  = 18'(in_r);
+    right[0] = 19'(in_r);
+    left[1]  = 18'(in_x_i);
+    right[1] = 19'(in_x_i);
+    left[2]  = 18'(in_x_q);
+    right[2] = 19'(in_x_q);
+    if (t_stage) begin
+      left[1]  = $signed({2'b00, mantissa3});
+      right[1] = $signed({3'b000, square3});
+    end
+    if (y_stage) begin
+      left[2]  = $signed({2'b00, guess4});
+      right[2] = $signed({2'b00, product[1][31:15]});
+    end
+    if (coefficient_stage) begin
+      left[0]  = rn6;
+      right[0] = $signed({1'b0, y6});
+      left[1]  = xin6;
+      right[1] = $signed({1'b0, y6});
+      left[2]  = xqn6;
+      right[2] = $signed({1'b0, y6});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      product[m] <= left[m] * right[m];
+    end
+  end
+
+  // power
   logic signed [15:0] r1;
   logic signed [15:0] xi1;
   logic signed [15:0] xq1;
-  logic [31:0]        square_r;
-  logic [31:0]        square_i;
-  logic [31:0]        square_q;
 
   always_ff @(posedge clk) begin
-    r1       <= in_r;
-    xi1      <= in_x_i;
-    xq1      <= in_x_q;
-    square_r <= in_r * in_r;
-    square_i <= in_x_i * in_x_i;
-    square_q <= in_x_q * in_x_q;
+    r1  <= in_r;
+    xi1 <= in_x_i;
+    xq1 <= in_x_q;
   end
 
   logic signed [15:0] r2;
@@ -54,7 +118,7 @@ module nsu_boundary (
     r2    <= r1;
     xi2   <= xi1;
     xq2   <= xq1;
-    power <= square_r + square_i + square_q;
+    power <= product[0][31:0] + product[1][31:0] + product[2][31:0];
   end
 
   // normalise and look up the seed
@@ -87,15 +151,6 @@ module nsu_boundary (
     .square (guess_square)
   );
 
-  logic               zero3;
-  logic [3:0]         z3;
-  logic [15:0]        mantissa3;
-  logic [15:0]        guess3;
-  logic [15:0]        square3;
-  logic signed [17:0] rn3;
-  logic signed [17:0] xin3;
-  logic signed [17:0] xqn3;
-
   always_ff @(posedge clk) begin
     zero3     <= (power == 32'd0);
     z3        <= shift;
@@ -107,29 +162,25 @@ module nsu_boundary (
     xqn3      <= 18'(xq2) <<< shift;
   end
 
-  // newton step
+  // newton step, t in product 1 and y in product 2
   logic               zero4;
   logic [3:0]         z4;
-  logic [15:0]        guess4;
-  logic [31:0]        t_product;
   logic signed [17:0] rn4;
   logic signed [17:0] xin4;
   logic signed [17:0] xqn4;
 
   always_ff @(posedge clk) begin
-    zero4     <= zero3;
-    z4        <= z3;
-    guess4    <= guess3;
-    t_product <= mantissa3 * square3;
-    rn4       <= rn3;
-    xin4      <= xin3;
-    xqn4      <= xqn3;
+    zero4  <= zero3;
+    z4     <= z3;
+    guess4 <= guess3;
+    rn4    <= rn3;
+    xin4   <= xin3;
+    xqn4   <= xqn3;
   end
 
   logic               zero5;
   logic [3:0]         z5;
   logic [15:0]        guess5;
-  logic [16:0]        t5;
   logic signed [17:0] rn5;
   logic signed [17:0] xin5;
   logic signed [17:0] xqn5;
@@ -138,70 +189,37 @@ module nsu_boundary (
     zero5  <= zero4;
     z5     <= z4;
     guess5 <= guess4;
-    t5     <= t_product[31:15];
     rn5    <= rn4;
     xin5   <= xin4;
     xqn5   <= xqn4;
   end
 
-  logic               zero6;
-  logic [3:0]         z6;
-  logic [15:0]        guess6;
-  logic [32:0]        y_product;
-  logic signed [17:0] rn6;
-  logic signed [17:0] xin6;
-  logic signed [17:0] xqn6;
-
-  always_ff @(posedge clk) begin
-    zero6     <= zero5;
-    z6        <= z5;
-    guess6    <= guess5;
-    y_product <= guess5 * t5;
-    rn6       <= rn5;
-    xin6      <= xin5;
-    xqn6      <= xqn5;
-  end
-
   logic [34:0] y_sum;
 
-  assign y_sum = 35'(guess6) * 35'd98304 - 35'(y_product) + 35'd32768;
+  assign y_sum = 35'(guess5) * 35'd98304 - 35'(product[2][32:0]) + 35'd32768;
 
-  logic               zero7;
-  logic [3:0]         z7;
-  logic [17:0]        y17;
-  logic signed [17:0] rn7;
-  logic signed [17:0] xin7;
-  logic signed [17:0] xqn7;
+  logic               zero6;
+  logic [3:0]         z6;
 
   always_ff @(posedge clk) begin
-    zero7 <= zero6;
-    z7    <= z6;
-    y17   <= y_sum[33:16];
-    rn7   <= rn6;
-    xin7  <= xin6;
-    xqn7  <= xqn6;
+    zero6 <= zero5;
+    z6    <= z5;
+    y6    <= y_sum[33:16];
+    rn6   <= rn5;
+    xin6  <= xin5;
+    xqn6  <= xqn5;
   end
 
   // rotation coefficients
-  logic               zero8;
-  logic [3:0]         z8;
-  logic [17:0]        y18;
-  logic signed [36:0] c_product;
-  logic signed [36:0] si_product;
-  logic signed [36:0] sq_product;
+  logic zero7;
 
   always_ff @(posedge clk) begin
-    zero8      <= zero7;
-    z8         <= z7;
-    y18        <= y17;
-    c_product  <= rn7 * $signed({1'b0, y17});
-    si_product <= xin7 * $signed({1'b0, y17});
-    sq_product <= xqn7 * $signed({1'b0, y17});
+    zero7 <= zero6;
   end
 
-  function automatic logic signed [17:0] coefficient(input logic signed [36:0] product);
+  function automatic logic signed [17:0] coefficient(input logic signed [36:0] value);
     logic signed [36:0] rounded;
-    rounded = (product + 37'sd32768) >>> 16;
+    rounded = (value + 37'sd32768) >>> 16;
     if (rounded > 37'sd32768) begin
       return 18'sd32768;
     end else if (rounded < -37'sd32768) begin
@@ -211,24 +229,32 @@ module nsu_boundary (
     end
   endfunction
 
-  // outputs hold between results, because rotations read them for up to four cycles
+  // outputs hold between results, because the rotation latches them at the start of a row
   always_ff @(posedge clk) begin
-    if (valid[STAGES-2]) begin
-      out_y1 <= y18;
-      out_z  <= z8;
-      if (zero8) begin
+    if (valid[6]) begin
+      if (zero7) begin
         out_c   <= 18'sd32768;
         out_s_i <= 18'sd0;
         out_s_q <= 18'sd0;
       end else begin
-        out_c   <= coefficient(c_product);
-        out_s_i <= coefficient(si_product);
-        out_s_q <= coefficient(sq_product);
+        out_c   <= coefficient(product[0]);
+        out_s_i <= coefficient(product[1]);
+        out_s_q <= coefficient(product[2]);
       end
     end
   end
 
-  assign out_valid = valid[STAGES-1];
-  assign out_tag   = tag[STAGES-1];
+  always_comb begin
+    busy = 1'b0;
+    for (int k = 0; k < STAGES; k++) begin
+      busy = busy || valid[k];
+    end
+  end
+
+  // the reciprocal is final two cycles ahead of the coefficients
+  assign out_valid = valid[5];
+  assign out_tag   = tag[5];
+  assign out_y1    = y6;
+  assign out_z     = z6;
 
 endmodule

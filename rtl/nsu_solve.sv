@@ -2,6 +2,7 @@ module nsu_solve (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
+  input  logic         rows_final,
   input  logic [319:0] elements,
   input  logic [71:0]  inverse_y1,
   input  logic [15:0]  inverse_z,
@@ -22,10 +23,8 @@ module nsu_solve (
   typedef enum logic [2:0] {
     IDLE,
     STEP,
-    NORMALISE,
     RECIPROCAL,
-    OUTPUT,
-    FINISH
+    OUTPUT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -35,6 +34,7 @@ module nsu_solve (
   } kind_t;
 
   state_t state;
+  logic   recip_sent;
 
   logic [2:0] step;
   logic [3:0] count;
@@ -77,6 +77,11 @@ module nsu_solve (
     end
     return value;
   endfunction
+
+  // u3 is the first step to read row 2
+  logic waiting;
+
+  assign waiting = (step == 3'd2) && !rows_final;
 
   // vectors: 18-bit mantissas, one exponent per complex element
   logic signed [17:0] u_i [4];
@@ -183,7 +188,7 @@ module nsu_solve (
   assign normal_sum = normalize(acc_i, acc_q, 12'(acc_exponent));
 
   always_comb begin
-    issue_term     = (state == STEP) && (count < 4'(terms));
+    issue_term     = (state == STEP) && (count < 4'(terms)) && !waiting;
     issue_scale    = (state == STEP) && (count == 4'(terms) + 4'd2) && inverse_ready[k];
     issue_output   = (state == OUTPUT) && (count < 4'd3);
     a_i            = 18'sd0;
@@ -344,8 +349,7 @@ module nsu_solve (
       count              <= 4'd0;
       weights            <= 128'd0;
       weights_valid      <= 1'b0;
-      recip_request      <= 1'b0;
-      recip_value        <= 16'd0;
+      recip_sent         <= 1'b0;
       reference_shift    <= 2'd0;
       reference_exponent <= 10'sd0;
       reference_y1       <= 18'd0;
@@ -404,12 +408,12 @@ module nsu_solve (
         end
 
         STEP: begin
-          if (count == 4'(terms) + 4'd2 && !inverse_ready[k]) begin
+          if (waiting || (count == 4'(terms) + 4'd2 && !inverse_ready[k])) begin
             count <= count;
           end else if (count == 4'(terms) + 4'd4) begin
             count <= 4'd0;
             if (step == 3'd6) begin
-              state <= NORMALISE;
+              state <= RECIPROCAL;
             end else begin
               step <= step + 3'd1;
             end
@@ -418,19 +422,14 @@ module nsu_solve (
           end
         end
 
-        NORMALISE: begin
-          state              <= RECIPROCAL;
-          recip_request      <= 1'b1;
-          recip_value        <= reference_value;
-          reference_shift    <= reference_bits;
-          reference_exponent <= w_exponent[0];
-        end
-
         RECIPROCAL: begin
           if (recip_accept) begin
-            recip_request <= 1'b0;
+            recip_sent         <= 1'b1;
+            reference_shift    <= reference_bits;
+            reference_exponent <= w_exponent[0];
           end
           if (recip_done) begin
+            recip_sent   <= 1'b0;
             reference_y1 <= recip_y1;
             reference_z  <= recip_z;
             state        <= OUTPUT;
@@ -439,17 +438,14 @@ module nsu_solve (
         end
 
         OUTPUT: begin
+          // the third weight is written in this cycle's last edge as well
           if (count == 4'd4) begin
-            state <= FINISH;
+            weights[15:0]  <= 16'd4096;
+            weights[31:16] <= 16'd0;
+            weights_valid  <= 1'b1;
+            state          <= IDLE;
           end
           count <= count + 4'd1;
-        end
-
-        FINISH: begin
-          weights[15:0]  <= 16'd4096;
-          weights[31:16] <= 16'd0;
-          weights_valid  <= 1'b1;
-          state          <= IDLE;
         end
 
         default: begin
@@ -466,6 +462,9 @@ module nsu_solve (
     reference_value = 16'(reference >>> reference_bits);
   end
 
-  assign busy = (state != IDLE);
+  // the reference is asked for as soon as w0 is written
+  assign recip_request = (state == RECIPROCAL) && !recip_sent;
+  assign recip_value   = reference_value;
+  assign busy          = (state != IDLE);
 
 endmodule
