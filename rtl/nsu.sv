@@ -406,8 +406,36 @@ module nsu (
   logic [31:0] loaded_low;
   logic [31:0] loaded_high;
 
-  assign loaded_low  = forgotten(read_data2[31:0], row_valid[ROW[LOW[read_word2]]], row_forget[ROW[LOW[read_word2]]]);
-  assign loaded_high = forgotten(read_data2[63:32], row_valid[ROW[HIGH[read_word2]]], row_forget[ROW[HIGH[read_word2]]]);
+  // the rows' settings are looked up a cycle early, row 0 taking those of a snapshot popped in that cycle
+  logic       row_valid_next [4];
+  logic [3:0] row_forget_next [4];
+  logic       low_apply;
+  logic       high_apply;
+  logic [3:0] low_shift;
+  logic [3:0] high_shift;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      row_valid_next[i]  = row_valid[i];
+      row_forget_next[i] = row_forget[i];
+    end
+    if (running && phase == 4'd6) begin
+      row_valid_next[0]  = popped;
+      row_forget_next[0] = read_data2[35:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid1 && read_word1 != QUEUE_WORD) begin
+      low_apply  <= row_valid_next[ROW[LOW[read_word1]]];
+      low_shift  <= row_forget_next[ROW[LOW[read_word1]]];
+      high_apply <= row_valid_next[ROW[HIGH[read_word1]]];
+      high_shift <= row_forget_next[ROW[HIGH[read_word1]]];
+    end
+  end
+
+  assign loaded_low  = forgotten(read_data2[31:0], low_apply, low_shift);
+  assign loaded_high = forgotten(read_data2[63:32], high_apply, high_shift);
 
   // rotation order: row 0 in phases 0 to 6, row 2 in 7 and 8, row 1 in 10 to 14, row 3 in 15
   logic               rotate_load;

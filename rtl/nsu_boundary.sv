@@ -41,11 +41,13 @@ module nsu_boundary (
     end
   end
 
-  // three multipliers shared by the stages: squares in cycle 0, t in 3, y in 4, coefficients in 6
+  // three multipliers shared by the stages: squares in cycle 0, y in 4, coefficients in 6
+  // each product is kept as two registered halves of the right operand, added by its reader
   logic signed [17:0] left [3];
   logic signed [18:0] right [3];
+  logic signed [27:0] product_high [3];
+  logic signed [27:0] product_low [3];
   logic signed [36:0] product [3];
-  logic               t_stage;
   logic               y_stage;
   logic               coefficient_stage;
 
@@ -54,16 +56,17 @@ module nsu_boundary (
   logic [15:0]        mantissa3;
   logic [15:0]        guess3;
   logic [15:0]        square3;
+  logic [20:0]        scaled3;
   logic signed [17:0] rn3;
   logic signed [17:0] xin3;
   logic signed [17:0] xqn3;
   logic [15:0]        guess4;
+  logic [16:0]        t4;
   logic [17:0]        y6;
   logic signed [17:0] rn6;
   logic signed [17:0] xin6;
   logic signed [17:0] xqn6;
 
-  assign t_stage           = valid[2];
   assign y_stage           = valid[3];
   assign coefficient_stage = valid[5];
 
@@ -74,13 +77,9 @@ module nsu_boundary (
     right[1] = 19'(in_x_i);
     left[2]  = 18'(in_x_q);
     right[2] = 19'(in_x_q);
-    if (t_stage) begin
-      left[1]  = $signed({2'b00, mantissa3});
-      right[1] = $signed({3'b000, square3});
-    end
     if (y_stage) begin
       left[2]  = $signed({2'b00, guess4});
-      right[2] = $signed({2'b00, product[1][31:15]});
+      right[2] = $signed({2'b00, t4});
     end
     if (coefficient_stage) begin
       left[0]  = rn6;
@@ -94,7 +93,14 @@ module nsu_boundary (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
-      product[m] <= left[m] * right[m];
+      product_high[m] <= left[m] * $signed(right[m][18:9]);
+      product_low[m]  <= left[m] * $signed({1'b0, right[m][8:0]});
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      product[m] = (37'(product_high[m]) <<< 9) + 37'(product_low[m]);
     end
   end
 
@@ -127,6 +133,7 @@ module nsu_boundary (
   logic [31:0] normal;
   logic [15:0] guess;
   logic [15:0] guess_square;
+  logic [20:0] guess_scaled;
 
   // a zero power takes the reciprocal of 1
   logic [31:0] power_floor;
@@ -148,7 +155,8 @@ module nsu_boundary (
   nsu_rsqrt_table u_table (
     .index  (normal[31:25]),
     .guess  (guess),
-    .square (guess_square)
+    .square (guess_square),
+    .scaled (guess_scaled)
   );
 
   always_ff @(posedge clk) begin
@@ -157,12 +165,17 @@ module nsu_boundary (
     mantissa3 <= normal[31:16];
     guess3    <= guess;
     square3   <= guess_square;
+    scaled3   <= guess_scaled;
     rn3       <= 18'(r2) <<< shift;
     xin3      <= 18'(xi2) <<< shift;
     xqn3      <= 18'(xq2) <<< shift;
   end
 
-  // newton step, t in product 1 and y in product 2
+  // newton step, t = (n * q) >> 15 with the top seven bits of n times q from the table
+  logic [32:0] t_sum;
+
+  assign t_sum = {3'd0, scaled3, 9'd0} + 33'(mantissa3[8:0]) * 33'(square3);
+
   logic               zero4;
   logic [3:0]         z4;
   logic signed [17:0] rn4;
@@ -173,6 +186,7 @@ module nsu_boundary (
     zero4  <= zero3;
     z4     <= z3;
     guess4 <= guess3;
+    t4     <= t_sum[31:15];
     rn4    <= rn3;
     xin4   <= xin3;
     xqn4   <= xqn3;

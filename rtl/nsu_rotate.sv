@@ -23,10 +23,6 @@ module nsu_rotate (
   logic signed [17:0] op_c;
   logic signed [17:0] op_s_i;
   logic signed [17:0] op_s_q;
-  logic signed [15:0] op_r_i;
-  logic signed [15:0] op_r_q;
-  logic signed [15:0] op_x_i;
-  logic signed [15:0] op_x_q;
   logic [3:0]         op_element;
   logic               op_diagonal;
   logic               first;
@@ -46,10 +42,6 @@ module nsu_rotate (
     if (load) begin
       op_element  <= load_element;
       op_diagonal <= load_diagonal;
-      op_r_i      <= r_i;
-      op_r_q      <= r_q;
-      op_x_i      <= x_i;
-      op_x_q      <= x_q;
     end
     if (load && load_coefficients) begin
       op_c   <= c;
@@ -58,21 +50,49 @@ module nsu_rotate (
     end
   end
 
-  // six products a cycle: r' in the first cycle, x' in the second
+  // r and x swap places for the second cycle, so the multipliers see registers only
   logic signed [15:0] data_i;
   logic signed [15:0] data_q;
   logic signed [15:0] other_i;
   logic signed [15:0] other_q;
 
-  assign data_i  = second ? op_x_i : op_r_i;
-  assign data_q  = second ? op_x_q : op_r_q;
-  assign other_i = second ? op_r_i : op_x_i;
-  assign other_q = second ? op_r_q : op_x_q;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      data_i  <= r_i;
+      data_q  <= r_q;
+      other_i <= x_i;
+      other_q <= x_q;
+    end else if (first) begin
+      data_i  <= other_i;
+      data_q  <= other_q;
+      other_i <= data_i;
+      other_q <= data_q;
+    end
+  end
 
-  logic signed [33:0] product [6];
+  // six products a cycle, each as two registered halves of the 16-bit operand
+  logic signed [17:0] left  [6];
+  logic signed [15:0] right [6];
+  logic signed [25:0] product_high [6];
+  logic signed [26:0] product_low  [6];
   logic               product_valid;
   logic               product_second;
   logic [3:0]         product_element;
+
+  always_comb begin
+    left[0]  = op_c;
+    right[0] = data_i;
+    left[1]  = op_c;
+    right[1] = data_q;
+    left[2]  = op_s_i;
+    right[2] = other_i;
+    left[3]  = op_s_q;
+    right[3] = other_q;
+    left[4]  = op_s_i;
+    right[4] = other_q;
+    left[5]  = op_s_q;
+    right[5] = other_i;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,12 +105,18 @@ module nsu_rotate (
   always_ff @(posedge clk) begin
     product_second  <= second;
     product_element <= op_element;
-    product[0]      <= op_c * data_i;
-    product[1]      <= op_c * data_q;
-    product[2]      <= op_s_i * other_i;
-    product[3]      <= op_s_q * other_q;
-    product[4]      <= op_s_i * other_q;
-    product[5]      <= op_s_q * other_i;
+    for (int m = 0; m < 6; m++) begin
+      product_high[m] <= left[m] * $signed(right[m][15:8]);
+      product_low[m]  <= left[m] * $signed({1'b0, right[m][7:0]});
+    end
+  end
+
+  logic signed [35:0] product [6];
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      product[m] = (36'(product_high[m]) <<< 8) + 36'(product_low[m]);
+    end
   end
 
   // sums, rounding and saturation, registered by the caller

@@ -127,7 +127,8 @@ module nsu_solve (
       shifted_q = value_q <<< (-shift);
     end
     sum = 13'(exponent) + 13'(shift);
-    if (shifted_i[17:0] == 18'd0 && shifted_q[17:0] == 18'd0) begin
+    // the mantissa is zero only for a zero value, so the test does not wait for the shift
+    if (value_i == 40'sd0 && value_q == 40'sd0) begin
       result = ZERO_EXPONENT;
     end else if (sum > 13'sd511) begin
       result = 10'sd511;
@@ -172,6 +173,8 @@ module nsu_solve (
   logic               subtract;
   logic [5:0]         issue_shift;
   logic signed [11:0] issue_exponent;
+  // the reciprocal's exponent is added a stage later, off the path through the normalizer
+  logic signed [11:0] issue_adjust;
   logic [1:0]         out_index;
   logic [1:0]         reference_shift;
   logic signed [9:0]  reference_exponent;
@@ -199,6 +202,7 @@ module nsu_solve (
     subtract       = 1'b1;
     issue_shift    = 6'd0;
     issue_exponent = 12'sd0;
+    issue_adjust   = 12'sd0;
     distance       = 11'sd0;
     output_shift   = 12'sd0;
     if (issue_term) begin
@@ -227,7 +231,8 @@ module nsu_solve (
       a_i            = $signed({1'b0, inverse_y1[18*k +: 17]});
       b_i            = normal_sum[17:0];
       b_q            = normal_sum[35:18];
-      issue_exponent = 12'($signed(normal_sum[45:36])) + 12'($signed({1'b0, inverse_z[4*k +: 4]})) - 12'sd31;
+      issue_exponent = 12'($signed(normal_sum[45:36]));
+      issue_adjust   = 12'($signed({1'b0, inverse_z[4*k +: 4]})) - 12'sd31;
     end else if (issue_output) begin
       a_i          = $signed({1'b0, reference_y1[16:0]});
       b_i          = w_i[out_index + 2'd1];
@@ -252,6 +257,7 @@ module nsu_solve (
   logic               op_forward1;
   logic [5:0]         op_shift1;
   logic signed [11:0] op_exponent1;
+  logic signed [11:0] op_adjust1;
   logic signed [9:0]  op_top1;
   logic signed [17:0] a_i1;
   logic signed [17:0] a_q1;
@@ -290,6 +296,7 @@ module nsu_solve (
     op_forward1  <= forward;
     op_shift1    <= issue_shift;
     op_exponent1 <= issue_exponent;
+    op_adjust1   <= issue_adjust;
     op_top1      <= top;
     a_i1         <= a_i;
     a_q1         <= a_q;
@@ -301,7 +308,7 @@ module nsu_solve (
     op_dest2     <= op_dest1;
     op_forward2  <= op_forward1;
     op_shift2    <= op_shift1;
-    op_exponent2 <= op_exponent1;
+    op_exponent2 <= op_exponent1 + op_adjust1;
     op_top2      <= op_top1;
     p_ii         <= a_i1 * b_i1;
     p_qq         <= a_q1 * b_q1;
