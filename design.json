@@ -92,6 +92,10 @@
   "bench": {
     "top": "hamburg_acq_tb",
     "files": [
+      "tb/acq_bench_pkg.sv",
+      "tb/lane_driver.sv",
+      "tb/ahb_master.sv",
+      "tb/phy_monitor.sv",
       "tb/hamburg_acq_tb.sv"
     ],
     "inc": [],

@@ -378,7 +378,7 @@ module lanes_tb;
     end
   end
 
-  // helpers
+  // common tasks
   function automatic int latest_word();
     int lowest;
     lowest = next_word[0];
