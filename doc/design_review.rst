@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, and every finding was
+shown with a failing case. Findings 1 to 10 come from the first review and
+11 to 16 from the review of the revised plan. All sixteen fixes are part of
+*Hamburg-ACQ specification*. Testbench runs are named by their ``+test``
+name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The search held markers without limit. With one lane 2 words ahead,
+       the other lanes overwrote their held markers while it waited for its
+       next marker, and the occupancy wrapped.
+     - serious
+     - A marker is held for at most 5 core cycles, or until a holding lane
+       reaches an occupancy of 6, then every held marker is discarded and
+       the search waits for the next symbol.
+     - ``search``
+   * - 2
+     - The buffer depth budget left out the lane phase. At 3 words of skew
+       the earliest word waited 57 ns and filled all 8 entries.
+     - serious
+     - Budget stated with the phase term, pointer path held to 1 ns, no
+       register between the write pointer and the pop.
+     - ``phases``, Gray bus report on the routed design at both corners
+   * - 3
+     - At 24 and 25 lag units the 508 lags ended at 2,100 and 2,101 cycles,
+       with nothing left for the pipelines. The first symbol of the next
+       window had been counted as free read cycles, but it ends before the
+       weights are ready.
+     - serious
+     - Pass 0 takes each beamformed word as it is written, later passes
+       start their units one word apart, and the first-symbol claim is
+       dropped.
+     - ``workload`` (``lag_cycles``), simulations at 24 and 32 units kept
+       with the run records
+   * - 4
+     - A reset on one side of the toggle handshake made a false edge after
+       an odd number of transfers, and the core loaded defaults.
+     - serious
+     - Level request and acknowledge. The core requests a full copy after
+       its own reset.
+     - ``handshake``, ``hclk_reset``, ``reset_min``
+   * - 5
+     - A lane reset cleared the Gray write pointer asynchronously, which
+       could be captured as a wrong count: a word popped twice or a false
+       overrun.
+     - serious
+     - A lane reset leaves the pointer. The core treats the lane as empty
+       and takes the synchronized pointer as its read pointer.
+     - ``gray``
+   * - 6
+     - The factor started from unreset SRAM. Weights and reports stayed
+       unknown in simulation, and old contents persisted in silicon.
+     - serious
+     - After a core reset the unit writes δ·I into the factor and empties
+       its queue before the first snapshot.
+     - ``core_reset``, four-state reset simulation with X-filled SRAM
+       models
+   * - 7
+     - Followpins and the via stacks of the TopMetal1 straps were drawn
+       inside the keep-out.
+     - serious
+     - No rows in the keep-out, and no followpin, Metal5 strap or via below
+       TopMetal1 there.
+     - floorplan check on the routed design, seen to fail once on a layout
+       with a shape in the keep-out
+   * - 8
+     - Snapshots can be 15 words apart, not 16. The mean spacing and the
+       queue drain time were wrong.
+     - minor
+     - Every snapshot passes through the queue. Spacing 17.81 cycles and
+       drain 1,575 cycles corrected.
+     - ``workload`` (queue never overflows, ``QUEUE`` peak recorded)
+   * - 9
+     - The output macro on the correlator's gated clock lost the
+       beamformer's writes while the correlator was idle.
+     - minor
+     - The macro and the beamformer's write port stay on the free-running
+       core clock.
+     - ``workload``, ``jammer`` (every window's report checked against the
+       model)
+   * - 10
+     - Utilization was counted over the core less the keep-out, unlike
+       sign-off.
+     - minor
+     - Counted as sign-off counts it, on the routed design. The outline is
+       set from it at RTL freeze.
+     - floorplan check on the routed design, compared with sign-off's
+       utilization
+   * - 11
+     - The snapshot x was rotated into R instead of x\ :sup:`H`. The
+       weights then doubled a jammer with 90 degrees between antennas.
+     - serious
+     - The conjugated snapshot is rotated in, and the beamformer applies
+       conj(w\ :sub:`a`).
+     - ``jammer``
+   * - 12
+     - An hclk reset during a configuration transfer left a mix of old and
+       default settings in the core.
+     - serious
+     - Holding registers without reset, loaded one cycle before the request
+       rises and only while request and acknowledge are both low, in both
+       directions. A transfer in flight may complete.
+     - ``reset_min``, ``hclk_reset``, ``handshake``
+   * - 13
+     - A loss of lock inside a window had no defined effect on the units.
+     - serious
+     - Every unit abandons the open window, counts restart at the next lock
+       in the same half, and a finished window completes.
+     - ``lane_reset``, ``search``
+   * - 14
+     - Overrun flagged above an occupancy of 8 missed overruns of one or two
+       words, because the synchronized pointer lags the write.
+     - serious
+     - Overrun flagged at a synchronized occupancy of 7 or more, which
+       normal operation never reaches.
+     - ``overrun``
+   * - 15
+     - The factor was set to δ·I before the programmed ``DELTA`` reached the
+       core.
+     - minor
+     - After a core reset the full configuration copy completes first, then
+       δ·I is written, then snapshots are taken.
+     - ``core_reset`` with a non-default ``DELTA``
+   * - 16
+     - Capture between clock domains is timed in no mode, so a capture
+       pulse on all clocks at once can fail on silicon.
+     - minor
+     - None in the block, which cannot order the test clocks. The chip level
+       pulses one clock domain at a time in capture (*Hamburg-ACQ
+       integration notes*, section *Scan capture*).
+     - none in the block

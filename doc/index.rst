@@ -1,0 +1,10 @@
+Hamburg-ACQ
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   integration
+   design_review

@@ -1,0 +1,1161 @@
+Hamburg-ACQ specification
+=========================
+
+Hamburg-ACQ finds the HRP preamble in the four antenna streams of a UWB
+anchor radio. Four ADC lanes deliver samples, which are aligned on the symbol
+marker and summed by phase over windows of 16 symbols. At the end of each
+window a power-inversion beamformer combines the four antennas into one
+stream, and a correlator tests all 508 lags of that stream against the
+preamble code. When the correlation peak crosses a threshold, a detection
+report is sent to the PHY controller. Configuration and readback use
+AHB-Lite. The block is hardened flat on IHP SG13G2 as one level,
+``hamburg_acq``, with ten SRAM macros.
+
+Ports, the lane word, the report and the register map are specified in
+*Hamburg-ACQ interface*. The bit-exact reference model implements the
+arithmetic given here.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - lane word
+     - 34 bits
+     - four samples of 4-bit I and Q, marker, valid
+   * - lane word rate
+     - 124.8 MHz
+     - 499.2 Msps per antenna, four samples a word
+   * - symbol
+     - 508 samples, 127 words
+     - length-127 ternary code at 64 MHz PRF, four samples a chip
+   * - window
+     - 16 symbols, 2,032 words, 16.282 µs
+     - 2,032 words at 124.8 MHz
+   * - window in core cycles
+     - 2,279.5
+     - 16.282 µs at 140 MHz
+   * - spare core cycles a window
+     - 247.5 (10.86%)
+     - 2,279.5 - 2,032, because the core outruns the lanes
+   * - accumulator word
+     - 256 bits
+     - 4 phases × 4 antennas × 8-bit I and Q
+   * - accumulator range
+     - -128 to 112
+     - 16 samples of -8 to 7, so 8 bits never overflow
+   * - snapshots a window
+     - 128
+     - 8 a symbol, 16 words apart
+   * - factor R
+     - 10 elements in 5 words of 64 bits
+     - 4 × 4 upper triangular, two 32-bit elements a word
+   * - beamformed word
+     - 56 bits
+     - 4 phases × 7-bit I and Q
+   * - correlation sum
+     - 14 bits
+     - 127 products of 7-bit samples, at most 127 × 64 = 8,128
+   * - peak magnitude
+     - 15 bits
+     - \|I\| + \|Q\| of two 14-bit sums
+   * - correlator passes
+     - P = ceil(127 / T)
+     - T lag units (``CORR_TAPS``), planned 28, accepted 24 to 32
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - ``core_clk``
+     - 7.142 ns (140 MHz)
+     - chip synthesizer
+     - alignment, accumulator, null-steering unit, beamformer, correlator,
+       report, core side of every crossing
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 8.012 ns (124.8 MHz)
+     - forwarded by each ADC
+     - input capture and write side of that lane's buffer
+   * - ``hclk``
+     - 14.285 ns (70 MHz)
+     - fabric
+     - AHB-Lite slave and register file
+
+The lane clocks share a reference but have unknown, wandering phase. All five
+clocks are treated as mutually asynchronous.
+
+The block has two modes. In the functional mode ``func`` every clock runs at
+its own period. In the mode ``shift`` every clock port is driven by the test
+clock at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1 and every
+flip-flop shifts.
+
+Clock gates stop the correlator's lag units and code register and the
+null-steering unit's arithmetic while they are idle. The 256x64 macro, the
+beamformer's write port, the 64x64 macro and the snapshot queue stay on the
+free-running core clock, because they are written while the gated logic is
+idle.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 25 33
+
+   * - Unit
+     - Clock
+     - Storage
+     - Function
+   * - ``lane_rx`` (4)
+     - ``lane_clk<k>``, ``core_clk``
+     - 8 × 33 flip-flops each
+     - capture, elastic buffer with 4-bit Gray pointers
+   * - ``lane_align``
+     - ``core_clk``
+     - none
+     - marker search, lock, common pop, overrun detection
+   * - ``accumulator``
+     - ``core_clk``
+     - 8 × RM_IHPSG13_2P_256x32
+     - read-add-write by phase in ping-pong halves
+   * - ``nsu``
+     - ``core_clk``, gated
+     - RM_IHPSG13_1P_64x64
+     - Givens update of the factor, weights at each window end
+   * - ``beamformer``
+     - ``core_clk``
+     - registers
+     - combines the finished half into one stream
+   * - ``correlator``
+     - ``core_clk``, gated
+     - RM_IHPSG13_1P_256x64
+     - 508 lags, peak, threshold, report
+   * - ``core_regs``
+     - ``core_clk``
+     - registers
+     - core copies of the settings, status towards hclk
+   * - ``ahb_regs``
+     - ``hclk``
+     - registers
+     - AHB-Lite slave, register file
+
+Lane receivers
+~~~~~~~~~~~~~~
+
+Each lane registers its pin word on ``lane_clk<k>`` and, when the valid bit
+is set, writes marker and data (33 bits) into an 8-entry buffer at the low
+three bits of its write pointer. Only the valid bit of the capture register
+has a reset. The write pointer exists only as a 4-bit Gray count in its own
+register, so a reset that asserts at a clock edge can disturb only the one
+bit about to toggle. The pointer crosses to ``core_clk`` through a two-flop
+synchronizer placed beside that register. The entries cross as held data,
+read through a multiplexer on the core's read index and qualified by the
+synchronized pointer. The core's occupancy of a lane is the binary value of
+the synchronized pointer minus the read pointer, modulo 16.
+
+Buffer depth
+~~~~~~~~~~~~
+
+The depth of eight follows from the time an entry must wait. Lanes are up to
+3 words apart, and their clock phases add up to one more word, so the
+earliest lane writes a word up to 32.0 ns before the latest lane writes the
+same word. The latest lane's word is popped at most 22.4 ns after its write.
+This allows 1 ns for the pointer path, one core cycle for the first
+synchronizer stage to capture it, which covers metastability, one for the
+second stage and one for the pop. The earliest lane's entry is therefore read
+at most 54.4 ns after its write and is rewritten 8 × 8.012 = 64.1 ns after
+it, which leaves 9.7 ns. At the 3.5 ns limit of the pointer path the margin
+is 7.2 ns. One more register between the write pointer and the pop would
+use up that margin, so none may be added.
+
+Alignment
+~~~~~~~~~
+
+While unlocked, the alignment searches. A lane whose head holds no marker
+pops that word alone and discards it. A lane whose head holds a marker keeps
+it. When all four heads show a marker, the core locks and pops all four as
+word 0 of symbol 0 of a new window. The lock must come within 5 core cycles
+of the first marker showing, so a marker waits at most 6 cycles at its head.
+Markers up to 4 words apart become visible within that time, because all
+lanes pass the same synchronizer pipeline on one core clock. Every held
+marker is discarded, and the search continues at the next symbol, when the
+time runs out or when a lane that holds a marker reaches a synchronized
+occupancy of 6. The second rule keeps a search that starts with the backlog
+of full skew from overwriting a held entry. Words discarded during the
+search are not lost samples.
+
+While locked, all four lanes are popped together in each cycle in which all
+four are non-empty. The word index counts 0 to 126 and the symbol index 0 to
+15. A marker must be on all four heads when the word index is 0 and on none
+otherwise. Any other pattern drops the lock.
+
+While locked, a synchronized occupancy of 7 or more on any lane is an
+overrun. In normal traffic the occupancy reaches at most 5, and 6 for a few
+cycles after a lock, so the level has a margin of one word. An overrun
+counts one event in ``LOST``, drops the lock and abandons the open window.
+
+The search is allowed only while ``acquire`` is high, that is when the core
+has its configuration (``CONFIGURED``), the null-steering unit is ready,
+``CTRL.ENABLE`` is 1 and ``phy_enable`` is 1. While ``acquire`` is low the
+core pops and discards every word that arrives, so a lane never overruns,
+and it stays unlocked. In a cycle in which ``phy_restart`` is high no lane
+is popped at all.
+
+Accumulator
+~~~~~~~~~~~
+
+The accumulator sums each antenna's sample at each of the 508 positions of
+the symbol over the 16 symbols of a window. The address is {half, word index}
+with a 7-bit word index. Macro 2a + c holds antenna a, with phase 2c in bits
+15 to 0 and phase 2c + 1 in bits 31 to 16, each as 8-bit I above 8-bit Q.
+Port A reads and port B writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - port A read of the word at {half, word index}
+   * - 1
+     - read data registered beside the macro (available 5.3 ns into the
+       cycle at the slow corner)
+   * - 2
+     - sign-extended samples added to the registered data
+   * - 3
+     - port B write of the sum
+
+In symbol 0 the sign-extended samples are written without a read, which
+clears the half. The same address returns only 127 words later, so no
+forwarding is needed. The half toggles after word 126 of symbol 15, and
+``window_done`` pulses with the half that finished (``done_half``). An
+abandoned window keeps its half, so consecutive finished windows always use
+alternate halves.
+
+Port A is shared with the beamformer. Read-add-write has priority, and the
+beamformer's read is issued in any cycle in which read-add-write does not
+read, which includes every cycle of symbol 0 and every spare cycle. Its data
+(the eight macro words, antenna a and phase p in bits 64a + 16p + 15 to
+64a + 16p) is valid two cycles after the grant. The beamformer reads only
+the finished half, and read-add-write writes that half again only after a
+full window of 2,032 words, by which time the beamformer has finished.
+
+Null-steering unit
+~~~~~~~~~~~~~~~~~~
+
+A snapshot is sample 0 (bits 7 to 0) of words 0, 16, 32 to 112 of every
+symbol, from all four antennas. Snapshots are 16 words apart within a symbol
+and 15 words apart from word 112 to the next word 0, so two snapshots can be
+popped 15 core cycles apart. Every snapshot therefore passes through a
+16-entry queue in the 64x64 macro. A queue entry holds the four samples in
+bits 31 to 0, the ``FORGET`` value current when the snapshot was taken in
+bits 35 to 32, and in bit 36 the tag of the window's last snapshot (word 112
+of symbol 15).
+
+The factor R is 4 × 4 upper triangular with a real diagonal. Each element
+holds 16-bit two's complement I and Q with 5 fractional bits (R format, 32 is
+1.0). The unit maintains Φ = R\ :sup:`H` R so that
+
+    Φ := λ\ :sup:`2` Φ + x x\ :sup:`H`,  λ = 1 - 2\ :sup:`-f`
+
+where x is the snapshot and f is ``FORGET``. The memory of the factor is
+about 2\ :sup:`f-1` snapshots, so f = 8 spans one window. A sample (I, Q)
+enters as (32·I, -32·Q), the conjugate, so that x\ :sup:`H` is rotated in.
+Rotating x instead would give weights that reinforce a jammer instead of
+nulling it.
+
+Update
+^^^^^^
+
+For each snapshot, row i = 0 to 3 in turn first forgets every element of
+the row and then rotates the row. Forgetting is
+r := r - ((r + h) >>> f) for I and Q separately, with
+h = 2\ :sup:`f-1` (0 for f = 0), an arithmetic shift and a 17-bit
+intermediate. The decrement is rounded, because the truncated form leaves
+every positive element below 2\ :sup:`f` LSB unchanged and keeps stale
+off-diagonal terms at large f.
+
+The boundary of row i takes the forgotten diagonal r and the remainder
+x\ :sub:`i` and computes the coefficients:
+
+#. p = r\ :sup:`2` + x\ :sub:`I`\ :sup:`2` + x\ :sub:`Q`\ :sup:`2`, 32 bits
+   unsigned, and p' = max(p, 1).
+#. z = lzc32(p') div 2 and n = p' << 2z, so that n lies in
+   [2\ :sup:`30`, 2\ :sup:`32`).
+#. A seed table indexed by n[31:25] (32 to 127) holds
+   g = (isqrt(2\ :sup:`40` div (2·index + 1)) + 1) >> 1 and
+   q = (g\ :sup:`2` + 2\ :sup:`15`) >> 16.
+#. One Newton step gives t = (n[31:16]·q) >> 15 and
+   y = (3·2\ :sup:`15`·g - g·t + 2\ :sup:`15`) >> 16, so that
+   p'\ :sup:`-1/2` = y·2\ :sup:`z-31`.
+#. If p = 0, then c = 32768 and s = 0. Otherwise
+   c = clamp((r·2\ :sup:`z`·y + 2\ :sup:`15`) >>> 16) and
+   s = clamp((x·2\ :sup:`z`·y + 2\ :sup:`15`) >>> 16) per component,
+   clamped to ±32768 (17 bits signed, 15 fractional bits).
+
+The pair (y, z) of a row's latest update is kept as the reciprocal of that
+row's new diagonal for the solve, so a zero diagonal counts as 1 LSB. Every
+element of the row, the diagonal included, is then rotated as
+r' = c·r + conj(s)·x and x' = c·x - s·r. Each of the four real sums of
+three products is rounded as (sum + 2\ :sup:`14`) >>> 15 and saturated to 16
+bits. The diagonal keeps only its real part, and the remainders x' of the
+columns j > i pass to row i + 1.
+
+Schedule
+^^^^^^^^
+
+The unit runs a 16-cycle slot, and in every slot row i works on snapshot
+n - i. The rotation has six multipliers. Each cycle forms either the three
+sums of r' (c·r and s·x) or those of x' (c·x and s·r) from the same
+operands, so an off-diagonal element takes two cycles and a diagonal
+element, whose x' is discarded, takes one. The ten elements fill the slot
+exactly (4 + 6 × 2 = 16 cycles). The boundary shares three multipliers
+between the squares, y and the coefficients, and t has a 9 × 16-bit
+multiplier of its own, because the seed table also holds index·q. The
+reciprocal leaves the boundary after 6 cycles and the coefficients after 8.
+Every multiplier registers two partial products, which the next stage adds,
+so no product has to finish in the cycle of its operands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Phase
+     - Rotation load
+     - Boundary start
+     - Row takes snapshot
+     - Macro
+   * - 0
+     - r01
+     -
+     -
+     - queue write
+   * - 1
+     -
+     -
+     -
+     - write W3
+   * - 2
+     - r02
+     -
+     -
+     - read W3
+   * - 3
+     -
+     -
+     -
+     - write W0
+   * - 4
+     - r03
+     -
+     -
+     - queue pop
+   * - 5
+     -
+     -
+     -
+     - read W0
+   * - 6
+     - r22
+     - row 3
+     - row 0
+     - queue write
+   * - 7
+     - r23
+     - row 0
+     - row 2
+     - queue write
+   * - 8
+     -
+     -
+     -
+     - queue write
+   * - 9
+     - r11
+     -
+     -
+     - queue write
+   * - 10
+     - r12
+     -
+     -
+     - write W4
+   * - 11
+     -
+     -
+     -
+     - read W4
+   * - 12
+     - r13
+     -
+     - row 1
+     - write W1
+   * - 13
+     -
+     -
+     -
+     - read W1
+   * - 14
+     - r33
+     - row 2
+     - row 3
+     - write W2
+   * - 15
+     - r00
+     - row 1
+     -
+     - read W2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Word
+     - Address
+     - Bits 63:32
+     - Bits 31:0
+   * - W0
+     - 0
+     - r01
+     - r00
+   * - W1
+     - 1
+     - r11
+     - r02
+   * - W2
+     - 2
+     - r12
+     - r03
+   * - W3
+     - 3
+     - r33
+     - r13
+   * - W4
+     - 4
+     - r23
+     - r22
+   * - queue
+     - 32 to 47
+     - unused
+     - entry (bits 36:0)
+
+An element is stored as {Q, I}. Every macro access has its own phase, so no
+two accesses ever contend. Every word is written 15 cycles or less after it
+is read and read again one or two cycles after its write, and writes of R
+use the bit mask, so only the elements rotated in the slot are written. A
+row hands its snapshot on in phase 4 (row 0), 12 (row 1) and 7 (row 2). A
+snapshot waits in a register for the next queue-write phase. The queue
+absorbs one snapshot a slot, against a mean arrival of one every
+2,279.5 / 128 = 17.81 cycles.
+
+The arithmetic clock (boundary, rotation and solve) runs while a row holds a
+snapshot, a snapshot is popped or the solve is busy, and for 3 cycles after
+that. It stops after every solve and whenever the queue runs empty.
+
+Solve
+^^^^^
+
+When the tagged snapshot is popped, the queue stops until the weights are
+out. The solve starts in phase 15 of the slot in which row 1 rotates that
+snapshot, because u\ :sub:`1` and u\ :sub:`2` need nothing of row 2 but its
+reciprocal. The step for u\ :sub:`3` waits until row 2 has rotated the
+snapshot, in phase 10 of the next slot, and each scaling waits for the
+reciprocal of its row. The latency is set by the reciprocal of row 3, about
+90 cycles after the pop of the tagged snapshot, and the 45 cycles of the
+back substitution that follow it. The reference reciprocal is requested in
+the cycle after w\ :sub:`0` is formed, while all four rows are empty, and
+``weights_valid`` rises with the last weight. The solve computes
+
+    w = R\ :sup:`-1` R\ :sup:`-H` e\ :sub:`0`
+
+in floating point. A vector element is a complex pair of 18-bit signed
+mantissas with one 10-bit exponent, value m·2\ :sup:`e`:
+
+* Normalizing v with exponent e takes L = max(len(v\ :sub:`I`),
+  len(v\ :sub:`Q`)), where len(v) is the bit length of v for v ≥ 0 and of
+  ~v otherwise, and shifts both parts arithmetically by L - 17, so that the
+  larger part has its top bit at bit 16. The exponent becomes e + L - 17,
+  saturated to ±511, and a zero mantissa gets -512.
+* A sum of terms a·m·2\ :sup:`e`, with a complex 18-bit multiplier operand
+  a, is formed at the largest exponent E of its terms. Each exact product
+  a·m is shifted right by min(E - e, 40) before it is added in a 40-bit
+  accumulator, and the sum has exponent E.
+* Scaling a sum S by the reciprocal of row k normalizes S to (m, e),
+  multiplies m by y and normalizes the product with exponent e + z - 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Operation
+   * - forward
+     - u\ :sub:`0` = 2\ :sup:`14` with exponent 0, then for k = 1, 2, 3
+       u\ :sub:`k` = scale(-Σ\ :sub:`j<k` conj(r\ :sub:`jk`)·u\ :sub:`j`,
+       row k)
+   * - back
+     - for k = 3, 2, 1, 0 w\ :sub:`k` = scale(2\ :sup:`16`·u\ :sub:`k` -
+       Σ\ :sub:`j>k` r\ :sub:`kj`·w\ :sub:`j`, row k)
+   * - reference
+     - d = max(m, 1) for the I mantissa m of w\ :sub:`0`,
+       h = max(0, bitlength(d) - 15), (y, z) the boundary's reciprocal of
+       d >> h, and e\ :sub:`0` the exponent of w\ :sub:`0`
+   * - output
+     - weight\ :sub:`a` = sat16((m\ :sub:`a`·y + ⌊2\ :sup:`s`/2⌋) >>> s)
+       for each part, with s = clamp(19 + h - z + e\ :sub:`0` -
+       e\ :sub:`a`, 0, 40), for a = 1 to 3, and weight\ :sub:`0` = 4096 + 0j
+
+The weights are Q3.12 (4096 is 1.0), 16-bit I and Q, with
+w\ :sub:`0` = 1. They are ready, and ``weights_valid`` pulses, within 160
+core cycles of the pop of the last snapshot, and the four weights change
+together in that cycle. At most ten snapshots are queued by then. They drain
+at 1/16 - 1/17.81 snapshots a cycle and are absorbed about 1,575 cycles
+later, near cycle 1,720 of the next window and 540 cycles before its last
+snapshot, so the queue never holds more than 16.
+
+Against a double-precision solve of the exactly weighted covariance, the
+reference model's null on a jammer (amplitude 5, steering vector
+(1, j, -1, -j), noise 0.7 a component, 4-bit samples) is within 0.5 dB for
+f up to 6 and between -32 and -39 dB for f from 8 to 12, where double
+precision reaches -42 to -45 dB. The remaining loss comes from the 16-bit
+factor and from the Newton step, which errs low by up to about
+2\ :sup:`-14` and so raises the gain of each rotation slightly over the
+forgetting time.
+
+Start and abandon
+^^^^^^^^^^^^^^^^^
+
+After a core reset the unit waits for the first configuration copy, writes
+δ·I into R with the copied ``DELTA``, empties its queue and only then
+reports ready. The macro has no reset, so this is the only start value of
+R. The positive diagonal also keeps the solve from dividing by zero when an
+antenna is silent.
+
+When a window is abandoned, R keeps what it has absorbed and the snapshot
+count restarts with the new window. Weights solved for a window that was
+abandoned after its last snapshot are shown in the readback but never used
+by the beamformer.
+
+Beamformer
+~~~~~~~~~~
+
+The beamformer starts on a finished window once both ``window_done`` and the
+following ``weights_valid`` have occurred. A ``weights_valid`` with no window
+waiting is ignored. ``SHIFT`` is sampled at the start. The beamformer reads
+the finished half over accumulator port A, word 0 to 126, and forms for each
+phase p
+
+    Y = Σ\ :sub:`a` conj(w\ :sub:`a`) · acc\ :sub:`a`\ [p]
+
+which is exact in 27 bits (\|Y\| ≤ 2\ :sup:`25`). Each component is
+rounded and saturated as
+
+    y = sat(( Y + 2\ :sup:`s-1` ) >>> s)
+
+with s = ``SHIFT`` (no rounding term when s = 0), an arithmetic shift and
+saturation to -64 to 63. Rounding therefore goes half up, so that with
+s = 12 the sum -2048 gives 0 and the sum 2048 gives 1. Four complex
+multipliers, one for each antenna, handle one phase a cycle, so a word takes
+four cycles and the beamformer requests at most one read every four cycles.
+Each finished 56-bit word, phase p I in bits 14p + 13 to 14p + 7 and Q in
+bits 14p + 6 to 14p, is written into the window's half of the 256x64 macro
+at {half, word index} and also goes to the correlator's first pass.
+
+Correlator and peak detector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code has 127 ternary chips c\ :sub:`m`, chip m at sample 4m of the
+symbol with zeros between. The correlation at lag l, 0 to 507, is
+
+    C[l] = Σ\ :sub:`m=0..126` c\ :sub:`m` · y[(4m + l) mod 508]
+
+where y[n] is phase n mod 4 of beamformed word n div 4. Lag group k, 0 to
+126, holds lags 4k to 4k + 3, so that
+C[4k + p] = Σ\ :sub:`w` c\ :sub:`(w-k) mod 127` · y\ :sub:`w`\ [p]. The
+magnitude is \|I\| + \|Q\|.
+
+Each of the T lag units holds one lag group as four complex 14-bit sums.
+Pass 0 takes each beamformed word one cycle after it is written, into every
+unit at once, and unit j takes its chip from tap -j of the code register.
+Later passes read the finished half from the macro one word a cycle,
+cyclically, at {half, n mod 127}. A token carrying the pass number moves
+down the units one word a step, so unit j restarts j words after unit 0.
+At its token a unit hands its sums to the peak detector and restarts for
+the next pass if pass·T + j < 127, so one lag group reaches the detector
+each step, in the order k = 0 to 126. In the later passes the chip reaches
+unit j through a delay line from unit 0, which takes it from one of P + 1
+fixed taps of the code register, selected by the pass. The 254-bit code
+register rotates one chip for each word taken. The later passes take
+(P - 1)·127 + L steps, where L = 127 - (P - 1)·T units work in the last
+pass. A beamformer write takes the macro before a read, and the read stream
+then waits a cycle. Code and threshold are sampled one cycle after word 0 of
+a window arrives. The correlator starts a window only while idle, and the
+timeline leaves more than 100 cycles, so a window never finds it busy.
+
+The peak detector starts each window with peak 0 at lag 0 and replaces it
+only by a strictly larger magnitude, so the lowest lag wins a tie. After the
+last lag group, and only if the peak magnitude is greater than
+``THRESHOLD``, one report is sent. The report format and
+timing are given in *Hamburg-ACQ interface*, section *PHY controller*.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settings (``CTRL``, ``THRESHOLD``, ``FORGET``, ``DELTA``, ``SHIFT`` and
+``CODE0`` to ``CODE7``) live in the hclk register file. The core works from
+its own copies, which change only when a configuration transfer completes.
+Each unit uses the copy at a fixed point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Used
+   * - ``ENABLE``
+     - every cycle, through ``acquire``
+   * - ``FORGET``
+     - when each snapshot is taken, stored with it in the queue
+   * - ``DELTA``
+     - once, at the start after a core reset
+   * - ``SHIFT``
+     - at the start of each window's beamforming
+   * - ``CODE``, ``THRESHOLD``
+     - at the start of each window's correlation
+
+The status (lock, configuration, weights, counts, last report and queue
+peak) is copied to hclk in the other direction. Both transfers are described
+under *Clock-domain crossings*.
+
+Window timeline
+---------------
+
+Cycles are core cycles counted from the last lane word of window k at the
+pins, at T = 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Step
+     - Cycles
+     - Ends at
+   * - last snapshot (word 112 of symbol 15) before the window end
+     - -16
+     -
+   * - weights ready, 160 after the last snapshot
+     - 144
+     - 144
+   * - beamforming and pass 0, 127 reads at 10.86% spare cycles
+     - 1,170
+     - 1,314
+   * - passes 1 to 4, 4 × 127 + 15 steps
+     - 523
+     - 1,837
+   * - pipelines (spare-cycle quantization, last word, macro read, peak
+       detector, report)
+     - about 25
+     - 1,862
+   * - limit
+     -
+     - 2,100
+
+The first symbol of the next window also leaves port A free, but it ends
+142.5 cycles after the window end, before the weights can be ready, so it is
+not counted. At T = 24 the later passes take 5 × 127 + 7 = 642 cycles and the
+correlation ends near 1,981. At T = 32 they take 3 × 127 + 31 = 412 cycles
+and it ends near 1,751. Every accepted size meets the limit with more than
+100 cycles to spare.
+
+The 256x64 macro is written by the beamformer and read by the later passes.
+The later passes of a window start after its last write and end within 2,100
+cycles of its last word. The next window ends at least 2,279.5 cycles after
+that word, and its first write follows its own weights, so reads and writes
+never fall in the same cycle.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Bound
+   * - lane word at the pins to aligned core word (``word_valid``), beyond
+       the skew removed (measured from the latest lane)
+     - 7 core cycles
+   * - update of each factor element, read to write back
+     - within its 16-cycle slot
+   * - pop of a window's last snapshot to ``weights_valid``
+     - 160 core cycles
+   * - last lane word of a window at the pins to ``phy_report_valid``
+       (all 508 lags done)
+     - 2,100 core cycles
+
+The first bound covers the capture register, the buffer write one lane
+cycle later and the 22.4 ns from the write to the pop given under *Buffer
+depth*.
+
+Loss of lock
+------------
+
+The lock is lost by a wrong marker pattern, an overrun, a lane reset,
+``phy_restart`` or ``acquire`` going low. Every unit then abandons the open
+window and drops its partial work. At the next lock the word, symbol and
+snapshot counts restart at zero in the same accumulator half. A window that
+had already finished (``window_done``) completes its beamforming,
+correlation and report normally.
+
+Resets
+------
+
+Each domain has its own asynchronous reset port. It asserts at once and is
+released through a two-flop reset synchronizer in every domain that it
+clears. In test mode each synchronized reset is replaced by its port, so the
+tester controls it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``core_rst_n``
+     - the core domain, and through a synchronizer in each lane domain that
+       lane's capture valid bit and Gray write pointer
+     - hclk registers, the hclk side of both handshakes, SRAM contents
+   * - ``lane_rst_n<k>``
+     - lane k's capture valid bit, so that the lane stops writing
+     - lane k's write pointer and buffer
+   * - ``hresetn``
+     - the hclk registers, to their reset values
+     - the core's copies of the settings, both sets of holding registers
+
+A core reset alone returns every count, the lock, ``CONFIGURED``, the
+weights and ``phy_report`` to zero. When it ends, the core requests a full
+copy of the settings. Once the copy has arrived, the null-steering unit
+writes δ·I with the copied ``DELTA`` and empties its queue, and only then
+may the alignment lock. The accumulator halves are cleared by the writes of
+symbol 0 and the 256x64 macro is written before it is read, so no other
+SRAM needs a start value.
+
+A lane reset alone leaves the Gray write pointer as it is, because clearing
+it asynchronously would change several bits at once. A core-domain copy of
+the reset makes the core treat the lane as empty: the read pointer follows
+the synchronized write pointer, the lock is dropped, the open window is
+abandoned and the search restarts after the release.
+
+An hclk reset alone leaves the core running on its copies. The registers
+read their reset values, and the next transfer, started by a write or by a
+later core reset, carries all settings including those reset values. A
+transfer in flight when ``hresetn`` asserts may complete, because the
+holding registers have no reset and stay stable.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length (low)
+     - Reason
+   * - ``core_rst_n``
+     - 4 lane_clk cycles, 32.05 ns
+     - four periods of the slowest clock it clears
+   * - ``lane_rst_n<k>``
+     - 4 lane_clk cycles, 32.05 ns
+     - four periods of the lane clock, and longer than the 22.4 ns in which
+       the lane's last write reaches the core's read side
+   * - ``hresetn``
+     - 4 hclk cycles, 57.1 ns
+     - four periods of hclk
+
+Every flip-flop clears as soon as its reset asserts, so for the core and
+hclk resets these lengths are a margin on the synchronizers and the
+flip-flops' minimum pulse width. A lane reset must also keep the core's
+copy asserted until the lane's last write has been absorbed into the empty
+lane, or that word would be taken as new data after the release. Longer
+resets are always allowed. Resets may be asserted and released in any
+order.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 32 40
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``lane_clk<k>``
+     - ``core_clk``
+     - write pointer, 4-bit Gray
+     - two-flop synchronizer
+   * - ``lane_clk<k>``
+     - ``core_clk``
+     - buffer entries
+     - held data, qualified by the write pointer
+   * - ``hclk``
+     - ``core_clk``
+     - settings, 295 bits
+     - holding registers, level request and acknowledge
+   * - ``core_clk``
+     - ``hclk``
+     - status, 256 bits, and ``cfg_need``
+     - holding registers, level request and acknowledge
+   * - every reset port
+     - each domain it clears
+     - reset
+     - reset synchronizer
+
+A level handshake is used in both directions, because a reset on one side of
+a toggle handshake makes an edge that starts a false transfer.
+
+Settings move as follows. When the settings are dirty or the synchronized
+``cfg_need`` is set, and ``cfg_req`` and the synchronized ``cfg_ack`` are
+both low, the hclk side loads the holding registers with all current
+settings and clears the dirty flag. ``cfg_req`` rises in the next cycle.
+The core, on its synchronized ``cfg_req`` while ``cfg_ack`` is low, copies
+the holding registers into its settings, sets ``CONFIGURED``, clears
+``cfg_need`` and raises ``cfg_ack``. The hclk side drops ``cfg_req`` on the
+synchronized ``cfg_ack``, and the core drops ``cfg_ack`` on the synchronized
+``cfg_req`` low. The holding registers change only while request and
+acknowledge are both low, so the core always copies one complete, stable
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``cfg_data`` bits
+     - Content
+   * - 0
+     - enable
+   * - 254 to 1
+     - code, chip m in bits 2m + 2 to 2m + 1
+   * - 269 to 255
+     - threshold
+   * - 273 to 270
+     - forget
+   * - 289 to 274
+     - delta
+   * - 294 to 290
+     - shift
+
+Status moves the same way in the other direction. The core loads its holding
+registers whenever ``sts_req`` and the synchronized ``sts_ack`` are both low
+and raises ``sts_req`` in the next cycle. The hclk side copies on the
+synchronized ``sts_req`` while ``sts_ack`` is low and raises ``sts_ack``.
+Transfers repeat without pause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``sts_data`` bits
+     - Content
+   * - 0
+     - locked
+   * - 1
+     - configured
+   * - 2
+     - weights valid (weights solved since core reset)
+   * - 130 to 3
+     - weights, four of 32 bits
+   * - 146 to 131
+     - lost (overrun events)
+   * - 162 to 147
+     - windows whose correlation finished
+   * - 178 to 163
+     - reports sent
+   * - 210 to 179
+     - last report
+   * - 215 to 211
+     - queue peak
+   * - 255 to 216
+     - zero
+
+Every crossing path and every asynchronous input is constrained as a maximum
+delay without clock latency and is excluded from hold checks. Each Gray
+source flop sits beside its first synchronizer stage, which keeps every
+pointer bus well inside its targets for spread and delay.
+
+Floorplan
+---------
+
+Utilization is counted as sign-off counts it: standard cells without fill
+and decap, plus macros, over the whole core area. The target is 53% at a
+width to height of 1.2. The outline is set at RTL freeze from the routed area
+of the first full pass. The present estimate follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Item
+     - Area
+     - Derivation
+   * - RM_IHPSG13_2P_256x32, 8 off
+     - 0.770 mm²
+     - 702.83 × 136.97 µm each
+   * - RM_IHPSG13_1P_256x64
+     - 0.093 mm²
+     - 784.48 × 118.78 µm
+   * - RM_IHPSG13_1P_64x64
+     - 0.050 mm²
+     - 784.48 × 64.36 µm
+   * - standard cells with scan
+     - 0.84 mm²
+     - synthesis estimate
+   * - core area
+     - 3.31 mm²
+     - (0.914 + 0.84) / 0.53
+   * - core outline
+     - 1,993 × 1,661 µm
+     - 3.31 mm² at 1.2 : 1
+
+Clock tree and repair buffers add 15 to 20% to the cell area, which the
+frozen outline must include. Synthesis estimates of single units already
+exceed the cell figure above (correlator and beamformer together about
+0.65 mm² of cells at T = 28, the null-steering unit about 40,000 cells), so
+the frozen outline is expected to be larger than this estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region
+     - Placement
+   * - keep-out, 180 × 180 µm
+     - south-east corner, no rows, routing blockage on Metal1 to Metal5
+   * - lane receivers and Gray synchronizers
+     - strip along the south edge, lane k above its own pins
+   * - alignment
+     - middle of that strip
+   * - accumulator macros
+     - two columns of four, west and middle, one row for each antenna with
+       antenna 0 at the bottom
+   * - accumulator datapath
+     - two horizontal channels, rows 0 and 1 facing across the lower one,
+       rows 2 and 3 across the upper one
+   * - beamformer
+     - east of the macro block, between the heights of the channels
+   * - correlator, peak detector, 256x64 macro
+     - north-east, macro along the north edge with its pins down
+   * - null-steering unit, 64x64 macro
+     - north-west, macro along the north edge with its pins down
+   * - AHB-Lite slave and registers
+     - west edge, above the macro block
+
+The IHP macros have every pin on one long edge in Metal2, so they are placed
+R0 (pins south) or MX (pins north) and never rotated. Accumulator rows 0 and
+2 are MX and rows 1 and 3 are R0. The west column holds phases 0 and 1, the
+middle column phases 2 and 3. The read data registers sit in the channels
+under the macro pins, because the 5.3 ns read leaves about 1.2 ns for the
+wire.
+
+The south edge west of the keep-out is about 1,810 µm long and carries the
+144 lane pins in lane order, a pitch of about 12.6 µm. AHB-Lite pins are on
+the west edge, PHY controller pins on the east edge, and ``core_clk``, the
+core reset and the test pins on the north edge.
+
+Power and layers
+----------------
+
+Signals and clocks route on Metal1 to Metal5. The grid uses Metal1
+followpins, horizontal Metal5 straps and vertical TopMetal1 straps. The
+block's VDD and VSS pins are the TopMetal1 straps, which the top level joins
+from TopMetal2. TopMetal2 belongs to the top level. Metal5 straps cross each
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and ``VDDARRAY!``
+joins VDD.
+
+The rows are cut at the keep-out, so no followpin, Metal5 strap or via stack
+is drawn there. TopMetal1 straps may pass over it with no via down. The
+static IR drop is at most 2.5% on each rail, measured from the block's
+TopMetal1 pins. No power figure is given here. The workload run of the
+testbench provides the activity for power analysis.
+
+Scan and test
+-------------
+
+The block is fully scanned with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``: 11 chains in ``core_clk``, one in each lane clock and one
+in ``hclk``. A chain never mixes clock domains, so no lockup latch is
+needed. The chains are stitched in the layout, and the RTL ties
+``scan_out`` low. The clock gates (``sg13g2_slgcp_1`` behind a wrapper) take
+``scan_en`` as their test enable. ``test_mode`` selects each reset port in
+place of its synchronized copy.
+
+Capture between clock domains is not timed in any mode, so the chip level
+pulses one clock domain at a time in capture, as given in *Hamburg-ACQ
+integration notes*, section *Scan capture*.
+
+Sign-off targets
+----------------
+
+These are the block's limits. Port budgets are given in *Hamburg-ACQ
+interface*, section *Ports*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - corners
+     - setup and hold in both modes at the slow corner (1.08 V, 125 °C)
+       and the fast corner, with extracted parasitics and 5% OCV
+   * - setup uncertainty
+     - ``core_clk`` 210 ps, lane clocks 240 ps, ``hclk`` 430 ps, 1.2 ns in
+       ``shift``
+   * - hold uncertainty
+     - 50 ps
+   * - clock skew
+     - ``core_clk`` 0.6 ns, each lane clock 0.5 ns, ``hclk`` 0.8 ns
+   * - insertion delay
+     - ``core_clk`` 3.0 ns, each lane clock 2.7 ns
+   * - crossings and asynchronous inputs
+     - at most 3.5 ns
+   * - each Gray pointer bus, both corners
+     - bit-to-bit arrival spread below 1.0 ns, source flop to first
+       synchronizer stage below 3.5 ns
+   * - utilization and outline
+     - 53%, width to height 1.2, fixed at RTL freeze
+   * - keep-out
+     - 180 × 180 µm at the south-east corner, no cell and no shape below
+       TopMetal1
+   * - pin sides
+     - lanes south in order 0 to 3, AHB-Lite west, PHY controller east,
+       ``core_clk`` north
+   * - macro orientation
+     - R0 or MX only
+   * - routing layers
+     - signals Metal1 to Metal5, supply pins on TopMetal1
+   * - static IR drop
+     - 2.5% on each rail
+   * - scan
+     - 16 chains, none mixing clock domains
+   * - testbench figures
+     - ``lag_cycles`` at most 2,100, ``lost_samples`` 0
+
+Skew, insertion delay, the Gray buses, utilization, keep-out, pin sides,
+macro orientation, chains and routing layers are measured by the project's
+own scripts, the rest by sign-off.
+
+Verification
+------------
+
+The reference model is written in Python with integer arithmetic and is
+bit-exact with the RTL. The top-level testbench ``hamburg_acq_tb`` drives
+the block at its ports only, with every clock at its period and a random
+phase, and the lane clocks wandering by up to 150 ps. Its stimulus and
+expected results come from the reference model: a pool of 24 symbols with a
+preamble at lag 137, a weaker jammer and noise, and a pool of 8 symbols with
+a strong jammer of steering (1, j, -1, -j). ``+seed=N`` sets the lane skews
+and phases and every random choice.
+
+Every run compares each report with the expected window number, peak lag and
+magnitude, then reads the four weights over AHB-Lite and compares them bit
+for bit. A run fails on a missing or extra report, a report later than the
+bound in *Latency bounds*, ``phy_report_valid`` high or ``phy_report``
+non-zero in core reset, ``phy_report`` changing without
+``phy_report_valid``, an AHB-Lite response other than OKAY with
+``ahb_hreadyout`` high, and a ``QUEUE`` value above 16, or at 0 after
+traffic. Where the history of the factor cannot be known (the relock after
+``phy_enable`` in ``registers``), only the window number and the peak lag
+are compared. In a four-state
+simulator ``phy_report_valid`` and the AHB-Lite outputs must also be known
+once the resets have acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - five windows of sustained traffic at the full rate, skews of 0 to 3
+       words, every result against the model, and the figures below
+   * - ``phases``
+     - the latest lane three words behind with its phase swept over most
+       of a word and back, every window against the model, ``LOST`` = 0,
+       and the 300-symbol run with ``+symbols=300``
+   * - ``core_reset``
+     - a ``DELTA`` write that must not change the running windows, a core
+       reset alone at a random word with the PHY inputs toggling, and
+       ``phy_restart`` in the first cycle after it, the status and counts
+       at 0 before the next lock, then the first windows against the model
+       with the programmed ``DELTA``
+   * - ``lane_reset``
+     - lane resets while the previous window is being correlated, a
+       ``phy_restart`` and a release with the marker in the first lane
+       cycle after it, the finished window completing and the next windows
+       restarting in the same half
+   * - ``hclk_reset``
+     - ``hresetn`` alone in traffic, transfers while it is held and in the
+       first three address phases after it, the core keeping its settings,
+       and the next write sending every setting
+   * - ``reset_min``
+     - all resets together at minimum length, a lane reset at minimum
+       length, ``hresetn`` in each of hclk cycles 0 to 7 after a ``SHIFT``
+       write and a core reset in each of core cycles 0 to 9 of a transfer,
+       each window matching the old or the new ``SHIFT``, never a mix, and
+       all resets together in traffic, after which the core keeps the
+       reset values and stays unlocked until the settings are written
+   * - ``search``
+     - 24 restarts by core reset, lane reset, ``phy_restart`` and a dropped
+       marker at random words, lock within two symbols, ``LOST`` = 0
+   * - ``gray``
+     - 28 lane resets alone, placed so that the write pointer takes all 16
+       values, relock at the next symbol, ``LOST`` = 0, and the next window
+       against the model
+   * - ``handshake``
+     - hclk reset alone and core reset alone after one, two and three
+       transfers, and an hclk reset inside a window whose report must use
+       the last transferred ``SHIFT``
+   * - ``overrun``
+     - no overrun at 3.95 words of skew, then valid gaps of 3, 4 and 3
+       words on the latest lane, each counted in ``LOST`` and flagged in
+       ``STATUS.OVERRUN``
+   * - ``jammer``
+     - three jammer windows against the model, the weights holding the
+       response to (1, j, -1, -j) below 0.1 of their norm
+   * - ``registers``
+     - access just after ``hresetn`` with ``test_mode`` high and low, every
+       reset value and field width, read-only and unmapped addresses, a
+       byte write, ``DETECT`` cleared while reports arrive, a threshold
+       equal to the peak and one below it, and ``phy_enable`` low for a
+       symbol
+
+The workload run prints ``FIGURE lag_cycles N``, the worst number of core
+cycles over its windows from the last lane word at the pins to the report
+(limit 2,100), ``FIGURE lost_samples N``, which counts the samples of
+every window that failed to report or differed from the model and 16 for
+each overrun in ``LOST`` (limit 0), and ``FIGURE queue_peak N``.
+
+The testbench sees only the ports. A drop of lock shorter than about 150 ns
+is not seen, because ``STATUS.LOCKED`` lags by a status transfer. The write
+pointer in ``gray`` is estimated from the words presented and may be off by
+one. The race between a set and a clear of ``DETECT`` cannot be aimed at
+one hclk cycle, so ``registers`` requires the set in at least one of eight
+windows. The checks for unknown values act only in a four-state simulator,
+and the scan ports are held inactive.
