@@ -1,0 +1,32 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+TOOL_THREADS ?= 8
+
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_STDCELL_LIB := $(STDCELL_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+ALL_LEFS := $(STDCELL_VIEWS)/lef/sg13g2_tech.lef $(STDCELL_VIEWS)/lef/sg13g2_stdcell.lef \
+            $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(sram).lef)
+
+# synthesis: gatesyn, one run of tools/synth.tcl; $(1) top, $(2) sources, $(3) SDC, $(4) output folder
+SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+  SYNTH_STDCELL_LIB=$(SLOW_STDCELL_LIB) SYNTH_MACRO_LIBS="$(SLOW_SRAM_LIBS)" SYNTH_LEFS="$(ALL_LEFS)" \
+  SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
+
+# place and route: laypnr, in the stock flow and in plain scripts
+ROUTER_FLOW_ARGS = OPENROAD_EXE=$(shell command -v laypnr)
+ROUTER_SCRIPT = laypnr -exit -no_init
+
+# equivalence: eqcheck on a job from tools/eqcheck_job.tcl; $(1) netlist, $(2) sources, $(3) folder
+EQUIVALENCE = tclsh tools/eqcheck_job.tcl $(1) $(3) "$(2)" "$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" && \
+  cd "$$(realpath $(3))" && eqcheck --config job.yaml
+
+# simulation: poppy, four-state; $(1) file list, $(2) bench top, $(3) seed
+SIMULATE = poppy sim -f $(1) --top $(2) --seed $(3)
+
+endif
