@@ -1,0 +1,65 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+
+.PHONY: all ci function vectors bench long-sim signoff clean
+
+all: place
+
+include flow.mk
+
+# sign-off's function checks on the RTL and the bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run signoff/hamburg_acq.toml --only $(FUNCTION_CHECKS) --out build/signoff_function
+
+# bench vectors from the reference model
+vectors:
+	$(PYTHON) tests/cases/gen_vectors.py
+
+# every bench run in the open simulator, outside sign-off
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+build/bench/Vhamburg_acq_tb: $(BENCH_SOURCES) tb/cells/sg13g2_slgcp_1.v
+	mkdir -p build/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
+	  --top-module hamburg_acq_tb -Mdir build/bench/obj -o ../Vhamburg_acq_tb \
+	  $(BENCH_SOURCES) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench/build.log 2>&1 \
+	  || (tail -30 build/bench/build.log; exit 1)
+
+bench: build/bench/Vhamburg_acq_tb
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; \
+	  if timeout 120 build/bench/Vhamburg_acq_tb $$args +period_ns=7.142 > build/bench/$$run.log 2>&1 \
+	     && [ "$$(tail -1 build/bench/$$run.log)" = "BENCH PASS" ]; then \
+	    pass=$$((pass+1)); echo "pass $$run"; \
+	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 build/bench/$$run.log; fi; \
+	done; \
+	echo "bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+# the 300-symbol run with random lane phases and skews
+long-sim: build/bench/Vhamburg_acq_tb
+	timeout 900 build/bench/Vhamburg_acq_tb +test=phases +symbols=300 +seed=7 +period_ns=7.142 > build/bench/long.log 2>&1
+	tail -3 build/bench/long.log
+	[ "$$(tail -1 build/bench/long.log)" = "BENCH PASS" ]
+
+# continuous integration: each step counts, a step that can't run fails
+CI_STEPS ?= function place equivalence early fpcheck fpcheck-fault
+ci:
+	@mkdir -p build/ci; pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    pass=$$((pass+1)); echo "pass $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    fail=$$((fail+1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+clean:
+	rm -rf build/*

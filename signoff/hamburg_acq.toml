@@ -1,0 +1,118 @@
+include = "signoff/hamburg_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/hamburg_acq.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hamburg_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hamburg_acq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = "lane_word*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*clk*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*rst*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hresetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "lane_rst_n*", "hresetn", "g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.entry",
+        "u_ahb_regs.cfg_req", "u_ahb_regs.cfg_data", "u_ahb_regs.sts_ack",
+        "u_core_regs.cfg_ack", "u_core_regs.cfg_need", "u_core_regs.sts_req", "u_core_regs.sts_data"]
+reason = "in shift the resets are held released and bypassed, and every chain stays in one clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "lane_rst_n*", "hresetn"]
+reason = "asynchronous reset ports, released through a two-flop reset synchronizer in each domain they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_lane_rx.write_gray"]
+reason = "lane write pointers in Gray code, into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.sts_ack", "u_core_regs.cfg_ack", "u_core_regs.cfg_need", "u_core_regs.sts_req"]
+reason = "level request and acknowledge of the settings and status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_lane_rx.entry"]
+reason = "buffer entries, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_data", "u_core_regs.sts_data"]
+reason = "holding registers, stable while the request is up and copied once the synchronized request arrives"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis, in the layout"

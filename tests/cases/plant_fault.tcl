@@ -1,0 +1,41 @@
+# a copy of a placed design with one fault planted: cell, metal or lanes
+foreach lef $::env(FPCHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FAULT_IN)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set fault $::env(FAULT)
+
+switch $fault {
+  cell {
+    # a buffer moved into the keep-out
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    }
+    $inst setLocation [ord::microns_to_dbu 1900.0] [ord::microns_to_dbu 60.48]
+  }
+  metal {
+    # a Metal1 strap of VSS across the keep-out
+    set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer Metal1] [ord::microns_to_dbu 1840.0] [ord::microns_to_dbu 100.0] \
+      [ord::microns_to_dbu 1990.0] [ord::microns_to_dbu 100.44] STRIPE
+  }
+  lanes {
+    # the clock pins of lanes 0 and 3 swapped
+    set first [lindex [[$block findBTerm lane_clk0] getBPins] 0]
+    set second [lindex [[$block findBTerm lane_clk3] getBPins] 0]
+    set first_box [lindex [$first getBoxes] 0]
+    set second_box [lindex [$second getBoxes] 0]
+    set first_shape [list [$first_box getTechLayer] [$first_box xMin] [$first_box yMin] [$first_box xMax] [$first_box yMax]]
+    set second_shape [list [$second_box getTechLayer] [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]]
+    odb::dbBox_destroy $first_box
+    odb::dbBox_destroy $second_box
+    odb::dbBox_create $first {*}$second_shape
+    odb::dbBox_create $second {*}$first_shape
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+write_def $::env(FAULT_OUT)
