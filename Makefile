@@ -35,7 +35,7 @@ bench: build/bench/Vhamburg_acq_tb
 	for run in $(BENCH_RUNS); do \
 	  args=$${run//,/ }; \
 	  if timeout 120 build/bench/Vhamburg_acq_tb $$args +period_ns=7.142 > build/bench/$$run.log 2>&1 \
-	     && [ "$$(tail -1 build/bench/$$run.log)" = "BENCH PASS" ]; then \
+	     && [ "$$(grep -v "^- " build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then \
 	    pass=$$((pass+1)); echo "pass $$run"; \
 	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 build/bench/$$run.log; fi; \
 	done; \
@@ -45,7 +45,7 @@ bench: build/bench/Vhamburg_acq_tb
 long-sim: build/bench/Vhamburg_acq_tb
 	timeout 900 build/bench/Vhamburg_acq_tb +test=phases +symbols=300 +seed=7 +period_ns=7.142 > build/bench/long.log 2>&1
 	tail -3 build/bench/long.log
-	[ "$$(tail -1 build/bench/long.log)" = "BENCH PASS" ]
+	[ "$$(grep -v "^- " build/bench/long.log | tail -1)" = "BENCH PASS" ]
 
 # continuous integration: each step counts, a step that can't run fails
 CI_STEPS ?= function place equivalence early fpcheck fpcheck-fault

@@ -123,22 +123,27 @@ module beamformer (
     end
   end
 
-  // products
+  // phase samples, registered ahead of the multipliers
   logic signed [7:0]  sample_i [4];
   logic signed [7:0]  sample_q [4];
+  logic               sample_valid;
+  logic [1:0]         sample_phase;
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      sample_i[a] <= word[64*a + 16*phase + 8 +: 8];
+      sample_q[a] <= word[64*a + 16*phase +: 8];
+    end
+    sample_phase <= phase;
+  end
+
+  // products
   logic signed [23:0] product_ii [4];
   logic signed [23:0] product_qq [4];
   logic signed [23:0] product_iq [4];
   logic signed [23:0] product_qi [4];
   logic               product_valid;
   logic [1:0]         product_phase;
-
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      sample_i[a] = word[64*a + 16*phase + 8 +: 8];
-      sample_q[a] = word[64*a + 16*phase +: 8];
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
@@ -147,7 +152,7 @@ module beamformer (
       product_iq[a] <= weight_i[a] * sample_q[a];
       product_qi[a] <= weight_q[a] * sample_i[a];
     end
-    product_phase <= phase;
+    product_phase <= sample_phase;
   end
 
   // antenna pairs
@@ -188,11 +193,13 @@ module beamformer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_valid  <= 1'b0;
       product_valid <= 1'b0;
       pair_valid    <= 1'b0;
       total_valid   <= 1'b0;
     end else begin
-      product_valid <= phase_run;
+      sample_valid  <= phase_run;
+      product_valid <= sample_valid;
       pair_valid    <= product_valid;
       total_valid   <= pair_valid;
     end
