@@ -451,6 +451,17 @@ module nsu (
   logic signed [17:0] boundary_c;
   logic signed [17:0] boundary_s_i;
   logic signed [17:0] boundary_s_q;
+  logic               multiply_free;
+  logic               multiply_load;
+  logic signed [17:0] multiply_c;
+  logic signed [17:0] multiply_s_i;
+  logic signed [17:0] multiply_s_q;
+  logic signed [15:0] multiply_data_i;
+  logic signed [15:0] multiply_data_q;
+  logic signed [15:0] multiply_other_i;
+  logic signed [15:0] multiply_other_q;
+  logic signed [35:0] multiply_sum_i;
+  logic signed [35:0] multiply_sum_q;
 
   always_comb begin
     rotate_load    = 1'b1;
@@ -499,6 +510,17 @@ module nsu (
     .r_q               (stage[rotate_element][31:16]),
     .x_i               (row_x_i[rotate_row][rotate_column]),
     .x_q               (row_x_q[rotate_row][rotate_column]),
+    .solve_load        (multiply_load),
+    .solve_c           (multiply_c),
+    .solve_s_i         (multiply_s_i),
+    .solve_s_q         (multiply_s_q),
+    .solve_data_i      (multiply_data_i),
+    .solve_data_q      (multiply_data_q),
+    .solve_other_i     (multiply_other_i),
+    .solve_other_q     (multiply_other_q),
+    .solve_free        (multiply_free),
+    .solve_sum_i       (multiply_sum_i),
+    .solve_sum_q       (multiply_sum_q),
     .out_valid         (rotate_valid),
     .out_remainder     (rotate_remainder),
     .out_element       (rotated_element),
@@ -523,10 +545,16 @@ module nsu (
     end
   end
 
+  // the diagonal is real, so its stage keeps no Q half
   always_ff @(posedge clk) begin
-    if (read_valid2 && read_word2 != QUEUE_WORD) begin
-      stage[LOW[read_word2]]  <= loaded_low;
-      stage[HIGH[read_word2]] <= loaded_high;
+    for (int e = 0; e < 10; e++) begin
+      if (read_valid2 && read_word2 == WORD[e]) begin
+        if (ROW[e] == COLUMN[e]) begin
+          stage[e] <= {16'd0, (LOW[WORD[e]] == 4'(e)) ? loaded_low[15:0] : loaded_high[15:0]};
+        end else begin
+          stage[e] <= (LOW[WORD[e]] == 4'(e)) ? loaded_low : loaded_high;
+        end
+      end
     end
     if (rotate_valid && !rotate_remainder) begin
       if (ROW[rotated_element] == COLUMN[rotated_element]) begin
@@ -615,10 +643,10 @@ module nsu (
     .busy      (boundary_busy)
   );
 
-  logic [71:0] inverse_y1;
+  logic [63:0] inverse_y1;
   logic [15:0] inverse_z;
   logic [3:0]  inverse_ready;
-  logic [71:0] inverse_y1_now;
+  logic [63:0] inverse_y1_now;
   logic [15:0] inverse_z_now;
   logic [3:0]  inverse_ready_now;
 
@@ -641,7 +669,7 @@ module nsu (
     inverse_z_now     = inverse_z;
     inverse_ready_now = inverse_ready;
     if (reciprocal_valid && reciprocal_tag[3:2] == 2'b01) begin
-      inverse_y1_now[18*reciprocal_tag[1:0] +: 18] = reciprocal_y1;
+      inverse_y1_now[16*reciprocal_tag[1:0] +: 16] = reciprocal_y1[15:0];
       inverse_z_now[4*reciprocal_tag[1:0] +: 4]    = reciprocal_z;
       inverse_ready_now[reciprocal_tag[1:0]]       = 1'b1;
     end
@@ -649,7 +677,7 @@ module nsu (
 
   always_ff @(posedge clk) begin
     if (reciprocal_valid && !reciprocal_tag[3]) begin
-      inverse_y1[18*reciprocal_tag[1:0] +: 18] <= reciprocal_y1;
+      inverse_y1[16*reciprocal_tag[1:0] +: 16] <= reciprocal_y1[15:0];
       inverse_z[4*reciprocal_tag[1:0] +: 4]    <= reciprocal_z;
     end
   end
@@ -660,7 +688,7 @@ module nsu (
   logic         last_issue;
   logic         last_done;
   logic         rows_final;
-  logic [319:0] elements;
+  logic [191:0] elements;
 
   // the solve starts once row 1 has rotated the window's last snapshot, and its step for u3 waits for row 2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -688,11 +716,8 @@ module nsu (
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 10; e++) begin
-      elements[32*e +: 32] = stage[e];
-    end
-  end
+  // off-diagonal elements r01 r02 r03 r12 r13 r23
+  assign elements = {stage[8], stage[6], stage[5], stage[3], stage[2], stage[1]};
 
   // arithmetic clock runs while rows, the solve or a recent result are in flight
   logic [1:0] idle_count;
@@ -721,23 +746,34 @@ module nsu (
   assign arith_enable = running && (activity || idle_count != 2'd0);
 
   nsu_solve u_solve (
-    .clk           (arith_clk),
-    .rst_n         (rst_n),
-    .start         (last_done),
-    .rows_final    (rows_final),
-    .elements      (elements),
-    .inverse_y1    (inverse_y1_now),
-    .inverse_z     (inverse_z_now),
-    .inverse_ready (inverse_ready_now),
-    .recip_request (recip_request),
-    .recip_value   (recip_value),
-    .recip_accept  (recip_accept),
-    .recip_done    (reciprocal_valid && reciprocal_tag[3]),
-    .recip_y1      (reciprocal_y1),
-    .recip_z       (reciprocal_z),
-    .weights       (weights),
-    .weights_valid (weights_valid),
-    .busy          (solve_busy)
+    .clk              (arith_clk),
+    .rst_n            (rst_n),
+    .start            (last_done),
+    .rows_final       (rows_final),
+    .elements         (elements),
+    .inverse_y1       (inverse_y1_now),
+    .inverse_z        (inverse_z_now),
+    .inverse_ready    (inverse_ready_now),
+    .recip_request    (recip_request),
+    .recip_value      (recip_value),
+    .recip_accept     (recip_accept),
+    .recip_done       (reciprocal_valid && reciprocal_tag[3]),
+    .recip_y1         (reciprocal_y1[15:0]),
+    .recip_z          (reciprocal_z),
+    .multiply_free    (multiply_free),
+    .multiply_load    (multiply_load),
+    .multiply_c       (multiply_c),
+    .multiply_s_i     (multiply_s_i),
+    .multiply_s_q     (multiply_s_q),
+    .multiply_data_i  (multiply_data_i),
+    .multiply_data_q  (multiply_data_q),
+    .multiply_other_i (multiply_other_i),
+    .multiply_other_q (multiply_other_q),
+    .multiply_sum_i   (multiply_sum_i),
+    .multiply_sum_q   (multiply_sum_q),
+    .weights          (weights),
+    .weights_valid    (weights_valid),
+    .busy             (solve_busy)
   );
 
 endmodule

@@ -12,6 +12,17 @@ module nsu_rotate (
   input  logic signed [15:0] r_q,
   input  logic signed [15:0] x_i,
   input  logic signed [15:0] x_q,
+  input  logic               solve_load,
+  input  logic signed [17:0] solve_c,
+  input  logic signed [17:0] solve_s_i,
+  input  logic signed [17:0] solve_s_q,
+  input  logic signed [15:0] solve_data_i,
+  input  logic signed [15:0] solve_data_q,
+  input  logic signed [15:0] solve_other_i,
+  input  logic signed [15:0] solve_other_q,
+  output logic               solve_free,
+  output logic signed [35:0] solve_sum_i,
+  output logic signed [35:0] solve_sum_q,
   output logic               out_valid,
   output logic               out_remainder,
   output logic [3:0]         out_element,
@@ -47,8 +58,16 @@ module nsu_rotate (
       op_c   <= c;
       op_s_i <= s_i;
       op_s_q <= s_q;
+    end else if (solve_load) begin
+      op_c   <= solve_c;
+      op_s_i <= solve_s_i;
+      op_s_q <= solve_s_q;
     end
   end
+
+  // the solve takes the multipliers only in a cycle that no rotation needs, and a row loads its
+  // elements back to back, so the solve never overwrites the coefficients in the middle of a row
+  assign solve_free = !load && !(first && !op_diagonal);
 
   // r and x swap places for the second cycle, so the multipliers see registers only
   logic signed [15:0] data_i;
@@ -62,6 +81,11 @@ module nsu_rotate (
       data_q  <= r_q;
       other_i <= x_i;
       other_q <= x_q;
+    end else if (solve_load) begin
+      data_i  <= solve_data_i;
+      data_q  <= solve_data_q;
+      other_i <= solve_other_i;
+      other_q <= solve_other_q;
     end else if (first) begin
       data_i  <= other_i;
       data_q  <= other_q;
@@ -150,5 +174,7 @@ module nsu_rotate (
   assign out_element   = product_element;
   assign out_i         = settle(sum_i);
   assign out_q         = settle(sum_q);
+  assign solve_sum_i   = sum_i;
+  assign solve_sum_q   = sum_q;
 
 endmodule

@@ -1,26 +1,39 @@
 module nsu_solve (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         start,
-  input  logic         rows_final,
-  input  logic [319:0] elements,
-  input  logic [71:0]  inverse_y1,
-  input  logic [15:0]  inverse_z,
-  input  logic [3:0]   inverse_ready,
-  output logic         recip_request,
-  output logic [15:0]  recip_value,
-  input  logic         recip_accept,
-  input  logic         recip_done,
-  input  logic [17:0]  recip_y1,
-  input  logic [3:0]   recip_z,
-  output logic [127:0] weights,
-  output logic         weights_valid,
-  output logic         busy
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic               rows_final,
+  input  logic [191:0]       elements,
+  input  logic [63:0]        inverse_y1,
+  input  logic [15:0]        inverse_z,
+  input  logic [3:0]         inverse_ready,
+  output logic               recip_request,
+  output logic [15:0]        recip_value,
+  input  logic               recip_accept,
+  input  logic               recip_done,
+  input  logic [15:0]        recip_y1,
+  input  logic [3:0]         recip_z,
+  input  logic               multiply_free,
+  output logic               multiply_load,
+  output logic signed [17:0] multiply_c,
+  output logic signed [17:0] multiply_s_i,
+  output logic signed [17:0] multiply_s_q,
+  output logic signed [15:0] multiply_data_i,
+  output logic signed [15:0] multiply_data_q,
+  output logic signed [15:0] multiply_other_i,
+  output logic signed [15:0] multiply_other_q,
+  input  logic signed [35:0] multiply_sum_i,
+  input  logic signed [35:0] multiply_sum_q,
+  output logic [127:0]       weights,
+  output logic               weights_valid,
+  output logic               busy
 );
 
   localparam logic signed [9:0] ZERO_EXPONENT = -10'sd512;
+  localparam int               ALIGN_LIMIT   = 35;
+  localparam int               OUTPUT_LIMIT  = 31;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     STEP,
     RECIPROCAL,
@@ -36,109 +49,90 @@ module nsu_solve (
   state_t state;
   logic   recip_sent;
 
+  // step table: u1 u2 u3 w3 w2 w1 w0
   logic [2:0] step;
   logic [3:0] count;
   logic       forward;
+  logic       shortcut;
   logic [1:0] k;
-  logic [2:0] terms;
+  logic [1:0] terms;
+  logic [3:0] scale_count;
+  logic [1:0] term_row;
   logic [1:0] term_column;
+  logic [1:0] term_vector;
 
-  // step table: u1 u2 u3 w3 w2 w1 w0, the back steps start with u_k
+  // w3 is 2^16 u3 scaled, so its step is the scale alone
   always_comb begin
-    forward = (step < 3'd3);
+    forward  = (step < 3'd3);
+    shortcut = (step == 3'd3);
     if (forward) begin
       k     = 2'(step + 3'd1);
-      terms = {1'b0, k};
+      terms = k;
     end else begin
       k     = 2'(3'd6 - step);
-      terms = 3'd4 - {1'b0, k};
+      terms = 2'd3 - k;
     end
-    term_column = forward ? 2'(count) : 2'(k + 2'(count));
+    scale_count = shortcut ? 4'd0 : 4'(terms) + 4'd3;
+    if (forward) begin
+      term_row    = 2'(count);
+      term_column = k;
+      term_vector = 2'(count);
+    end else begin
+      term_row    = k;
+      term_column = 2'(k + 2'(count) + 2'd1);
+      term_vector = term_column;
+    end
   end
 
-  function automatic int element_index(input int row, input int column);
-    int index;
-    index = 0;
-    for (int a = 0; a < row; a++) begin
-      index += 4 - a;
-    end
-    return index + column - row;
-  endfunction
+  // elements r01 r02 r03 r12 r13 r23
+  logic [2:0]         element_index;
+  logic signed [15:0] element_i;
+  logic signed [15:0] element_q;
 
-  function automatic logic signed [15:0] element_part(input logic [319:0] all, input logic [1:0] row, input logic [1:0] column, input int part);
-    logic signed [15:0] value;
-    value = 16'sd0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i; j < 4; j++) begin
-        if (row == 2'(i) && column == 2'(j)) begin
-          value = all[32*element_index(i, j) + 16*part +: 16];
-        end
+  always_comb begin
+    case (term_row)
+      2'd0: element_index = 3'(term_column) - 3'd1;
+      2'd1: element_index = 3'(term_column) + 3'd1;
+      default: element_index = 3'd5;
+    endcase
+    element_i = 16'sd0;
+    element_q = 16'sd0;
+    for (int e = 0; e < 6; e++) begin
+      if (element_index == 3'(e)) begin
+        element_i = elements[32*e +: 16];
+        element_q = elements[32*e + 16 +: 16];
       end
     end
-    return value;
-  endfunction
+  end
+
+  // vectors: 16-bit mantissas, one exponent per complex element, u0 = 2^14
+  logic signed [15:0] u_i [4];
+  logic signed [15:0] u_q [4];
+  logic signed [9:0]  u_exponent [4];
+  logic signed [15:0] stored_i [1:3];
+  logic signed [15:0] stored_q [1:3];
+  logic signed [9:0]  stored_exponent [1:3];
+
+  always_comb begin
+    u_i[0]        = 16'sd16384;
+    u_q[0]        = 16'sd0;
+    u_exponent[0] = 10'sd0;
+    for (int a = 1; a < 4; a++) begin
+      u_i[a]        = stored_i[a];
+      u_q[a]        = stored_q[a];
+      u_exponent[a] = stored_exponent[a];
+    end
+  end
+  logic signed [15:0] w_i [4];
+  logic signed [15:0] w_q [4];
+  logic signed [9:0]  w_exponent [4];
+  logic signed [35:0] acc_i;
+  logic signed [35:0] acc_q;
 
   // u3 is the first step to read row 2
   logic waiting;
 
   assign waiting = (step == 3'd2) && !rows_final;
-
-  // vectors: 18-bit mantissas, one exponent per complex element
-  logic signed [17:0] u_i [4];
-  logic signed [17:0] u_q [4];
-  logic signed [9:0]  u_exponent [4];
-  logic signed [17:0] w_i [4];
-  logic signed [17:0] w_q [4];
-  logic signed [9:0]  w_exponent [4];
-  logic signed [39:0] acc_i;
-  logic signed [39:0] acc_q;
-  logic signed [9:0]  acc_exponent;
-
-  function automatic logic [5:0] length(input logic signed [39:0] value);
-    logic [39:0] magnitude;
-    logic [5:0]  bits;
-    magnitude = value[39] ? ~value : value;
-    bits      = 6'd0;
-    for (int b = 0; b < 40; b++) begin
-      if (magnitude[b]) begin
-        bits = 6'(b + 1);
-      end
-    end
-    return bits;
-  endfunction
-
-  // mantissa top bit to bit 16, exponent saturated, zero gets the smallest exponent
-  function automatic logic [45:0] normalize(input logic signed [39:0] value_i, input logic signed [39:0] value_q, input logic signed [11:0] exponent);
-    logic [5:0]         bits_i;
-    logic [5:0]         bits_q;
-    logic signed [6:0]  shift;
-    logic signed [39:0] shifted_i;
-    logic signed [39:0] shifted_q;
-    logic signed [12:0] sum;
-    logic signed [9:0]  result;
-    bits_i = length(value_i);
-    bits_q = length(value_q);
-    shift  = 7'($signed({1'b0, (bits_i > bits_q) ? bits_i : bits_q})) - 7'sd17;
-    if (shift >= 0) begin
-      shifted_i = value_i >>> shift;
-      shifted_q = value_q >>> shift;
-    end else begin
-      shifted_i = value_i <<< (-shift);
-      shifted_q = value_q <<< (-shift);
-    end
-    sum = 13'(exponent) + 13'(shift);
-    // the mantissa is zero only for a zero value, so the test does not wait for the shift
-    if (value_i == 40'sd0 && value_q == 40'sd0) begin
-      result = ZERO_EXPONENT;
-    end else if (sum > 13'sd511) begin
-      result = 10'sd511;
-    end else if (sum < -13'sd511) begin
-      result = -10'sd511;
-    end else begin
-      result = 10'(sum);
-    end
-    return {result, shifted_q[17:0], shifted_i[17:0]};
-  endfunction
 
   // exponent of the step's sum
   logic signed [9:0] top;
@@ -161,245 +155,350 @@ module nsu_solve (
     end
   end
 
-  // operand selection
-  logic               issue_term;
-  logic               issue_scale;
-  logic               issue_output;
-  logic signed [17:0] a_i;
-  logic signed [17:0] a_q;
-  logic signed [17:0] b_i;
-  logic signed [17:0] b_q;
-  logic signed [9:0]  b_exponent;
-  logic               subtract;
-  logic [5:0]         issue_shift;
-  logic signed [11:0] issue_exponent;
-  // the reciprocal's exponent is added a stage later, off the path through the normalizer
-  logic signed [11:0] issue_adjust;
-  logic [1:0]         out_index;
-  logic [1:0]         reference_shift;
-  logic signed [9:0]  reference_exponent;
-  logic [17:0]        reference_y1;
-  logic [3:0]         reference_z;
-  logic [15:0]        reference_value;
-  logic [1:0]         reference_bits;
-  logic signed [17:0] reference;
-  logic [45:0]        normal_sum;
-  logic signed [10:0] distance;
-  logic signed [11:0] output_shift;
+  function automatic logic [5:0] distance(input logic signed [9:0] high, input logic signed [9:0] low);
+    logic signed [10:0] difference;
+    difference = 11'(high) - 11'(low);
+    if (difference > 11'(ALIGN_LIMIT)) begin
+      return 6'(ALIGN_LIMIT);
+    end
+    return 6'(difference);
+  endfunction
 
-  assign out_index  = 2'(count);
-  assign normal_sum = normalize(acc_i, acc_q, 12'(acc_exponent));
+  function automatic logic [5:0] length(input logic signed [35:0] value);
+    logic [35:0] magnitude;
+    logic [5:0]  bits;
+    magnitude = value[35] ? ~value : value;
+    bits      = 6'd0;
+    for (int b = 0; b < 36; b++) begin
+      if (magnitude[b]) begin
+        bits = 6'(b + 1);
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic signed [9:0] saturate_exponent(input logic signed [11:0] value);
+    if (value > 12'sd511) begin
+      return 10'sd511;
+    end else if (value < -12'sd511) begin
+      return -10'sd511;
+    end
+    return 10'(value);
+  endfunction
+
+  // sum to a mantissa with its top bit at 14
+  logic [5:0]         sum_bits_i;
+  logic [5:0]         sum_bits_q;
+  logic signed [6:0]  sum_shift;
+  logic signed [35:0] sum_shifted_i;
+  logic signed [35:0] sum_shifted_q;
+  logic signed [15:0] normal_i;
+  logic signed [15:0] normal_q;
+  logic signed [9:0]  normal_exponent;
+  logic               normal_zero;
 
   always_comb begin
-    issue_term     = (state == STEP) && (count < 4'(terms)) && !waiting;
-    issue_scale    = (state == STEP) && (count == 4'(terms) + 4'd2) && inverse_ready[k];
-    issue_output   = (state == OUTPUT) && (count < 4'd3);
-    a_i            = 18'sd0;
-    a_q            = 18'sd0;
-    b_i            = 18'sd0;
-    b_q            = 18'sd0;
-    b_exponent     = 10'sd0;
-    subtract       = 1'b1;
-    issue_shift    = 6'd0;
-    issue_exponent = 12'sd0;
-    issue_adjust   = 12'sd0;
-    distance       = 11'sd0;
-    output_shift   = 12'sd0;
-    if (issue_term) begin
-      if (forward) begin
-        a_i        = 18'(element_part(elements, term_column, k, 0));
-        a_q        = -18'(element_part(elements, term_column, k, 1));
-        b_i        = u_i[term_column];
-        b_q        = u_q[term_column];
-        b_exponent = u_exponent[term_column];
-      end else if (count == 4'd0) begin
-        a_i        = 18'sd65536;
-        b_i        = u_i[k];
-        b_q        = u_q[k];
-        b_exponent = u_exponent[k];
-        subtract   = 1'b0;
-      end else begin
-        a_i        = 18'(element_part(elements, k, term_column, 0));
-        a_q        = 18'(element_part(elements, k, term_column, 1));
-        b_i        = w_i[term_column];
-        b_q        = w_q[term_column];
-        b_exponent = w_exponent[term_column];
-      end
-      distance    = 11'(top) - 11'(b_exponent);
-      issue_shift = (distance > 11'sd40) ? 6'd40 : 6'(distance);
-    end else if (issue_scale) begin
-      a_i            = $signed({1'b0, inverse_y1[18*k +: 17]});
-      b_i            = normal_sum[17:0];
-      b_q            = normal_sum[35:18];
-      issue_exponent = 12'($signed(normal_sum[45:36]));
-      issue_adjust   = 12'($signed({1'b0, inverse_z[4*k +: 4]})) - 12'sd31;
-    end else if (issue_output) begin
-      a_i          = $signed({1'b0, reference_y1[16:0]});
-      b_i          = w_i[out_index + 2'd1];
-      b_q          = w_q[out_index + 2'd1];
-      output_shift = 12'sd19 + 12'(reference_shift) - 12'(reference_z) + 12'(reference_exponent) - 12'(w_exponent[out_index + 2'd1]);
-      if (output_shift < 12'sd0) begin
-        issue_shift = 6'd0;
-      end else if (output_shift > 12'sd40) begin
-        issue_shift = 6'd40;
-      end else begin
-        issue_shift = 6'(output_shift);
-      end
+    sum_bits_i = length(acc_i);
+    sum_bits_q = length(acc_q);
+    sum_shift  = 7'($signed({1'b0, (sum_bits_i > sum_bits_q) ? sum_bits_i : sum_bits_q})) - 7'sd15;
+    if (sum_shift >= 0) begin
+      sum_shifted_i = acc_i >>> sum_shift;
+      sum_shifted_q = acc_q >>> sum_shift;
+    end else begin
+      sum_shifted_i = acc_i <<< (-sum_shift);
+      sum_shifted_q = acc_q <<< (-sum_shift);
+    end
+    if (shortcut) begin
+      normal_i        = u_i[3];
+      normal_q        = u_q[3];
+      normal_zero     = (u_i[3] == 16'sd0) && (u_q[3] == 16'sd0);
+      normal_exponent = saturate_exponent(12'(u_exponent[3]) + 12'sd16);
+    end else begin
+      normal_i        = sum_shifted_i[15:0];
+      normal_q        = sum_shifted_q[15:0];
+      normal_zero     = (acc_i == 36'sd0) && (acc_q == 36'sd0);
+      normal_exponent = saturate_exponent(12'(top) + 12'(sum_shift));
     end
   end
 
-  // multiplier pipeline
-  logic               op_valid1;
-  kind_t              op_kind1;
-  logic               op_first1;
-  logic               op_subtract1;
-  logic [1:0]         op_dest1;
-  logic               op_forward1;
-  logic [5:0]         op_shift1;
-  logic signed [11:0] op_exponent1;
-  logic signed [11:0] op_adjust1;
-  logic signed [9:0]  op_top1;
-  logic signed [17:0] a_i1;
-  logic signed [17:0] a_q1;
-  logic signed [17:0] b_i1;
-  logic signed [17:0] b_q1;
+  // issue
+  logic               issue_term;
+  logic               issue_scale;
+  logic               issue_weight;
+  logic               inject;
+  logic               injected;
+  logic [1:0]         weight_index;
+  logic [15:0]        weight_y1;
+  logic [3:0]         weight_z;
+  logic [15:0]        reference_y1;
+  logic [3:0]         reference_z;
+  logic signed [11:0] weight_shift;
+  logic [5:0]         issue_shift;
+  logic               weight_zero;
+  logic signed [17:0] weight_scale;
+  logic signed [15:0] weight_bias;
+  logic signed [11:0] issue_exponent;
+  logic [15:0]        scale_y1;
+  logic signed [15:0] vector_i;
+  logic signed [15:0] vector_q;
 
-  logic               op_valid2;
-  kind_t              op_kind2;
-  logic               op_first2;
-  logic               op_subtract2;
-  logic [1:0]         op_dest2;
-  logic               op_forward2;
-  logic [5:0]         op_shift2;
-  logic signed [11:0] op_exponent2;
-  logic signed [9:0]  op_top2;
-  logic signed [35:0] p_ii;
-  logic signed [35:0] p_qq;
-  logic signed [35:0] p_iq;
-  logic signed [35:0] p_qi;
+  always_comb begin
+    issue_term   = (state == STEP) && (count < 4'(terms)) && !waiting && multiply_free;
+    issue_scale  = (state == STEP) && (count == scale_count) && inverse_ready[k] && multiply_free;
+    issue_weight = multiply_free && (((state == RECIPROCAL) && recip_done) || ((state == OUTPUT) && (count < 4'd3)));
+    inject       = (state == STEP) && !forward && !shortcut && (count == 4'd0) && !injected;
+
+    weight_index = (state == RECIPROCAL) ? 2'd1 : 2'(count + 4'd1);
+    weight_y1    = (state == RECIPROCAL) ? recip_y1 : reference_y1;
+    weight_z     = (state == RECIPROCAL) ? recip_z : reference_z;
+    weight_shift = 12'sd19 - 12'(weight_z) + 12'(w_exponent[0]) - 12'(w_exponent[weight_index]);
+    scale_y1     = inverse_y1[16*k +: 16];
+
+    if (forward) begin
+      vector_i = u_i[term_vector];
+      vector_q = u_q[term_vector];
+    end else begin
+      vector_i = w_i[term_vector];
+      vector_q = w_q[term_vector];
+    end
+
+    issue_shift    = distance(top, forward ? u_exponent[term_vector] : w_exponent[term_vector]);
+    issue_exponent = 12'(normal_exponent) + 12'(inverse_z[4*k +: 4]) - 12'sd31;
+    weight_zero  = (weight_shift > 12'(OUTPUT_LIMIT));
+    weight_scale = 18'sd0;
+    weight_bias  = 16'sd0;
+    if (issue_weight) begin
+      if (weight_shift < 12'sd0) begin
+        issue_shift = 6'd0;
+      end else if (weight_zero) begin
+        issue_shift = 6'(OUTPUT_LIMIT);
+      end else begin
+        issue_shift = 6'(weight_shift);
+      end
+    end
+    // rounding half 2^(s-1) = 2^a 2^b on the s products, a up to 16 and b up to 14
+    if (issue_shift > 6'd17) begin
+      weight_scale = 18'sd65536;
+      weight_bias  = 16'sd1 <<< (issue_shift - 6'd17);
+    end else if (issue_shift != 6'd0) begin
+      weight_scale = 18'sd1 <<< (issue_shift - 6'd1);
+      weight_bias  = 16'sd1;
+    end
+  end
+
+  // operands: a term is element times vector on the s products (conj(r) u forward, r w back with
+  // the vector parts crossed), a scale or weight is y times a mantissa on the c products, and a
+  // weight takes its rounding half from the s products
+  // a weight shifted by 32 or more rounds to 0 for every mantissa, so its y is dropped
+  always_comb begin
+    multiply_load    = issue_term || issue_scale || issue_weight;
+    multiply_c       = $signed({2'b00, scale_y1});
+    multiply_s_i     = 18'(element_i);
+    multiply_s_q     = 18'(element_q);
+    multiply_data_i  = normal_i;
+    multiply_data_q  = normal_q;
+    multiply_other_i = forward ? vector_i : vector_q;
+    multiply_other_q = forward ? vector_q : vector_i;
+    if (issue_term) begin
+      multiply_c = 18'sd0;
+    end else if (issue_weight) begin
+      multiply_c       = weight_zero ? 18'sd0 : $signed({2'b00, weight_y1});
+      multiply_s_i     = weight_scale;
+      multiply_s_q     = 18'sd0;
+      multiply_data_i  = w_i[weight_index];
+      multiply_data_q  = w_q[weight_index];
+      multiply_other_i = weight_bias;
+      multiply_other_q = weight_bias;
+    end else begin
+      multiply_s_i = 18'sd0;
+      multiply_s_q = 18'sd0;
+    end
+  end
+
+  // operand stage, then the multiplier stage
+  logic               m_valid;
+  kind_t              m_kind;
+  logic               m_cross;
+  logic               m_first;
+  logic [5:0]         m_shift;
+  logic [1:0]         m_dest;
+  logic               m_forward;
+  logic signed [11:0] m_exponent;
+  logic               m_zero;
+  logic               b_valid;
+  kind_t              b_kind;
+  logic               b_cross;
+  logic               b_first;
+  logic [5:0]         b_shift;
+  logic [1:0]         b_dest;
+  logic               b_forward;
+  logic signed [11:0] b_exponent;
+  logic               b_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_valid1 <= 1'b0;
-      op_valid2 <= 1'b0;
+      m_valid <= 1'b0;
+      b_valid <= 1'b0;
     end else begin
-      op_valid1 <= issue_term | issue_scale | issue_output;
-      op_valid2 <= op_valid1;
+      m_valid <= multiply_load;
+      b_valid <= m_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_kind1     <= issue_term ? TERM : (issue_scale ? SCALE : WEIGHT);
-    op_first1    <= (count == 4'd0);
-    op_subtract1 <= subtract;
-    op_dest1     <= issue_output ? out_index : k;
-    op_forward1  <= forward;
-    op_shift1    <= issue_shift;
-    op_exponent1 <= issue_exponent;
-    op_adjust1   <= issue_adjust;
-    op_top1      <= top;
-    a_i1         <= a_i;
-    a_q1         <= a_q;
-    b_i1         <= b_i;
-    b_q1         <= b_q;
-    op_kind2     <= op_kind1;
-    op_first2    <= op_first1;
-    op_subtract2 <= op_subtract1;
-    op_dest2     <= op_dest1;
-    op_forward2  <= op_forward1;
-    op_shift2    <= op_shift1;
-    op_exponent2 <= op_exponent1 + op_adjust1;
-    op_top2      <= op_top1;
-    p_ii         <= a_i1 * b_i1;
-    p_qq         <= a_q1 * b_q1;
-    p_iq         <= a_i1 * b_q1;
-    p_qi         <= a_q1 * b_i1;
+    if (multiply_load) begin
+      m_kind     <= issue_term ? TERM : (issue_scale ? SCALE : WEIGHT);
+      m_cross    <= issue_term && !forward;
+      m_first    <= forward && (count == 4'd0);
+      m_shift    <= issue_shift;
+      m_dest     <= issue_weight ? weight_index : k;
+      m_forward  <= forward;
+      m_exponent <= issue_exponent;
+      m_zero     <= normal_zero;
+    end
+    b_kind     <= m_kind;
+    b_cross    <= m_cross;
+    b_first    <= m_first;
+    b_shift    <= m_shift;
+    b_dest     <= m_dest;
+    b_forward  <= m_forward;
+    b_exponent <= m_exponent;
+    b_zero     <= m_zero;
   end
 
-  logic signed [39:0] product_i;
-  logic signed [39:0] product_q;
-  logic signed [39:0] aligned_i;
-  logic signed [39:0] aligned_q;
-  logic signed [39:0] base_i;
-  logic signed [39:0] base_q;
-  logic signed [41:0] half;
-  logic signed [41:0] rounded_i;
-  logic signed [41:0] rounded_q;
-  logic [45:0]        normal_product;
+  // product stage: a scaled mantissa has 30 or 31 significant bits, because y lies in [2^15, 2^16)
+  logic               p_valid;
+  kind_t              p_kind;
+  logic               p_first;
+  logic [5:0]         p_shift;
+  logic [1:0]         p_dest;
+  logic               p_add;
+  logic signed [35:0] p_sum_i;
+  logic signed [35:0] p_sum_q;
+  logic               scale_long;
+  logic signed [15:0] scaled_i;
+  logic signed [15:0] scaled_q;
+  logic signed [9:0]  scaled_exponent;
 
-  assign product_i      = 40'(p_ii) - 40'(p_qq);
-  assign product_q      = 40'(p_iq) + 40'(p_qi);
-  assign aligned_i      = product_i >>> op_shift2;
-  assign aligned_q      = product_q >>> op_shift2;
-  assign base_i         = op_first2 ? 40'sd0 : acc_i;
-  assign base_q         = op_first2 ? 40'sd0 : acc_q;
-  assign half           = (42'sd1 <<< op_shift2) >>> 1;
-  assign rounded_i      = (42'(product_i) + half) >>> op_shift2;
-  assign rounded_q      = (42'(product_q) + half) >>> op_shift2;
-  assign normal_product = normalize(product_i, product_q, op_exponent2);
-
-  function automatic logic signed [15:0] saturate16(input logic signed [41:0] value);
-    if (value > 42'sd32767) begin
-      return 16'sh7fff;
-    end else if (value < -42'sd32768) begin
-      return 16'sh8000;
+  always_comb begin
+    scale_long = (multiply_sum_i[30] ^ multiply_sum_i[31]) || (multiply_sum_q[30] ^ multiply_sum_q[31]);
+    if (scale_long) begin
+      scaled_i = multiply_sum_i[31:16];
+      scaled_q = multiply_sum_q[31:16];
     end else begin
-      return 16'(value);
+      scaled_i = multiply_sum_i[30:15];
+      scaled_q = multiply_sum_q[30:15];
     end
+    scaled_exponent = b_zero ? ZERO_EXPONENT : saturate_exponent(b_exponent + (scale_long ? 12'sd16 : 12'sd15));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= (b_valid && b_kind != SCALE) || inject;
+    end
+  end
+
+  // the back steps take 2^16 u_k straight into the sum, while their first product is on its way
+  always_ff @(posedge clk) begin
+    if (inject) begin
+      p_kind  <= TERM;
+      p_first <= 1'b1;
+      p_shift <= distance(top, u_exponent[k]);
+      p_add   <= 1'b1;
+      p_sum_i <= {{4{u_i[k][15]}}, u_i[k], 16'd0};
+      p_sum_q <= {{4{u_q[k][15]}}, u_q[k], 16'd0};
+    end else if (b_valid) begin
+      p_kind  <= b_kind;
+      p_first <= b_first;
+      p_shift <= b_shift;
+      p_dest  <= b_dest;
+      p_add   <= 1'b0;
+      p_sum_i <= b_cross ? multiply_sum_q : multiply_sum_i;
+      p_sum_q <= b_cross ? multiply_sum_i : multiply_sum_q;
+    end
+  end
+
+  // alignment and output share one shifter
+  logic signed [35:0] aligned_i;
+  logic signed [35:0] aligned_q;
+  logic signed [35:0] base_i;
+  logic signed [35:0] base_q;
+
+  assign aligned_i = p_sum_i >>> p_shift;
+  assign aligned_q = p_sum_q >>> p_shift;
+  assign base_i    = p_first ? 36'sd0 : acc_i;
+  assign base_q    = p_first ? 36'sd0 : acc_q;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
+    if (value > 36'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -36'sd32768) begin
+      return 16'sh8000;
+    end
+    return 16'(value);
   endfunction
 
   // sequencing
+  logic step_done;
+
+  assign step_done = (count == scale_count + 4'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state              <= IDLE;
-      step               <= 3'd0;
-      count              <= 4'd0;
-      weights            <= 128'd0;
-      weights_valid      <= 1'b0;
-      recip_sent         <= 1'b0;
-      reference_shift    <= 2'd0;
-      reference_exponent <= 10'sd0;
-      reference_y1       <= 18'd0;
-      reference_z        <= 4'd0;
-      acc_i              <= 40'sd0;
-      acc_q              <= 40'sd0;
-      acc_exponent       <= 10'sd0;
+      state         <= IDLE;
+      step          <= 3'd0;
+      count         <= 4'd0;
+      injected      <= 1'b0;
+      weights_valid <= 1'b0;
+      recip_sent    <= 1'b0;
+      reference_y1  <= 16'd0;
+      reference_z   <= 4'd0;
+      acc_i         <= 36'sd0;
+      acc_q         <= 36'sd0;
+      for (int a = 1; a < 4; a++) begin
+        stored_i[a]        <= 16'sd0;
+        stored_q[a]        <= 16'sd0;
+        stored_exponent[a] <= ZERO_EXPONENT;
+      end
       for (int a = 0; a < 4; a++) begin
-        u_i[a]        <= 18'sd0;
-        u_q[a]        <= 18'sd0;
-        u_exponent[a] <= ZERO_EXPONENT;
-        w_i[a]        <= 18'sd0;
-        w_q[a]        <= 18'sd0;
+        w_i[a]        <= 16'sd0;
+        w_q[a]        <= 16'sd0;
         w_exponent[a] <= ZERO_EXPONENT;
       end
     end else begin
       weights_valid <= 1'b0;
 
-      // accumulate and store
-      if (op_valid2 && op_kind2 == TERM) begin
-        acc_exponent <= op_top2;
-        if (op_subtract2) begin
-          acc_i <= base_i - aligned_i;
-          acc_q <= base_q - aligned_q;
-        end else begin
+      // accumulate, scale and round
+      if (p_valid && p_kind == TERM) begin
+        if (p_add) begin
           acc_i <= base_i + aligned_i;
           acc_q <= base_q + aligned_q;
-        end
-      end
-      if (op_valid2 && op_kind2 == SCALE) begin
-        if (op_forward2) begin
-          u_i[op_dest2]        <= normal_product[17:0];
-          u_q[op_dest2]        <= normal_product[35:18];
-          u_exponent[op_dest2] <= normal_product[45:36];
         end else begin
-          w_i[op_dest2]        <= normal_product[17:0];
-          w_q[op_dest2]        <= normal_product[35:18];
-          w_exponent[op_dest2] <= normal_product[45:36];
+          acc_i <= base_i - aligned_i;
+          acc_q <= base_q - aligned_q;
         end
       end
-      if (op_valid2 && op_kind2 == WEIGHT) begin
-        weights[32*(op_dest2+2'd1) +: 16]      <= saturate16(rounded_i);
-        weights[32*(op_dest2+2'd1) + 16 +: 16] <= saturate16(rounded_q);
+      if (b_valid && b_kind == SCALE) begin
+        if (b_forward) begin
+          stored_i[b_dest]        <= scaled_i;
+          stored_q[b_dest]        <= scaled_q;
+          stored_exponent[b_dest] <= scaled_exponent;
+        end else begin
+          w_i[b_dest]        <= scaled_i;
+          w_q[b_dest]        <= scaled_q;
+          w_exponent[b_dest] <= scaled_exponent;
+        end
+      end
+      // a weight takes the place of its mantissa, which is not read again
+      if (p_valid && p_kind == WEIGHT) begin
+        w_i[p_dest] <= saturate16(aligned_i);
+        w_q[p_dest] <= saturate16(aligned_q);
+        if (p_dest == 2'd3) begin
+          weights_valid <= 1'b1;
+          state         <= IDLE;
+        end
       end
 
       case (state)
@@ -408,51 +507,44 @@ module nsu_solve (
             state         <= STEP;
             step          <= 3'd0;
             count         <= 4'd0;
-            u_i[0]        <= 18'sd16384;
-            u_q[0]        <= 18'sd0;
-            u_exponent[0] <= 10'sd0;
+            injected      <= 1'b0;
           end
         end
 
         STEP: begin
-          if (waiting || (count == 4'(terms) + 4'd2 && !inverse_ready[k])) begin
-            count <= count;
-          end else if (count == 4'(terms) + 4'd4) begin
-            count <= 4'd0;
+          if (inject) begin
+            injected <= 1'b1;
+          end
+          if (step_done) begin
+            count    <= 4'd0;
+            injected <= 1'b0;
             if (step == 3'd6) begin
               state <= RECIPROCAL;
             end else begin
               step <= step + 3'd1;
             end
-          end else begin
+          end else if (issue_term || issue_scale || (count >= 4'(terms) && count != scale_count)) begin
             count <= count + 4'd1;
           end
         end
 
         RECIPROCAL: begin
           if (recip_accept) begin
-            recip_sent         <= 1'b1;
-            reference_shift    <= reference_bits;
-            reference_exponent <= w_exponent[0];
+            recip_sent <= 1'b1;
           end
           if (recip_done) begin
             recip_sent   <= 1'b0;
             reference_y1 <= recip_y1;
             reference_z  <= recip_z;
             state        <= OUTPUT;
-            count        <= 4'd0;
+            count        <= issue_weight ? 4'd1 : 4'd0;
           end
         end
 
         OUTPUT: begin
-          // the third weight is written in this cycle's last edge as well
-          if (count == 4'd4) begin
-            weights[15:0]  <= 16'd4096;
-            weights[31:16] <= 16'd0;
-            weights_valid  <= 1'b1;
-            state          <= IDLE;
+          if (issue_weight) begin
+            count <= count + 4'd1;
           end
-          count <= count + 4'd1;
         end
 
         default: begin
@@ -462,16 +554,10 @@ module nsu_solve (
     end
   end
 
-  // reference: real part of w0, at least 1, cut to 15 bits
-  always_comb begin
-    reference      = (w_i[0] > 18'sd1) ? w_i[0] : 18'sd1;
-    reference_bits  = reference[16] ? 2'd2 : (reference[15] ? 2'd1 : 2'd0);
-    reference_value = 16'(reference >>> reference_bits);
-  end
-
-  // the reference is asked for as soon as w0 is written
+  // the reference is the real part of w0, at least 1, asked for as soon as w0 is written
   assign recip_request = (state == RECIPROCAL) && !recip_sent;
-  assign recip_value   = reference_value;
+  assign recip_value   = (w_i[0] > 16'sd1) ? w_i[0] : 16'sd1;
   assign busy          = (state != IDLE);
+  assign weights       = {w_q[3], w_i[3], w_q[2], w_i[2], w_q[1], w_i[1], 16'd0, 16'd4096};
 
 endmodule

@@ -2,7 +2,7 @@
 
 module nsu_tb;
 
-  localparam int WINDOWS   = 4;
+  localparam int WINDOWS   = 12;
   localparam int SNAPSHOTS = 128 * WINDOWS;
   localparam int FORGET    = 5;
   localparam int DELTA     = 256;

@@ -8,7 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
 from model.nsu import NullSteer
 
-WINDOWS = 4
+WINDOWS = 12
 SNAPSHOTS = 128
 FORGET = 5
 DELTA = 256
