@@ -477,19 +477,22 @@ reciprocal of its row. The latency is set by the reciprocal of row 3, about
 90 cycles after the pop of the tagged snapshot, and the 45 cycles of the
 back substitution that follow it. The reference reciprocal is requested in
 the cycle after w\ :sub:`0` is formed, while all four rows are empty, and
-``weights_valid`` rises with the last weight. The solve computes
+``weights_valid`` rises with the last weight. The solve has no multipliers
+of its own. It loads the rotation's operand registers in the cycles in which
+no row loads an element and takes the rotation's sums two cycles later. The
+solve computes
 
     w = R\ :sup:`-1` R\ :sup:`-H` e\ :sub:`0`
 
-in floating point. A vector element is a complex pair of 18-bit signed
+in floating point. A vector element is a complex pair of 16-bit signed
 mantissas with one 10-bit exponent, value m·2\ :sup:`e`:
 
 * Normalizing v with exponent e takes L = max(len(v\ :sub:`I`),
   len(v\ :sub:`Q`)), where len(v) is the bit length of v for v ≥ 0 and of
-  ~v otherwise, and shifts both parts arithmetically by L - 17, so that the
-  larger part has its top bit at bit 16. The exponent becomes e + L - 17,
+  ~v otherwise, and shifts both parts arithmetically by L - 15, so that the
+  larger part has its top bit at bit 14. The exponent becomes e + L - 15,
   saturated to ±511, and a zero mantissa gets -512.
-* A sum of terms a·m·2\ :sup:`e`, with a complex 18-bit multiplier operand
+* A sum of terms a·m·2\ :sup:`e`, with a complex 16-bit multiplier operand
   a, is formed at the largest exponent E of its terms. Each exact product
   a·m is shifted right by min(E - e, 40) before it is added in a 40-bit
   accumulator, and the sum has exponent E.
@@ -520,8 +523,9 @@ mantissas with one 10-bit exponent, value m·2\ :sup:`e`:
 
 The weights are Q3.12 (4096 is 1.0), 16-bit I and Q, with
 w\ :sub:`0` = 1. They are ready, and ``weights_valid`` pulses, within 160
-core cycles of the pop of the last snapshot, and the four weights change
-together in that cycle. At most ten snapshots are queued by then. They drain
+core cycles of the pop of the last snapshot. They are valid in the cycle of
+``weights_valid``, where the beamformer and the status copy take them, and
+change when the next window's back substitution starts. At most ten snapshots are queued by then. They drain
 at 1/16 - 1/17.81 snapshots a cycle and are absorbed about 1,575 cycles
 later, near cycle 1,720 of the next window and 540 cycles before its last
 snapshot, so the queue never holds more than 16.
