@@ -63,3 +63,33 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# four-state runs of the bench: the SRAM models start unknown, and no control
+# output may be unknown once the resets have acted
+XSIM_DIR = build/four_state
+$(XSIM_DIR)/files.f: design.json
+	mkdir -p $(XSIM_DIR)
+	$(PYTHON) -c 'import json; d=json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v >> $@
+
+four-state: $(XSIM_DIR)/files.f
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; \
+	  if timeout 300 $(call SIMULATE,$(XSIM_DIR)/files.f,hamburg_acq_tb,1) $$args +period_ns=7.142 > $(XSIM_DIR)/$$run.log 2>&1 \
+	     && [ "$$(grep -E '^BENCH' $(XSIM_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    pass=$$((pass+1)); echo "pass $$run"; \
+	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $(XSIM_DIR)/$$run.log; fi; \
+	done; \
+	echo "four-state: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+# the same workload must fail when the factor is left at the SRAM's start contents
+four-state-fault: $(XSIM_DIR)/files.f
+	rm -rf $(XSIM_DIR)/fault
+	mkdir -p $(XSIM_DIR)/fault
+	cp -r rtl $(XSIM_DIR)/fault/
+	patch -s -d $(XSIM_DIR)/fault -p1 < tests/cases/skip_factor_start.patch
+	sed 's|^rtl/|$(XSIM_DIR)/fault/rtl/|' $(XSIM_DIR)/files.f > $(XSIM_DIR)/fault/files.f
+	! $(call SIMULATE,$(XSIM_DIR)/fault/files.f,hamburg_acq_tb,1) +test=workload +period_ns=7.142 > $(XSIM_DIR)/fault/workload.log 2>&1 \
+	  || ! grep -q '^BENCH PASS' $(XSIM_DIR)/fault/workload.log
+	grep -m3 ERROR $(XSIM_DIR)/fault/workload.log
