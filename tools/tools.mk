@@ -22,9 +22,15 @@ SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 ROUTER_FLOW_ARGS = OPENROAD_EXE=$(shell command -v laypnr)
 ROUTER_SCRIPT = laypnr -exit -no_init
 
-# equivalence: eqcheck on a job from tools/eqcheck_job.tcl; $(1) netlist, $(2) sources, $(3) folder
-EQUIVALENCE = tclsh tools/eqcheck_job.tcl $(1) $(3) "$(2)" "$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" && \
-  cd "$$(realpath $(3))" && eqcheck --config job.yaml
+# equivalence: eqcheck on two jobs from tools/eqcheck_job.tcl, the RTL against the synthesized netlist
+# and that against the placed one; $(1) placed netlist, $(2) synthesized netlist beside its stages,
+# $(3) folder, $(4) sources
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET_S ?= 240
+EQUIVALENCE = tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) "$(4)" "$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" \
+  $(EQUIVALENCE_THREADS) $(EQUIVALENCE_BUDGET_S) && \
+  cd "$$(realpath $(3))/synthesis" && eqcheck --config job.yaml && \
+  cd ../placement && eqcheck --config job.yaml
 
 # simulation: poppy, four-state; $(1) file list, $(2) bench top, $(3) seed
 SIMULATE = poppy sim -f $(1) --top $(2) --seed $(3)
