@@ -20,10 +20,13 @@ module nsu (
 
   // element e of the factor: r00 r01 r02 r03 r11 r12 r13 r22 r23 r33
   // word k holds element low[k] in bits 31:0 and high[k] in bits 63:32
-  localparam logic [3:0] LOW  [5] = '{4'd0, 4'd2, 4'd3, 4'd6, 4'd7};
-  localparam logic [3:0] HIGH [5] = '{4'd1, 4'd4, 4'd5, 4'd9, 4'd8};
-  localparam logic [1:0] ROW  [10] = '{2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd3};
-  localparam logic [1:0] COLUMN [10] = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3};
+  // tables padded to the range of their index registers, so that no read falls outside them
+  localparam logic [3:0] LOW  [8] = '{4'd0, 4'd2, 4'd3, 4'd6, 4'd7, 4'd0, 4'd0, 4'd0};
+  localparam logic [3:0] HIGH [8] = '{4'd1, 4'd4, 4'd5, 4'd9, 4'd8, 4'd0, 4'd0, 4'd0};
+  localparam logic [1:0] ROW  [16] = '{2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd3,
+                                       2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0};
+  localparam logic [1:0] COLUMN [16] = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3,
+                                         2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0};
   localparam logic [3:0] DIAGONAL [4] = '{4'd0, 4'd4, 4'd7, 4'd9};
   localparam logic [2:0] WORD [10] = '{3'd0, 3'd0, 3'd1, 3'd2, 3'd1, 3'd2, 3'd3, 3'd4, 3'd4, 3'd3};
 
@@ -161,8 +164,12 @@ module nsu (
   endfunction
 
   always_comb begin
-    logic [2:0] word;
-    logic       is_write;
+    logic [2:0]  word;
+    logic        is_write;
+    logic [31:0] low_stage;
+    logic [31:0] high_stage;
+    logic        low_dirty;
+    logic        high_dirty;
     memory_enable     = 1'b0;
     memory_write      = 1'b0;
     memory_address    = 6'd0;
@@ -172,6 +179,10 @@ module nsu (
     read_word         = 3'd0;
     word              = 3'd0;
     is_write          = 1'b0;
+    low_stage         = 32'd0;
+    high_stage        = 32'd0;
+    low_dirty         = 1'b0;
+    high_dirty        = 1'b0;
     if (mode == CLEAR) begin
       memory_enable     = 1'b1;
       memory_write      = 1'b1;
@@ -234,15 +245,24 @@ module nsu (
           is_write = 1'b0;
         end
       endcase
+      // elements of the word to write, by constant index
+      for (int w = 0; w < 5; w++) begin
+        if (word == 3'(w)) begin
+          low_stage  = stage[LOW[w]];
+          high_stage = stage[HIGH[w]];
+          low_dirty  = dirty[LOW[w]];
+          high_dirty = dirty[HIGH[w]];
+        end
+      end
       if (read_issue) begin
         memory_enable  = 1'b1;
         memory_address = (read_word == QUEUE_WORD) ? {2'b10, head} : {3'd0, read_word};
-      end else if (is_write && (dirty[LOW[word]] || dirty[HIGH[word]])) begin
+      end else if (is_write && (low_dirty || high_dirty)) begin
         memory_enable     = 1'b1;
         memory_write      = 1'b1;
         memory_address    = {3'd0, word};
-        memory_write_data = {stage[HIGH[word]], stage[LOW[word]]};
-        memory_mask       = element_mask(dirty[LOW[word]], dirty[HIGH[word]]);
+        memory_write_data = {high_stage, low_stage};
+        memory_mask       = element_mask(low_dirty, high_dirty);
       end else if (queue_write) begin
         memory_enable     = 1'b1;
         memory_write      = 1'b1;
@@ -496,6 +516,18 @@ module nsu (
     rotate_column = COLUMN[rotate_element];
   end
 
+  // element into the rotation, by constant index
+  logic [31:0] rotate_stage;
+
+  always_comb begin
+    rotate_stage = 32'd0;
+    for (int e = 0; e < 10; e++) begin
+      if (rotate_element == 4'(e)) begin
+        rotate_stage = stage[e];
+      end
+    end
+  end
+
   nsu_rotate u_rotate (
     .clk               (arith_clk),
     .rst_n             (rst_n),
@@ -506,8 +538,8 @@ module nsu (
     .c                 (boundary_c),
     .s_i               (boundary_s_i),
     .s_q               (boundary_s_q),
-    .r_i               (stage[rotate_element][15:0]),
-    .r_q               (stage[rotate_element][31:16]),
+    .r_i               (rotate_stage[15:0]),
+    .r_q               (rotate_stage[31:16]),
     .x_i               (row_x_i[rotate_row][rotate_column]),
     .x_q               (row_x_q[rotate_row][rotate_column]),
     .solve_load        (multiply_load),
