@@ -1,14 +1,14 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci function vectors bench long-sim signoff clean
+.PHONY: all ci function vectors bench long-sim mutants signoff record clean
 
 all: place
 
 include flow.mk
 
 # sign-off's function checks on the RTL and the bench
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/hamburg_acq.toml --only $(FUNCTION_CHECKS) --out build/signoff_function
 
@@ -93,3 +93,22 @@ four-state-fault: $(XSIM_DIR)/files.f
 	! $(call SIMULATE,$(XSIM_DIR)/fault/files.f,hamburg_acq_tb,1) +test=workload +period_ns=7.142 > $(XSIM_DIR)/fault/workload.log 2>&1 \
 	  || ! grep -q '^BENCH PASS' $(XSIM_DIR)/fault/workload.log
 	grep -m3 ERROR $(XSIM_DIR)/fault/workload.log
+
+# the project's own mutation run, standing in while sign-off's mutants check is pending
+mutants:
+	$(PYTHON) tests/mutants.py --jobs 8
+
+# everything from a clean checkout to GDS, the whole sign-off and the project's own checks
+SIGNOFF_OUT = build/signoff_full
+OWN_CHECKS = fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
+signoff: layout
+	signoff run signoff/hamburg_acq.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; tail -3 $(SIGNOFF_OUT).log; \
+	  $(MAKE) --no-print-directory clock-check gray-check \
+	    CHECK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
+
+# the sign-off figures that the record check compares against
+record: layout
+	signoff run signoff/hamburg_acq.toml --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; tail -3 $(SIGNOFF_OUT).log

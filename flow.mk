@@ -1,7 +1,9 @@
 include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
-FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# sources may be read from another tree, such as an exported commit (FLOW_RTL_ROOT=DIR/)
+FLOW_RTL_ROOT ?=
+FLOW_RTL ?= $(addprefix $(FLOW_RTL_ROOT),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FLOW_SDC := constraints/hamburg_acq_func.sdc
 FLOW_NETLIST := $(FLOW_BUILD)/synth/hamburg_acq.v
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
@@ -10,7 +12,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) $(ROUTER_FLOW_ARGS)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 
-.PHONY: synth floorplan place equivalence early fpcheck fpcheck-fault flow-clean
+.PHONY: synth floorplan place placed-timing cts global-route route final gds layout equivalence early fpcheck fpcheck-fault \
+  clock-check gray-check timing-checks-fault fpcheck-final flow-clean
 
 # synthesis
 synth: $(FLOW_NETLIST)
@@ -22,13 +25,14 @@ $(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
 
 # floorplan, macros, pins, rows, power grid and scan flops
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
-$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS)
 	$(ORFS) $(ORFS_RESULTS)/2_floorplan.odb
 
 # global placement, scan stitching, buffering and legal placement, then the placed design as DEF with its timing
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb
-	$(ORFS) $(ORFS_RESULTS)/3_place.odb
+$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed_reports.tcl flow/slack_groups.tcl
+	$(ORFS) $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
 	mkdir -p $(FLOW_BUILD)/reports
 	PLACED_DB=$(ORFS_RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) REPORT_DIR=$(FLOW_BUILD)/reports \
 	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" PLATFORM_DIR=$(STDCELL_VIEWS) \
@@ -38,9 +42,70 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb
 	  openroad -exit -no_init flow/placed_image.tcl > $(FLOW_BUILD)/reports/image.log 2>&1
 	cat $(FLOW_BUILD)/reports/clocks.txt
 
-# equivalence of the placed netlist with the RTL
+# the placed design after design and timing repair at the slow corner, as the trial netlist is judged
+PLACED_REPAIRED := $(FLOW_BUILD)/reports/placed_repaired.txt
+placed-timing: $(PLACED_REPAIRED)
+$(PLACED_REPAIRED): $(PLACED_DEF) flow/placed_timing.tcl flow/slack_groups.tcl
+	PLACED_DB=$(ORFS_RESULTS)/3_place.odb REPORT_DIR=$(FLOW_BUILD)/reports THREADS=$(TOOL_THREADS) \
+	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" PLATFORM_DIR=$(STDCELL_VIEWS) \
+	  FLOW_SDC=$(FLOW_SDC) $(ROUTER_SCRIPT) flow/placed_timing.tcl > $(FLOW_BUILD)/reports/placed_timing.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/reports/placed_timing.log; exit 1)
+	sed -n '1,/^$$/p;/^group .*unit/,/^$$/p' $(PLACED_REPAIRED)
+
+# stages after placement, each from the database of the one before; the stock flow's own targets
+# would start again from synthesis, so each stage is run by name
+CTS_DB := $(ORFS_RESULTS)/4_cts.odb
+GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTE_DB := $(ORFS_RESULTS)/5_route.odb
+FINAL_DB := $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_BUILD)/final.def
+FINAL_GDS := $(FLOW_BUILD)/final.gds
+STAGE_REPORTS := $(FLOW_BUILD)/reports
+FAST_STDCELL_LIB := $(STDCELL_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# clock trees, then timing repair against the built trees
+cts: $(CTS_DB)
+$(CTS_DB): $(PLACED_DEF) flow/cts_repair.tcl flow/stage_report.tcl
+	$(ORFS) do-4_1_cts do-4_cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/cts.log; exit 1)
+	sed -n '3,/^$$/p' $(STAGE_REPORTS)/cts.txt; grep '^report_' $(STAGE_REPORTS)/cts.txt
+
+# global routing with repair and antenna diodes; detailed routing starts only from here
+global-route: $(GRT_DB)
+$(GRT_DB): $(CTS_DB) flow/routing_layers.tcl flow/global_route_report.tcl
+	$(ORFS) do-5_1_grt > $(FLOW_BUILD)/global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_route.log; exit 1)
+	grep -E 'GRT-0096|Total +[0-9]' $(FLOW_BUILD)/global_route.log | tail -3
+	sed -n '3,/^$$/p' $(STAGE_REPORTS)/global_route.txt; grep '^report_' $(STAGE_REPORTS)/global_route.txt
+
+# detailed routing and fill cells
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(GRT_DB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/route.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/route.log; exit 1)
+	grep -E 'DRT-0199|Number of violations' $(FLOW_BUILD)/route.log | tail -2
+
+# final database, then the DEF and the netlist that sign-off reads
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(ROUTE_DB) flow/final_views.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(FLOW_BUILD)/final.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
+	FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_SDC=$(ORFS_RESULTS)/6_final.sdc FINAL_SPEF=$(ORFS_RESULTS)/6_final.spef \
+	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
+	  $(ROUTER_SCRIPT) flow/final_views.tcl > $(FLOW_BUILD)/final_views.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/final_views.log; exit 1)
+	sed -n '3,/^$$/p' $(STAGE_REPORTS)/final.txt; grep '^report_' $(STAGE_REPORTS)/final.txt
+
+# layout stream with the macros' layouts merged
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+
+layout: $(FINAL_GDS)
+
+# equivalence of the placed netlist with the RTL, by way of the synthesized netlist
 equivalence: $(PLACED_DEF)
-	$(call EQUIVALENCE,$(FLOW_BUILD)/placed.v,$(FLOW_RTL),$(FLOW_BUILD)/equivalence)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/placed.v,$(FLOW_NETLIST),$(FLOW_BUILD)/equivalence,$(FLOW_RTL))
 
 # constraints and taps of the placed design
 early: $(PLACED_DEF)
@@ -50,6 +115,10 @@ early: $(PLACED_DEF)
 FPCHECK = FPCHECK_LEFS="$(ALL_LEFS)" FPCHECK_CONFIG=flow/config.mk openroad -exit -no_init
 fpcheck: $(PLACED_DEF)
 	FPCHECK_DEF=$(PLACED_DEF) $(FPCHECK) tests/fpcheck.tcl
+
+# the routed design on the frozen outline, utilization as sign-off counts it
+fpcheck-final: $(FINAL_DEF)
+	FPCHECK_FROZEN=1 FPCHECK_DEF=$(FINAL_DEF) $(FPCHECK) tests/fpcheck.tcl
 
 # the same check must fail on each planted fault
 FAULTS := cell metal lanes
@@ -64,5 +133,45 @@ fpcheck-fault: $(PLACED_DEF)
 	  echo "fault $$fault:"; grep FAIL $(FLOW_BUILD)/faults/$$fault.check; \
 	done
 
+# clock trees and Gray pointers of the routed design at both corners, on the flow's extraction by default
+# (sign-off's own, one for each corner, with CHECK_SPEF_slow and CHECK_SPEF_fast)
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_SPEF_slow ?= $(ORFS_RESULTS)/6_final.spef
+CHECK_SPEF_fast ?= $(ORFS_RESULTS)/6_final.spef
+CHECK_DIR := $(FLOW_BUILD)/checks
+CORNER_LIBS_slow = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
+CORNER_LIBS_fast = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
+TIMING_CHECK = mkdir -p $(CHECK_DIR); status=0; \
+  for corner in slow fast; do \
+    if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow)"; spef=$(CHECK_SPEF_slow); \
+    else libs="$(CORNER_LIBS_fast)"; spef=$(CHECK_SPEF_fast); fi; \
+    CHECK_LEFS="$(ALL_LEFS)" CHECK_SDC=$(FLOW_SDC) CHECK_RC=$(STDCELL_VIEWS)/setRC.tcl CHECK_CORNER=$$corner \
+      CHECK_LIBS="$$libs" CHECK_DEF=$(2) CHECK_SPEF=$$spef openroad -exit -no_init tests/$(1).tcl \
+      > $(CHECK_DIR)/$(1)_$$corner.log 2>&1 || status=1; \
+    grep -E '^(corner|slow|fast) |^$(1):' $(CHECK_DIR)/$(1)_$$corner.log; \
+  done; exit $$status
+
+clock-check: $(CHECK_DEF)
+	@$(call TIMING_CHECK,clock_tree,$(CHECK_DEF))
+
+gray-check: $(CHECK_DEF)
+	@$(call TIMING_CHECK,gray_pointers,$(CHECK_DEF))
+
+# each check must fail on a copy with a chain of delay cells in front of a clock pin or a first stage
+timing-checks-fault: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)/faults
+	FAULT_LEFS="$(ALL_LEFS)" FAULT_IN=$(FINAL_DEF) FAULT_OUT=$(CHECK_DIR)/faults/clock.def FAULT_CELLS=6 FAULT_PIN=CLK \
+	  FAULT_INSTANCE='^u_nsu\.u_boundary\.product_high' openroad -exit -no_init tests/cases/plant_delay.tcl \
+	  > $(CHECK_DIR)/faults/clock_plant.log 2>&1
+	if $(MAKE) --no-print-directory clock-check CHECK_DEF=$(CHECK_DIR)/faults/clock.def > $(CHECK_DIR)/faults/clock.check 2>&1; then \
+	  echo "clock_tree passed a design with a delayed clock pin"; exit 1; fi
+	grep FAIL $(CHECK_DIR)/faults/clock.check
+	FAULT_LEFS="$(ALL_LEFS)" FAULT_IN=$(FINAL_DEF) FAULT_OUT=$(CHECK_DIR)/faults/gray.def FAULT_CELLS=6 FAULT_PIN=D \
+	  FAULT_INSTANCE='^g_lane\[1\]\.u_lane_rx\.g_sync\[2\]\.u_sync\.stage1' openroad -exit -no_init tests/cases/plant_delay.tcl \
+	  > $(CHECK_DIR)/faults/gray_plant.log 2>&1
+	if $(MAKE) --no-print-directory gray-check CHECK_DEF=$(CHECK_DIR)/faults/gray.def > $(CHECK_DIR)/faults/gray.check 2>&1; then \
+	  echo "gray_pointers passed a design with a delayed pointer bit"; exit 1; fi
+	grep FAIL $(CHECK_DIR)/faults/gray.check
+
 flow-clean:
-	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF)
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(FINAL_DEF) $(FINAL_GDS)

@@ -20,10 +20,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export NUM_CORES = 8
 
-# floorplan: 1,992.96 x 1,663.20 um core, 440 rows on the site grid
-export DIE_AREA = 0 0 2013.12 1685.88
-export CORE_AREA = 10.08 11.34 2003.04 1674.54
-export KEEPOUT_AREA = 1833.12 0 2013.12 180
+# floorplan, frozen with the RTL: 2,410.08 x 2,007.18 um core, 5,021 sites by 531 rows, for 53% of cells
+# and macros over the core at 1.2:1 (derivation in the specification, section Floorplan)
+export DIE_AREA = 0 0 2430.24 2029.86
+export CORE_AREA = 10.08 11.34 2420.16 2018.52
+export KEEPOUT_AREA = 2250.24 0 2430.24 180
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
@@ -33,13 +34,35 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export SCAN_CHAINS_CORE = 11
 
 # placement
+export REMOVE_ABC_BUFFERS = 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.92
+export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# clock trees, one for each clock port
+# The library's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most. The tree builder
+# spends skew on timing unless it is bounded, and 0.4 ns keeps every clock inside its skew target.
+# No buffer distance is given: at 160 um the core tree grew to 41 levels and 3.1 ns of insertion delay,
+# against 11 levels and 2.0 ns without. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export CONSTRAINTS_FILE = $(SDC_FILE)
+# Repairs keep 0.1 ns of setup in hand, because sign-off's extraction read about 0.07 ns worse than the
+# flow's, and 0.1 ns of hold for the SRAMs' inputs.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_report.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill: plain fill cells only, because the decap cells break Metal1 spacing (M1.b)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,3 +1,2 @@
 source $::env(PROJECT_DIR)/flow/keepout.tcl
 source $::env(PROJECT_DIR)/flow/scan_swap.tcl
-source $::env(PROJECT_DIR)/flow/pins.tcl

@@ -110,3 +110,34 @@ foreach domain $chain_domains {
   utl::info FLW 122 "scan chain $index: $domain, [llength $chain] flops"
   incr index
 }
+
+# each scan port gets a buffer of its own where the stitch left it on a flop
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block $buffer_master scan_${direction}${index}_port_buffer]
+  set inner [odb::dbNet_create $block scan_${direction}${index}_port_net]
+  if {$direction eq "in"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 123 "$name gets the buffer [$buffer getName]"
+}

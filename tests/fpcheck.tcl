@@ -88,6 +88,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 check keepout_pins [expr {$pins == 0}] "$pins pin shapes below TopMetal1"
+# routed segments and vias of a wire that pass a test, walked with the wire decoder
+# Its codes: 0 to 3 start a path, 4 and 5 are points, 6 and 7 vias, 12 the end.
+set wire_decoder [odb::dbWireDecoder]
+proc count_shapes {wire test} {
+  set count 0
+  set last {}
+  $::wire_decoder begin $wire
+  while {[set code [$::wire_decoder next]] != 12} {
+    if {$code <= 3} {
+      set last {}
+    } elseif {$code <= 7} {
+      lassign [$::wire_decoder getPoint] x y
+      lassign [expr {$last eq {} || $code >= 6 ? [list $x $y] : $last}] from_x from_y
+      set box [list [expr {min($x, $from_x)}] [expr {min($y, $from_y)}] [expr {max($x, $from_x)}] [expr {max($y, $from_y)}]]
+      if {[$test [$::wire_decoder getLayer] [expr {$code >= 6}] $box]} { incr count }
+      set last [list $x $y]
+    }
+  }
+  return $count
+}
+proc in_keepout {layer is_via box} {
+  lassign $box x1 y1 x2 y2
+  lassign $::keepout k1 k2 k3 k4
+  expr {$x1 <= $k3 && $x2 >= $k1 && $y1 <= $k4 && $y2 >= $k2 && [$layer getRoutingLevel] <= $::top_level}
+}
+proc above_metal5 {layer is_via box} {
+  expr {!$is_via && [$layer getRoutingLevel] > [[$::tech findLayer Metal5] getRoutingLevel]}
+}
 proc below_top {box} {
   if {[$box isVia]} {
     set via [$box getTechVia]
@@ -104,11 +132,7 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      if {[overlaps $box $keepout]} { incr shapes }
-    }
-  }
+  if {$wire ne "NULL"} { incr shapes [count_shapes $wire in_keepout] }
 }
 check keepout_shapes [expr {$shapes == 0}] "$shapes wire and via shapes below TopMetal1"
 
@@ -179,23 +203,31 @@ foreach inst $macros {
 }
 check macros [expr {[llength $macros] == 10 && [llength $bad_macros] == 0}] "[llength $macros] macros, [llength $bad_macros] turned, unplaced or outside [lrange $bad_macros 0 2]"
 
-# scan chains: traced from each scan input through buffers to its scan output
-proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+# scan chains: traced from each scan input through buffers, delay cells and inverter pairs to its scan output
+proc buffer_output {inst} {
+  switch -glob [[$inst getMaster] getName] {
+    sg13g2_buf_* - sg13g2_dlygate* { return X }
+    sg13g2_inv_* { return Y }
+  }
+  return ""
+}
 proc loads_through_buffers {net} {
   set found {}
-  set pending [list $net]
+  set pending [list $net 0]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
+    set suffix [expr {$inverted ? " inverted" : ""}]
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port$suffix [$bterm getName]] }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend pending [[$inst findITerm X] getNet]
+      set output [buffer_output $inst]
+      if {$output ne ""} {
+        lappend pending [[$inst findITerm $output] getNet] [expr {$inverted ^ ($output eq "Y")}]
       } else {
-        lappend found [list [[$iterm getMTerm] getName] $inst]
+        lappend found [list [[$iterm getMTerm] getName]$suffix $inst]
       }
     }
   }
@@ -211,7 +243,7 @@ proc driver_through_buffers {net} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} { return {} }
-    if {![is_buffer $driver]} { return [list inst $driver] }
+    if {[buffer_output $driver] eq ""} { return [list inst $driver] }
     set net [[$driver findITerm A] getNet]
   }
 }
@@ -300,9 +332,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach box [$wire getGeometry] {
-    if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} { incr high_wires }
-  }
+  incr high_wires [count_shapes $wire above_metal5]
 }
 check routing_layers [expr {$low >= 1 && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5" && $high_wires == 0}] \
   "[dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], $high_wires signal shapes above Metal5"

@@ -7,19 +7,26 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set fault $::env(FAULT)
 
+# the keep-out from the flow's settings
+set config [open [expr {[info exists ::env(FPCHECK_CONFIG)] ? $::env(FPCHECK_CONFIG) : "flow/config.mk"}]]
+regexp -line {^export\s+KEEPOUT_AREA\s*\??=\s*(.*)$} [read $config] -> keepout
+close $config
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+
 switch $fault {
   cell {
     # a buffer moved into the keep-out
     foreach inst [$block getInsts] {
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} break
     }
-    $inst setLocation [ord::microns_to_dbu 1900.0] [ord::microns_to_dbu 60.48]
+    $inst setLocation [ord::microns_to_dbu [expr {$keepout_x1 + 60.0}]] [ord::microns_to_dbu [expr {$keepout_y1 + 60.48}]]
   }
   metal {
     # a Metal1 strap of VSS across the keep-out
     set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-    odb::dbSBox_create $swire [$tech findLayer Metal1] [ord::microns_to_dbu 1840.0] [ord::microns_to_dbu 100.0] \
-      [ord::microns_to_dbu 1990.0] [ord::microns_to_dbu 100.44] STRIPE
+    odb::dbSBox_create $swire [$tech findLayer Metal1] [ord::microns_to_dbu [expr {$keepout_x1 + 10.0}]] \
+      [ord::microns_to_dbu [expr {$keepout_y1 + 100.0}]] [ord::microns_to_dbu [expr {$keepout_x2 - 10.0}]] \
+      [ord::microns_to_dbu [expr {$keepout_y1 + 100.44}]] STRIPE
   }
   lanes {
     # the clock pins of lanes 0 and 3 swapped

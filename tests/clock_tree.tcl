@@ -1,0 +1,42 @@
+# insertion delay and skew of each clock tree at one corner
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# clock, most skew, most insertion delay (ns); hclk has no insertion target
+set targets {
+  core_clk  0.6 3.0
+  lane_clk0 0.5 2.7
+  lane_clk1 0.5 2.7
+  lane_clk2 0.5 2.7
+  lane_clk3 0.5 2.7
+  hclk      0.8 {}
+}
+
+# The latency of a register is its late arrival of the rising clock edge at this corner, and skew is the
+# spread of those latencies over the clock's flip-flops.
+set failures 0
+puts [format "%-6s %-10s %6s %9s %9s %8s %8s %9s  %s" corner clock sinks min_ns max_ns skew_ns limit insertion result]
+foreach {clock skew_limit insertion_limit} $targets {
+  set latencies {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lappend latencies $arrival
+  }
+  if {![llength $latencies]} {
+    puts [format "%-6s %-10s no register latency found" $corner $clock]
+    incr failures
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  set skew [expr {$high - $low}]
+  set ok [expr {$skew <= $skew_limit && ($insertion_limit eq "" || $high <= $insertion_limit)}]
+  if {!$ok} { incr failures }
+  puts [format "%-6s %-10s %6d %9.3f %9.3f %8.3f %8s %9s  %s" $corner $clock [llength $latencies] $low $high $skew \
+    $skew_limit [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] [expr {$ok ? "pass" : "FAIL"}]]
+}
+if {$failures} {
+  puts "clock_tree: $failures clocks miss their targets at the $corner corner"
+  exit 1
+}
+puts "clock_tree: every clock within its targets at the $corner corner"
