@@ -3,6 +3,7 @@ TOOLS_MK := 1
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 TOOL_THREADS ?= 8
 
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
