@@ -38,6 +38,7 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed_
 	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" PLATFORM_DIR=$(STDCELL_VIEWS) \
 	  FLOW_SDC=$(FLOW_SDC) $(ROUTER_SCRIPT) flow/placed_reports.tcl > $(FLOW_BUILD)/reports/placed.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/reports/placed.log; exit 1)
+	! grep -E 'WARNING STA-[0-9]+.*(not found|no match|does nothing)' $(FLOW_BUILD)/reports/placed.log
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(FLOW_BUILD)/placed.png \
 	  openroad -exit -no_init flow/placed_image.tcl > $(FLOW_BUILD)/reports/image.log 2>&1
 	cat $(FLOW_BUILD)/reports/clocks.txt
@@ -175,3 +176,8 @@ timing-checks-fault: $(FINAL_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(FINAL_DEF) $(FINAL_GDS)
+
+# picture of the routed design
+final-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/final.png IMAGE_WIDTH=480 \
+	  openroad -exit -no_init flow/placed_image.tcl > $(FLOW_BUILD)/reports/final_image.log 2>&1

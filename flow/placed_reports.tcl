@@ -39,3 +39,13 @@ report_worst_slack -max > $reports/worst_slack.txt
 report_tns > $reports/tns.txt
 report_design_area > $reports/area.txt
 check_setup -verbose > $reports/check_setup.txt
+
+# an unconstrained endpoint, an illegal cell or macro, or an unconnected supply fails the run
+if {[file size $reports/check_setup.txt] > 0} {
+  puts "ERROR: check_setup reports unconstrained or unclocked paths, see check_setup.txt"
+  exit 1
+}
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
