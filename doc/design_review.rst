@@ -31,7 +31,8 @@ name.
      - serious
      - Budget stated with the phase term, pointer path held to 1 ns, no
        register between the write pointer and the pop.
-     - ``phases``, Gray bus report on the routed design at both corners
+     - ``phases``; the Gray bus report on the routed design at both corners
+       is not run yet
    * - 3
      - At 24 and 25 lag units the 508 lags ended at 2,100 and 2,101 cycles,
        with nothing left for the pipelines. The first symbol of the next
@@ -64,16 +65,17 @@ name.
      - serious
      - After a core reset the unit writes δ·I into the factor and empties
        its queue before the first snapshot.
-     - ``core_reset``, four-state reset simulation with X-filled SRAM
-       models
+     - ``core_reset``, and every bench run in the four-state simulator
+       with unknown SRAM contents, which fails with the start skipped
    * - 7
      - Followpins and the via stacks of the TopMetal1 straps were drawn
        inside the keep-out.
      - serious
      - No rows in the keep-out, and no followpin, Metal5 strap or via below
        TopMetal1 there.
-     - floorplan check on the routed design, seen to fail once on a layout
-       with a shape in the keep-out
+     - floorplan check on the placed design, seen to fail on a planted
+       Metal1 shape and a planted cell in the keep-out; on the routed
+       design not run yet
    * - 8
      - Snapshots can be 15 words apart, not 16. The mean spacing and the
        queue drain time were wrong.
@@ -95,8 +97,8 @@ name.
      - minor
      - Counted as sign-off counts it, on the routed design. The outline is
        set from it at RTL freeze.
-     - floorplan check on the routed design, compared with sign-off's
-       utilization
+     - floorplan check on the placed design; its comparison with
+       sign-off's utilization on the routed design is not run yet
    * - 11
      - The snapshot x was rotated into R instead of x\ :sup:`H`. The
        weights then doubled a jammer with 90 degrees between antennas.
@@ -123,8 +125,10 @@ name.
        words, because the synchronized pointer lags the write.
      - serious
      - Overrun flagged at a synchronized occupancy of 7 or more, which
-       normal operation never reaches.
-     - ``overrun``
+       normal operation never reaches. A 2-word valid gap on the latest
+       lane at almost 4 words of skew is still not flagged; it remains
+       open.
+     - ``overrun`` (gaps of 3 and 4 words)
    * - 15
      - The factor was set to δ·I before the programmed ``DELTA`` reached the
        core.

@@ -908,8 +908,9 @@ Floorplan
 
 Utilization is counted as sign-off counts it: standard cells without fill
 and decap, plus macros, over the whole core area. The target is 53% at a
-width to height of 1.2. The outline is set at RTL freeze from the routed area
-of the first full pass. The present estimate follows.
+width to height of 1.2. The outline was frozen with the RTL, from the routed
+area of the first full pass (commit 4c14d80, core 2,263.68 × 1,886.22 µm,
+60.1% utilization):
 
 .. list-table::
    :header-rows: 1
@@ -927,21 +928,24 @@ of the first full pass. The present estimate follows.
    * - RM_IHPSG13_1P_64x64
      - 0.050 mm²
      - 784.48 × 64.36 µm
-   * - standard cells with scan
-     - 0.84 mm²
-     - synthesis estimate
+   * - routed standard cells, with scan, tree and repair buffers
+     - 1.651 mm²
+     - sign-off's cell_area_um2 of the first full pass
    * - core area
-     - 3.31 mm²
-     - (0.914 + 0.84) / 0.53
+     - 4.840 mm²
+     - (0.914 + 1.651) / 0.53
    * - core outline
-     - 1,993 × 1,661 µm
-     - 3.31 mm² at 1.2 : 1
+     - 2,410.08 × 2,007.18 µm
+     - 5,021 sites of 0.48 µm by 531 rows of 3.78 µm, 4.838 mm², 1.2007 : 1
+   * - die
+     - 2,430.24 × 2,029.86 µm
+     - 4.933 mm², core inset 10.08 µm west and east and 11.34 µm south and
+       north
 
-Clock tree and repair buffers add 15 to 20% to the cell area, which the
-frozen outline must include. Synthesis estimates of single units already
-exceed the cell figure above (correlator and beamformer together about
-0.65 mm² of cells at T = 28, the null-steering unit about 40,000 cells), so
-the frozen outline is expected to be larger than this estimate.
+The plan's estimate of 0.84 mm² of cells, and so of a 3.31 mm² core, was
+low by a factor of two: the correlator's 24 lag units hold 2,688 sum bits
+with their adders, and the null-steering unit's rotation, reciprocal square
+root and solve take about 31,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -977,8 +981,8 @@ middle column phases 2 and 3. The read data registers sit in the channels
 under the macro pins, because the 5.3 ns read leaves about 1.2 ns for the
 wire.
 
-The south edge west of the keep-out is about 1,810 µm long and carries the
-144 lane pins in lane order, a pitch of about 12.6 µm. AHB-Lite pins are on
+The south edge west of the keep-out is about 2,240 µm long and carries the
+144 lane pins in lane order. AHB-Lite pins are on
 the west edge, PHY controller pins on the east edge, and ``core_clk``, the
 core reset and the test pins on the north edge.
 
@@ -1163,3 +1167,10 @@ one. The race between a set and a clear of ``DETECT`` cannot be aimed at
 one hclk cycle, so ``registers`` requires the set in at least one of eight
 windows. The checks for unknown values act only in a four-state simulator,
 and the scan ports are held inactive.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 299d64c, together with the outline above.
+Since then an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with it in the run records.
