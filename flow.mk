@@ -181,3 +181,28 @@ flow-clean:
 final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/final.png IMAGE_WIDTH=480 \
 	  openroad -exit -no_init flow/placed_image.tcl > $(FLOW_BUILD)/reports/final_image.log 2>&1
+
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of both modes
+# The timing views are written one corner a session, from an SDC without the driving cells, because
+# with several corners loaded the fast view gets the slow clock-to-output and the driver's delay
+# would be counted into every arc.
+HANDOFF := build/handoff
+VIEW_LIBS_slow = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
+VIEW_LIBS_fast = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF)/view.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(VIEW_LIBS_slow)"; else libs="$(VIEW_LIBS_fast)"; fi; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/view.sdc \
+	    VIEW_SPEF=$(ORFS_RESULTS)/6_final.spef FINAL_DB=$(FINAL_DB) \
+	    $(ROUTER_SCRIPT) flow/handoff_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+	    || (tail -20 $(HANDOFF)/views_$$corner.log; exit 1); \
+	done
+	rm $(HANDOFF)/view.sdc
+	cp $(FINAL_GDS) $(HANDOFF)/hamburg_acq.gds
+	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/hamburg_acq.spef
+	cp constraints/hamburg_acq_func.sdc constraints/hamburg_acq_shift.sdc $(HANDOFF)/
+	cat $(CHECK_DIR)/gray_pointers_slow.log $(CHECK_DIR)/gray_pointers_fast.log \
+	  | grep -E '^(corner|slow|fast) |^gray_pointers:' > $(HANDOFF)/gray_report.txt
+	ls $(HANDOFF)

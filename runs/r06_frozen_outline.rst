@@ -38,8 +38,8 @@ below TopMetal1 in the keep-out, 16 single-domain chains of 855 x 11, 306 x 4
 and 833 flops), clock trees (core skew 0.591 ns slow and 0.265 ns fast
 against 0.6, insertion at most 2.58 ns against 3.0; lanes at most 0.55 ns
 and 0.02 ns of skew; hclk skew 0.035 ns), and every Gray pointer bus (spread
-at most 0.158 ns, source to first stage at most 0.471 ns, against 1.0 and
-3.5 ns). The core skew leaves 9 ps; it is the thinnest margin of the run.
+at most 0.376 ns, source to first stage at most 0.698 ns, both on lane 0 at
+the slow corner, against 1.0 and 3.5 ns). The core skew leaves 9 ps; it is the thinnest margin of the run.
 
 With the whole unit listed, ``signoff run signoff/hamburg_acq.toml --only
 rtl`` on the same layout (commit 553ad6f, out build/signoff_rtl) passes::
@@ -48,7 +48,12 @@ rtl`` on the same layout (commit 553ad6f, out build/signoff_rtl) passes::
             note: not a full proof: 948 of 28897 compare points rest on
             20000 random cycles (u_nsu.u_memory.u_macro/A_ADDR[0], ...)
 
-So on r06's layout every check passes but the pending mutants check, whose
-netlist of the unmutated RTL fails the bench (r04). A whole run with the
-present configuration was not repeated, so the verdict SIGNOFF OPEN is
-inferred from the two runs, not printed by one.
+A whole run with that configuration on the same layout (commit be01348,
+out build/signoff_final) then gave::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN hamburg_acq (not signed off): 29 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults
+
+Every check passes but the pending mutants check, whose netlist of the
+unmutated RTL fails the bench (r04).

@@ -20,8 +20,8 @@ with their pins down, lanes on the south edge west of the 180 µm keep-out in
 the south-east corner.
 
 **Status: not signed off.** RTL is frozen (commit 299d64c) with its outline.
-On the frozen layout every sign-off check passes except `mutants`, which is
-pending as a fault of the command: its own netlist of the unmutated RTL fails
+On the frozen layout `signoff` gives SIGNOFF OPEN: 29 checks pass, and
+`mutants` is pending as a fault of the command: its own netlist of the unmutated RTL fails
 the bench while the RTL and every netlist of the flow pass it (runs/r04). The
 project's mutation script stands in. `signoff/pending` lists the open item.
 
@@ -37,7 +37,7 @@ otherwise; "own" marks the project's own scripts, the rest are `signoff`'s.
 | hold, fast and slow corners | 50 ps uncertainty | +0.044 ns worst slack |
 | skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.591 / 0.265, lanes 0.018, hclk 0.035 ns |
 | insertion delay, own | core 3.0, lanes 2.7 ns | core 2.58, lanes 0.55 ns at most |
-| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.158 ns, delay 0.471 ns at most |
+| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.376 ns, delay 0.698 ns at most (lane 0, slow corner) |
 | crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) |
 | utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.1%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm |
 | keep-out, own | no cell, no shape below TopMetal1 | none |
@@ -87,6 +87,7 @@ fault. Other targets:
 | `make layout` | the rest of the flow to the final DEF and GDS |
 | `make four-state` | every bench run in the four-state simulator, SRAMs starting unknown |
 | `make mutants` | the project's mutation script, standing in for the pending check |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
 
 Required tools: the installed `signoff` command (the project's sign-off;
