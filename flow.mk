@@ -206,3 +206,7 @@ handoff: $(FINAL_GDS)
 	cat $(CHECK_DIR)/gray_pointers_slow.log $(CHECK_DIR)/gray_pointers_fast.log \
 	  | grep -E '^(corner|slow|fast) |^gray_pointers:' > $(HANDOFF)/gray_report.txt
 	ls $(HANDOFF)
+
+# equivalence of the final netlist with the RTL, by way of the synthesized netlist
+equivalence-final: $(HANDOFF)/hamburg_acq.v
+	$(call EQUIVALENCE,$(HANDOFF)/hamburg_acq.v,$(FLOW_NETLIST),$(FLOW_BUILD)/equivalence_final,$(FLOW_RTL))
