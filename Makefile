@@ -100,7 +100,7 @@ mutants:
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = handoff equivalence-final fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
+OWN_CHECKS = handoff equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
 signoff: layout
 	signoff run signoff/hamburg_acq.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_OUT).log; \

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 
 .PHONY: synth floorplan place placed-timing cts global-route route final gds layout equivalence early fpcheck fpcheck-fault \
-  clock-check gray-check timing-checks-fault fpcheck-final flow-clean
+  clock-check gray-check timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
 
 # synthesis
 synth: $(FLOW_NETLIST)
@@ -189,7 +189,8 @@ final-picture: $(FINAL_DEF)
 HANDOFF := build/handoff
 VIEW_LIBS_slow = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
 VIEW_LIBS_fast = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
-handoff: $(FINAL_GDS)
+handoff: $(HANDOFF)/hamburg_acq.v
+$(HANDOFF)/hamburg_acq.v: $(FINAL_GDS) flow/handoff_views.tcl
 	mkdir -p $(HANDOFF)
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF)/view.sdc
 	for corner in slow fast; do \
@@ -203,6 +204,7 @@ handoff: $(FINAL_GDS)
 	cp $(FINAL_GDS) $(HANDOFF)/hamburg_acq.gds
 	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/hamburg_acq.spef
 	cp constraints/hamburg_acq_func.sdc constraints/hamburg_acq_shift.sdc $(HANDOFF)/
+	test -f $(CHECK_DIR)/gray_pointers_fast.log || $(MAKE) --no-print-directory gray-check
 	cat $(CHECK_DIR)/gray_pointers_slow.log $(CHECK_DIR)/gray_pointers_fast.log \
 	  | grep -E '^(corner|slow|fast) |^gray_pointers:' > $(HANDOFF)/gray_report.txt
 	ls $(HANDOFF)
@@ -210,3 +212,19 @@ handoff: $(FINAL_GDS)
 # equivalence of the final netlist with the RTL, by way of the synthesized netlist
 equivalence-final: $(HANDOFF)/hamburg_acq.v
 	$(call EQUIVALENCE,$(HANDOFF)/hamburg_acq.v,$(FLOW_NETLIST),$(FLOW_BUILD)/equivalence_final,$(FLOW_RTL))
+
+# scan shift simulation of the routed netlist, and its planted fault
+SCAN_DIR := build/scan
+
+scan-flush: $(HANDOFF)/hamburg_acq.v tests/scan_flush_tb.sv tests/scan_flush.sh
+	python3 tests/scan_fault.py $(HANDOFF)/hamburg_acq.v
+	tests/scan_flush.sh $(HANDOFF)/hamburg_acq.v $(SCAN_DIR)/flush
+
+# chain 12 with one scan input tied low must fail
+scan-flush-fault: $(HANDOFF)/hamburg_acq.v tests/scan_flush_tb.sv tests/scan_flush.sh tests/scan_fault.py
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan_fault.py $(HANDOFF)/hamburg_acq.v --cut 12 --output $(SCAN_DIR)/hamburg_acq_cut.v
+	! tests/scan_flush.sh $(SCAN_DIR)/hamburg_acq_cut.v $(SCAN_DIR)/fault > $(SCAN_DIR)/fault.log 2>&1 \
+	  || (cat $(SCAN_DIR)/fault.log; echo "scan-flush-fault: the cut chain passed"; exit 1)
+	grep -E '^chain 12 .*FAIL' $(SCAN_DIR)/fault.log
+	grep -E '^scan_flush: 15 of 16 chains pass' $(SCAN_DIR)/fault.log
