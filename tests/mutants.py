@@ -59,7 +59,7 @@ def digest(text):
     return hashlib.sha256(text.encode()).hexdigest()
 
 
-# expression helpers
+# expression parsing
 
 def evaluate(expression, parameters):
     text = expression

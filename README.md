@@ -49,7 +49,8 @@ otherwise; "own" marks the project's own scripts, the rest are `signoff`'s.
 | size | about 32,000 cells planned; at most 96,000 logic cells | 87,160 logic cells (r02), far above the plan at every lag unit count |
 | correlator lag units | 28 planned, 24 to 32 | 24 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches |
-| equivalence, placed netlist to RTL | proved | proved (`make equivalence`) |
+| equivalence, placed and final netlists to RTL | proved | proved (`make equivalence`, `make equivalence-final`) |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`); a cut chain fails |
 | mutants | 26 of 30, 14 of 20 | pending (tool); own script 27 of 30, 16 of 20 (commit 5f6428d) |
 
 ## Open items and known weaknesses
