@@ -1,10 +1,14 @@
 include = "signoff/hamburg_acq.limits.toml"
 design = "design.json"
 
+# the flow's build folder; another can be named with -D flow=DIR
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/hamburg_acq.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/hamburg_acq.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # the kit's extra rules run on one core for hours at this size; a release run also leaves them out
 [decks]
