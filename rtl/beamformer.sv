@@ -92,8 +92,8 @@ module beamformer (
       if (acc_address == 7'(LAST_WORD)) begin
         reading <= 1'b0;
       end
-    end else if (read_gap != 2'd0) begin
-      read_gap <= read_gap - 2'd1;
+    end else begin
+      read_gap <= (read_gap == 2'd0) ? 2'd0 : read_gap - 2'd1;
     end
   end
 

@@ -28,6 +28,7 @@ module nsu (
   localparam logic [1:0] COLUMN [16] = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3,
                                          2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0};
   localparam logic [3:0] DIAGONAL [4] = '{4'd0, 4'd4, 4'd7, 4'd9};
+  localparam logic [3:0] ABOVE [6] = '{4'd1, 4'd2, 4'd3, 4'd5, 4'd6, 4'd8};
   localparam logic [2:0] WORD [10] = '{3'd0, 3'd0, 3'd1, 3'd2, 3'd1, 3'd2, 3'd3, 3'd4, 3'd4, 3'd3};
 
   // the unit keeps no state across abandon: the tag comes from the word and symbol index
@@ -53,6 +54,7 @@ module nsu (
   } mode_t;
 
   mode_t      mode;
+  mode_t      mode_next;
   logic [2:0] clear_word;
   logic [3:0] phase;
   logic       running;
@@ -60,28 +62,29 @@ module nsu (
   assign running = (mode == RUN);
   assign ready   = running;
 
+  always_comb begin
+    mode_next = mode;
+    if (mode == WAIT_CONFIG && configured) begin
+      mode_next = CLEAR;
+    end
+    if (mode == CLEAR && clear_word == 3'd4) begin
+      mode_next = RUN;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode       <= WAIT_CONFIG;
       clear_word <= 3'd0;
       phase      <= 4'd0;
     end else begin
-      case (mode)
-        WAIT_CONFIG: begin
-          if (configured) begin
-            mode <= CLEAR;
-          end
-        end
-        CLEAR: begin
-          clear_word <= clear_word + 3'd1;
-          if (clear_word == 3'd4) begin
-            mode <= RUN;
-          end
-        end
-        default: begin
-          phase <= phase + 4'd1;
-        end
-      endcase
+      mode <= mode_next;
+      if (mode == CLEAR) begin
+        clear_word <= clear_word + 3'd1;
+      end
+      if (running) begin
+        phase <= phase + 4'd1;
+      end
     end
   end
 
@@ -127,12 +130,7 @@ module nsu (
       end else if (queue_write) begin
         pending_valid <= 1'b0;
       end
-      if (mode == CLEAR) begin
-        head          <= 4'd0;
-        tail          <= 4'd0;
-        count         <= 5'd0;
-        pending_valid <= 1'b0;
-      end else if (queue_write) begin
+      if (queue_write) begin
         tail  <= tail + 4'd1;
         count <= count + 5'd1;
         if (count + 5'd1 > queue_peak) begin
@@ -141,6 +139,14 @@ module nsu (
       end else if (queue_pop) begin
         head  <= head + 4'd1;
         count <= count - 5'd1;
+      end
+
+      // the start empties the queue
+      if (mode == CLEAR) begin
+        head          <= 4'd0;
+        tail          <= 4'd0;
+        count         <= 5'd0;
+        pending_valid <= 1'b0;
       end
     end
   end
@@ -311,16 +317,18 @@ module nsu (
   end
 
   // rows in flight, row i holds snapshot n-i
+  // row_x holds the remainder beside each element of the factor, and hand_x h the remainder
+  // of element ABOVE[h] on its way to element h + 4 of the next row
   logic              row_valid  [4];
   logic              row_tag    [4];
   logic [3:0]        row_forget [4];
-  logic signed [15:0] row_x_i   [4][4];
-  logic signed [15:0] row_x_q   [4][4];
-  logic              hand_valid  [4];
-  logic              hand_tag    [4];
-  logic [3:0]        hand_forget [4];
-  logic signed [15:0] hand_x_i  [4][4];
-  logic signed [15:0] hand_x_q  [4][4];
+  logic signed [15:0] row_x_i   [10];
+  logic signed [15:0] row_x_q   [10];
+  logic [3:1]        hand_valid;
+  logic [3:1]        hand_tag;
+  logic [3:1][3:0]   hand_forget;
+  logic signed [15:0] hand_x_i  [6];
+  logic signed [15:0] hand_x_q  [6];
   logic              popped;
 
   assign popped = read_valid2 && (read_word2 == QUEUE_WORD);
@@ -329,11 +337,11 @@ module nsu (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
-        row_valid[i]  <= 1'b0;
-        row_tag[i]    <= 1'b0;
-        hand_valid[i] <= 1'b0;
-        hand_tag[i]   <= 1'b0;
+        row_valid[i] <= 1'b0;
+        row_tag[i]   <= 1'b0;
       end
+      hand_valid <= '0;
+      hand_tag   <= '0;
       hold <= 1'b0;
     end else begin
       if (weights_valid) begin
@@ -383,26 +391,30 @@ module nsu (
       4'd6: begin
         row_forget[0] <= read_data2[35:32];
         for (int a = 0; a < 4; a++) begin
-          row_x_i[0][a] <= 16'($signed(read_data2[8*a+4 +: 4])) <<< 5;
-          row_x_q[0][a] <= -(16'($signed(read_data2[8*a +: 4])) <<< 5);
+          row_x_i[a] <= 16'($signed(read_data2[8*a+4 +: 4])) <<< 5;
+          row_x_q[a] <= -(16'($signed(read_data2[8*a +: 4])) <<< 5);
         end
       end
       4'd7: begin
         row_forget[2]  <= hand_forget[2];
-        row_x_i[2]     <= hand_x_i[2];
-        row_x_q[2]     <= hand_x_q[2];
+        for (int e = 7; e < 9; e++) begin
+          row_x_i[e] <= hand_x_i[e - 4];
+          row_x_q[e] <= hand_x_q[e - 4];
+        end
         hand_forget[3] <= row_forget[2];
       end
       4'd12: begin
         row_forget[1]  <= hand_forget[1];
-        row_x_i[1]     <= hand_x_i[1];
-        row_x_q[1]     <= hand_x_q[1];
+        for (int e = 4; e < 7; e++) begin
+          row_x_i[e] <= hand_x_i[e - 4];
+          row_x_q[e] <= hand_x_q[e - 4];
+        end
         hand_forget[2] <= row_forget[1];
       end
       4'd14: begin
         row_forget[3] <= hand_forget[3];
-        row_x_i[3]    <= hand_x_i[3];
-        row_x_q[3]    <= hand_x_q[3];
+        row_x_i[9]    <= hand_x_i[5];
+        row_x_q[9]    <= hand_x_q[5];
       end
       default: begin
       end
@@ -462,7 +474,6 @@ module nsu (
   logic [3:0]         rotate_element;
   logic               rotate_first;
   logic [1:0]         rotate_row;
-  logic [1:0]         rotate_column;
   logic               rotate_valid;
   logic               rotate_remainder;
   logic [3:0]         rotated_element;
@@ -513,17 +524,22 @@ module nsu (
       default: rotate_load = 1'b0;
     endcase
     rotate_row    = ROW[rotate_element];
-    rotate_column = COLUMN[rotate_element];
   end
 
-  // element into the rotation, by constant index
-  logic [31:0] rotate_stage;
+  // element and remainder into the rotation, by constant index
+  logic [31:0]        rotate_stage;
+  logic signed [15:0] rotate_x_i;
+  logic signed [15:0] rotate_x_q;
 
   always_comb begin
     rotate_stage = 32'd0;
+    rotate_x_i   = 16'sd0;
+    rotate_x_q   = 16'sd0;
     for (int e = 0; e < 10; e++) begin
       if (rotate_element == 4'(e)) begin
         rotate_stage = stage[e];
+        rotate_x_i   = row_x_i[e];
+        rotate_x_q   = row_x_q[e];
       end
     end
   end
@@ -540,8 +556,8 @@ module nsu (
     .s_q               (boundary_s_q),
     .r_i               (rotate_stage[15:0]),
     .r_q               (rotate_stage[31:16]),
-    .x_i               (row_x_i[rotate_row][rotate_column]),
-    .x_q               (row_x_q[rotate_row][rotate_column]),
+    .x_i               (rotate_x_i),
+    .x_q               (rotate_x_q),
     .solve_load        (multiply_load),
     .solve_c           (multiply_c),
     .solve_s_i         (multiply_s_i),
@@ -595,9 +611,11 @@ module nsu (
         stage[rotated_element] <= {rotated_q, rotated_i};
       end
     end
-    if (rotate_valid && rotate_remainder) begin
-      hand_x_i[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_i;
-      hand_x_q[ROW[rotated_element] + 2'd1][COLUMN[rotated_element]] <= rotated_q;
+    for (int h = 0; h < 6; h++) begin
+      if (rotate_valid && rotate_remainder && rotated_element == ABOVE[h]) begin
+        hand_x_i[h] <= rotated_i;
+        hand_x_q[h] <= rotated_q;
+      end
     end
   end
 
@@ -651,8 +669,14 @@ module nsu (
       boundary_x_q = 16'sd0;
     end else begin
       boundary_tag = {1'b0, row_tag[boundary_row], boundary_row};
-      boundary_x_i = row_x_i[boundary_row][boundary_row];
-      boundary_x_q = row_x_q[boundary_row][boundary_row];
+      boundary_x_i = 16'sd0;
+      boundary_x_q = 16'sd0;
+      for (int i = 0; i < 4; i++) begin
+        if (boundary_row == 2'(i)) begin
+          boundary_x_i = row_x_i[DIAGONAL[i]];
+          boundary_x_q = row_x_q[DIAGONAL[i]];
+        end
+      end
     end
     boundary_issue = running && ((row_phase && row_valid[boundary_row]) || recip_accept);
   end
@@ -757,9 +781,9 @@ module nsu (
   logic       solve_busy;
 
   always_comb begin
-    activity = popped || solve_busy || recip_request;
+    activity = popped || solve_busy || recip_request || (|hand_valid);
     for (int i = 0; i < 4; i++) begin
-      activity = activity || row_valid[i] || hand_valid[i];
+      activity = activity || row_valid[i];
     end
   end
 

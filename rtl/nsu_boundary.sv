@@ -18,19 +18,15 @@ module nsu_boundary (
 
   localparam int STAGES = 7;
 
-  logic       valid [STAGES];
-  logic [3:0] tag [STAGES];
+  // a packed vector, so that the stage flags keep one name per bit in every reading of the source
+  logic [STAGES-1:0] valid;
+  logic [3:0]        tag [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < STAGES; k++) begin
-        valid[k] <= 1'b0;
-      end
+      valid <= '0;
     end else begin
-      valid[0] <= in_valid;
-      for (int k = 1; k < STAGES; k++) begin
-        valid[k] <= valid[k-1];
-      end
+      valid <= {valid[STAGES-2:0], in_valid};
     end
   end
 
@@ -258,12 +254,7 @@ module nsu_boundary (
     end
   end
 
-  always_comb begin
-    busy = 1'b0;
-    for (int k = 0; k < STAGES; k++) begin
-      busy = busy || valid[k];
-    end
-  end
+  assign busy = |valid;
 
   // the reciprocal is final two cycles ahead of the coefficients
   assign out_valid = valid[5];

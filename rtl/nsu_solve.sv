@@ -505,23 +505,15 @@ module nsu_solve (
         IDLE: begin
           if (start) begin
             state         <= STEP;
-            step          <= 3'd0;
             count         <= 4'd0;
-            injected      <= 1'b0;
           end
         end
 
         STEP: begin
-          if (inject) begin
-            injected <= 1'b1;
-          end
           if (step_done) begin
             count    <= 4'd0;
-            injected <= 1'b0;
             if (step == 3'd6) begin
               state <= RECIPROCAL;
-            end else begin
-              step <= step + 3'd1;
             end
           end else if (issue_term || issue_scale || (count >= 4'(terms) && count != scale_count)) begin
             count <= count + 4'd1;
@@ -551,6 +543,21 @@ module nsu_solve (
           state <= IDLE;
         end
       endcase
+
+      // step and its injected term
+      if (inject) begin
+        injected <= 1'b1;
+      end
+      if (state == STEP && step_done) begin
+        injected <= 1'b0;
+        if (step != 3'd6) begin
+          step <= step + 3'd1;
+        end
+      end
+      if (state == IDLE && start) begin
+        step     <= 3'd0;
+        injected <= 1'b0;
+      end
     end
   end
 

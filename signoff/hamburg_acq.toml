@@ -126,7 +126,3 @@ reason = "the AHB-Lite slave has no wait states and always answers OKAY, as the 
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every register is one 32-bit word, so the byte address and the transfer size are not decoded, and sequential and non-sequential transfers are served alike"
-
-[[retimed]]
-registers = ["u_nsu.*"]
-reason = "synthesis keeps only the written upper triangle of the null-steering unit's hand_x arrays and numbers the kept bits from 0, so they and the registers they feed do not pair by name; the equivalence tool proves the synthesized netlist equal to the RTL and the equiv check proves the final netlist equal to the synthesized one"
