@@ -313,7 +313,9 @@ Addresses are byte addresses of 32-bit words.
      - ``LOST``
      - RO
      - 0
-     - [15:0] overrun events since core reset, saturating
+     - [15:0] overrun events since core reset, saturating. Each event is a
+       loss of lane words while locked (*Hamburg-ACQ specification*,
+       section *Overrun*).
    * - 0x020
      - ``WINDOWS``
      - RO
@@ -364,13 +366,13 @@ Addresses are byte addresses of 32-bit words.
    * - 8
      - ``DETECT``
      - W1C
-     - set when a status transfer brings a count of reports different from
-       the previous transfer's
+     - set when a status transfer arrives that carries a report sent since
+       the previous transfer was loaded
    * - 9
      - ``OVERRUN``
      - W1C
-     - set when a status transfer brings a ``LOST`` value different from the
-       previous transfer's
+     - set when a status transfer arrives that carries an overrun event
+       counted since the previous transfer was loaded
 
 A chip is coded in two bits: 00 and 10 are 0, 01 is +1 and 11 is -1. Chip m
 of the 127 correlates with sample 4m of the symbol. ``CODE7[31:30]`` would
@@ -397,6 +399,41 @@ weights are hclk copies, refreshed by status transfers that repeat without
 pause. A change in the core shows in these registers within 20 hclk cycles.
 After ``hresetn`` they read 0 until the first status transfer.
 
+Event flags
+-----------
+
+``DETECT`` and ``OVERRUN`` are set by events alone. The core keeps an event
+bit for each, which a report or an overrun event sets. Each status transfer
+carries both bits beside the counts, and the core clears them when it loads
+the transfer. An event in the cycle of the load is kept for the next
+transfer. ``DETECT`` (``OVERRUN``) is set in the hclk cycle in which a
+transfer with its event bit set arrives, and stays set until software
+writes 1 to it.
+
+A core reset clears the counts and both event bits and leaves ``DETECT`` and
+``OVERRUN`` as they are, so a core reset alone sets neither flag. Events that
+the core had not yet loaded into a transfer when its reset asserted are
+dropped. A transfer loaded before the reset may still arrive, and it sets
+the flags for the events it carries.
+
+The first status transfer after a core reset is loaded before the core can
+take its configuration copy. It always carries ``CONFIGURED``, ``LOCKED``
+and ``WEIGHTS_VALID`` at 0, ``LOST``, ``WINDOWS``, ``REPORT`` and ``QUEUE``
+at 0, and no event. Where ``CONFIGURED`` read 1 before the core reset, the
+first read that returns ``CONFIGURED`` = 0 shows the registers as that
+transfer left them. With back-to-back reads of ``STATUS``, that read is the
+one whose data phase is the first hclk cycle after the transfer arrived.
+
+``hresetn`` clears ``DETECT`` and ``OVERRUN`` with the other registers, but
+drops no event. The hclk side takes a transfer only while it is out of
+reset, and the core loads the next transfer only after the acknowledge of
+the previous one. Events carried by a transfer that had not arrived when
+``hresetn`` asserted, and events during ``hresetn``, are therefore reported
+by the first transfers after the release. If ``hresetn`` asserts within
+about one core cycle after a transfer arrived, the core can miss the
+acknowledge of that transfer. The same transfer then arrives once more after
+the release and sets the flags for its events again.
+
 Resets seen at the ports
 ------------------------
 
@@ -413,25 +450,21 @@ Resets seen at the ports
        ``CONFIGURED`` follows, and the null-steering unit starts with the
        copied ``DELTA`` before the first lock. The status copies keep their
        last values until the first status transfer after the release, which
-       brings the counts back to 0.
+       brings the counts back to 0. ``DETECT`` and ``OVERRUN`` keep their
+       values.
    * - ``lane_rst_n<k>``
      - Lane k's words are dropped and the core treats the lane as empty. The
        lock is dropped and the open window abandoned. The search restarts
        after the release, and the lanes lock again within two symbols.
    * - ``hresetn``
      - The registers read their reset values, the status copies read 0 and
-       AHB transfers are ignored as described above. The core keeps running
-       on its copies, which differ from the registers until the next
-       configuration transfer. That transfer starts with the next write of
-       a setting or after the next core reset and carries every setting,
-       reset values included, so it stops acquisition unless ``CTRL`` has
-       been written again.
-
-The first status transfer after ``hresetn`` has nothing to compare with and
-sets neither ``DETECT`` nor ``OVERRUN``. A core reset returns the counts to
-0, so the first transfer after it sets ``DETECT`` when reports had been sent
-and ``OVERRUN`` when ``LOST`` was not 0. Software clears both after a core
-reset.
+       AHB transfers are ignored as described above. ``DETECT`` and
+       ``OVERRUN`` are set again only by events, as described under *Event
+       flags*. The core keeps running on its copies, which differ from the
+       registers until the next configuration transfer. That transfer starts
+       with the next write of a setting or after the next core reset and
+       carries every setting, reset values included, so it stops acquisition
+       unless ``CTRL`` has been written again.
 
 Where requests meet
 -------------------
@@ -464,6 +497,17 @@ Where requests meet
    * - W1C write of 1 to ``DETECT`` or ``OVERRUN`` in the cycle in which a
        status transfer sets it
      - The set wins and the bit reads 1.
+   * - Report or overrun event in the cycle in which the core loads a status
+       transfer
+     - The event is kept for the next transfer, which sets the flag.
+   * - Core reset while a status transfer is in flight
+     - The transfer may still arrive with the counts and events from before
+       the reset. Events not yet loaded are dropped, and no flag is set by
+       the reset.
+   * - ``hresetn`` while a status transfer is in flight
+     - The transfer arrives after the release and sets the flags for its
+       events. A transfer that arrived less than about one core cycle before
+       ``hresetn`` asserted arrives a second time.
    * - Accumulator port A, read-add-write and beamformer
      - Read-add-write has priority. The beamformer's read is issued in any
        cycle in which read-add-write does not read. The two never address

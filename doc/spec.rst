@@ -120,7 +120,7 @@ Units and data flow
      - Function
    * - ``lane_rx`` (4)
      - ``lane_clk<k>``, ``core_clk``
-     - 8 × 33 flip-flops each
+     - 8 × 34 flip-flops each
      - capture, elastic buffer with 4-bit Gray pointers
    * - ``lane_align``
      - ``core_clk``
@@ -155,9 +155,10 @@ Lane receivers
 ~~~~~~~~~~~~~~
 
 Each lane registers its pin word on ``lane_clk<k>`` and, when the valid bit
-is set, writes marker and data (33 bits) into an 8-entry buffer at the low
-three bits of its write pointer. Only the valid bit of the capture register
-has a reset. The write pointer exists only as a 4-bit Gray count in its own
+is set, writes marker, data and the lap bit (34 bits) into an 8-entry buffer
+at the low three bits of its write pointer. The lap bit is bit 3 of the
+binary write pointer. Only the valid bit of the capture register has a
+reset. The write pointer exists only as a 4-bit Gray count in its own
 register, so a reset that asserts at a clock edge can disturb only the one
 bit about to toggle. The pointer crosses to ``core_clk`` through a two-flop
 synchronizer placed beside that register. The entries cross as held data,
@@ -193,18 +194,15 @@ lanes pass the same synchronizer pipeline on one core clock. Every held
 marker is discarded, and the search continues at the next symbol, when the
 time runs out or when a lane that holds a marker reaches a synchronized
 occupancy of 6. The second rule keeps a search that starts with the backlog
-of full skew from overwriting a held entry. Words discarded during the
-search are not lost samples.
+of full skew from overwriting a held entry. A head whose lap bit differs
+from bit 3 of the lane's read pointer has been overwritten, and the search
+discards it like a word without a marker, so the lock never starts on it.
+Words discarded during the search are not lost samples.
 
 While locked, all four lanes are popped together in each cycle in which all
 four are non-empty. The word index counts 0 to 126 and the symbol index 0 to
 15. A marker must be on all four heads when the word index is 0 and on none
 otherwise. Any other pattern drops the lock.
-
-While locked, a synchronized occupancy of 7 or more on any lane is an
-overrun. In normal traffic the occupancy reaches at most 5, and 6 for a few
-cycles after a lock, so the level has a margin of one word. An overrun
-counts one event in ``LOST``, drops the lock and abandons the open window.
 
 The search is allowed only while ``acquire`` is high, that is when the core
 has its configuration (``CONFIGURED``), the null-steering unit is ready,
@@ -212,6 +210,61 @@ has its configuration (``CONFIGURED``), the null-steering unit is ready,
 core pops and discards every word that arrives, so a lane never overruns,
 and it stays unlocked. In a cycle in which ``phy_restart`` is high no lane
 is popped at all.
+
+Overrun
+~~~~~~~
+
+A sample is lost when a lane writes a word into an entry whose earlier word
+has not been popped yet, that is when the words written minus the words
+popped on that lane would exceed 8.
+
+While locked, every loss is detected. It counts one event in ``LOST``, drops
+the lock and abandons the open window, for which no report is sent. No event
+is counted without a lost word. Words discarded while searching or while
+``acquire`` is low are not losses, and neither is a word overwritten while
+the core is unlocked.
+
+The first word lost on a lane always overwrites the head entry, with the
+word eight later. The core finds a loss in two ways, and counts one event
+in the cycle in which either holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - Checked
+   * - lap bit of a lane's head different from bit 3 of that lane's read
+       pointer
+     - in every cycle in which the core is locked and all four lanes are
+       non-empty, that is at every pop and in a cycle in which a pop is held
+       back by ``phy_restart``
+   * - synchronized occupancy of 9 or more on any lane
+     - in every cycle in which the core is locked
+
+The synchronized pointer never leads the write pointer, so an occupancy of
+9 is a certain loss. The second condition also catches a lane that runs 16
+or more words ahead, whose lap bit matches again, because its synchronized
+occupancy passes 9 on the way. In the cycle of the event no lane is popped.
+In normal traffic the synchronized occupancy reaches at most 5, and 6 for
+a few cycles after a lock.
+
+Two cases are not counted. First, a loss is not counted when a lane reset,
+``phy_restart`` or ``acquire`` low drops the lock after the lost write and
+before the next cycle in which a condition is checked. A wrong marker
+pattern is found in the same cycle as the lap bit, so it never hides a
+loss.
+
+Second, the core reads the entries asynchronously through the read index,
+and the entry paths have no bound but the 3.5 ns maximum delay of the lane
+crossings. If a lane writes the word eight later into the head entry
+less than 3.5 ns plus the setup time of the core registers before the core
+clock edge that pops that entry, the core can take a mix of the old and the
+new word with the old lap bit, and no event is counted. This needs the lane
+to be exactly eight words ahead of the read pointer at that edge. While the
+core pops in every cycle it gains 0.87 ns a word on the lane, so the
+coincidence can repeat on at most five consecutive words of that lane. A
+lane that runs further ahead is found at its next pop.
 
 Accumulator
 ~~~~~~~~~~~
@@ -640,9 +693,9 @@ Each unit uses the copy at a fixed point:
    * - ``CODE``, ``THRESHOLD``
      - at the start of each window's correlation
 
-The status (lock, configuration, weights, counts, last report and queue
-peak) is copied to hclk in the other direction. Both transfers are described
-under *Clock-domain crossings*.
+The status (lock, configuration, weights, counts, last report, queue peak
+and the event bits of reports and overruns) is copied to hclk in the other
+direction. Both transfers are described under *Clock-domain crossings*.
 
 Window timeline
 ---------------
@@ -869,7 +922,15 @@ Status moves the same way in the other direction. The core loads its holding
 registers whenever ``sts_req`` and the synchronized ``sts_ack`` are both low
 and raises ``sts_req`` in the next cycle. The hclk side copies on the
 synchronized ``sts_req`` while ``sts_ack`` is low and raises ``sts_ack``.
-Transfers repeat without pause.
+Transfers repeat without pause. The first load after a core reset comes in
+the second core cycle after the synchronized reset release, before the
+configuration copy can complete.
+
+The core keeps one event bit for reports and one for overruns. A report
+(``phy_report_valid``) sets the first and an overrun event the second. Each
+load of the holding registers takes both bits and clears them, and an event
+in the loading cycle is kept for the next load. A core reset clears both
+bits with the counts.
 
 .. list-table::
    :header-rows: 1
@@ -889,13 +950,15 @@ Transfers repeat without pause.
      - lost (overrun events)
    * - 162 to 147
      - windows whose correlation finished
-   * - 178 to 163
-     - reports sent
-   * - 210 to 179
+   * - 194 to 163
      - last report
-   * - 215 to 211
+   * - 199 to 195
      - queue peak
-   * - 255 to 216
+   * - 200
+     - report event since the previous load
+   * - 201
+     - overrun event since the previous load
+   * - 255 to 202
      - zero
 
 Every crossing path and every asynchronous input is constrained as a maximum

@@ -202,7 +202,6 @@ module ahb_regs (
   // status copy from the core
   logic         sts_req_sync;
   logic         status_copy;
-  logic         status_seen;
   logic         detect_set;
   logic         overrun_set;
 
@@ -212,7 +211,6 @@ module ahb_regs (
   logic [127:0] weights;
   logic [15:0]  lost;
   logic [15:0]  windows;
-  logic [15:0]  report_count;
   logic [31:0]  report;
   logic [4:0]   queue_peak;
   logic         detect;
@@ -225,10 +223,9 @@ module ahb_regs (
     .data_out (sts_req_sync)
   );
 
-  // the first copy after hresetn has nothing to compare with and sets no flag
   assign status_copy = sts_req_sync & ~sts_ack;
-  assign detect_set  = status_copy & status_seen & (sts_data[178:163] != report_count);
-  assign overrun_set = status_copy & status_seen & (sts_data[146:131] != lost);
+  assign detect_set  = status_copy & sts_data[200];
+  assign overrun_set = status_copy & sts_data[201];
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,21 +237,12 @@ module ahb_regs (
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
-      status_seen <= 1'b0;
-    end else if (status_copy) begin
-      status_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
       locked        <= 1'b0;
       configured    <= 1'b0;
       weights_valid <= 1'b0;
       weights       <= '0;
       lost          <= '0;
       windows       <= '0;
-      report_count  <= '0;
       report        <= '0;
       queue_peak    <= '0;
     end else if (status_copy) begin
@@ -264,9 +252,8 @@ module ahb_regs (
       weights       <= sts_data[130:3];
       lost          <= sts_data[146:131];
       windows       <= sts_data[162:147];
-      report_count  <= sts_data[178:163];
-      report        <= sts_data[210:179];
-      queue_peak    <= sts_data[215:211];
+      report        <= sts_data[194:163];
+      queue_peak    <= sts_data[199:195];
     end
   end
 

@@ -79,7 +79,6 @@ module core_regs (
   // event counters
   logic [15:0]  lost;
   logic [15:0]  windows;
-  logic [15:0]  report_count;
   logic [31:0]  last_report;
   logic [127:0] last_weights;
   logic         weights_exist;
@@ -102,11 +101,9 @@ module core_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      report_count <= '0;
-      last_report  <= '0;
+      last_report <= '0;
     end else if (report_valid) begin
-      report_count <= report_count + 16'd1;
-      last_report  <= report;
+      last_report <= report;
     end
   end
 
@@ -125,7 +122,7 @@ module core_regs (
   logic         sts_running;
   logic         sts_loaded;
   logic         sts_start;
-  logic [215:0] sts_hold;
+  logic [201:0] sts_hold;
 
   sync_bit u_sts_ack_sync (
     .clk      (clk),
@@ -146,9 +143,27 @@ module core_regs (
 
   assign sts_start = sts_running & ~sts_req & ~sts_loaded & ~sts_ack_sync;
 
+  // events since the last copy, an event in the loading cycle kept for the next copy
+  logic detect_event;
+  logic overrun_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_event  <= 1'b0;
+      overrun_event <= 1'b0;
+    end else if (sts_start) begin
+      detect_event  <= report_valid;
+      overrun_event <= overrun;
+    end else begin
+      detect_event  <= detect_event | report_valid;
+      overrun_event <= overrun_event | overrun;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sts_start) begin
-      sts_hold <= {queue_peak, last_report, report_count, windows, lost, last_weights, weights_exist, configured, locked};
+      sts_hold <= {overrun_event, detect_event, queue_peak, last_report, windows, lost, last_weights, weights_exist,
+                   configured, locked};
     end
   end
 
@@ -166,6 +181,6 @@ module core_regs (
     end
   end
 
-  assign sts_data = {40'd0, sts_hold};
+  assign sts_data = {54'd0, sts_hold};
 
 endmodule

@@ -78,7 +78,7 @@ module hamburg_acq (
   logic [3:0]   lane_capture_rst_n;
   logic [3:0]   core_lane_rst_n;
   logic [15:0]  write_gray_sync;
-  logic [131:0] head_word;
+  logic [135:0] head_word;
   logic [11:0]  read_index;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -113,7 +113,7 @@ module hamburg_acq (
       .core_rst_n      (core_rst_sync_n),
       .write_gray_sync (write_gray_sync[4*k +: 4]),
       .read_index      (read_index[3*k +: 3]),
-      .head_word       (head_word[33*k +: 33])
+      .head_word       (head_word[34*k +: 34])
     );
 
   end

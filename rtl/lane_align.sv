@@ -1,11 +1,11 @@
 module lane_align #(
   parameter int HOLD_LIMIT    = 5,
-  parameter int OVERRUN_LEVEL = 7
+  parameter int RELEASE_LEVEL = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [15:0]  write_gray_sync,
-  input  logic [131:0] head_word,
+  input  logic [135:0] head_word,
   input  logic [3:0]   lane_reset,
   input  logic         acquire,
   input  logic         restart,
@@ -19,13 +19,16 @@ module lane_align #(
   output logic         overrun
 );
 
+  localparam int DEPTH = 8;
+
   // occupancy of each lane
   logic [3:0] write_pointer [4];
   logic [3:0] read_pointer [4];
   logic [3:0] occupancy [4];
   logic [3:0] not_empty;
   logic [3:0] head_marker;
-  logic [3:0] over_level;
+  logic [3:0] overwritten;
+  logic [3:0] beyond_depth;
   logic [3:0] near_full;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -36,9 +39,10 @@ module lane_align #(
 
     assign occupancy[k] = write_pointer[k] - read_pointer[k];
     assign not_empty[k] = (occupancy[k] != 4'd0) & ~lane_reset[k];
-    assign over_level[k] = occupancy[k] >= 4'(OVERRUN_LEVEL);
-    assign near_full[k] = occupancy[k] >= 4'(OVERRUN_LEVEL - 1);
-    assign head_marker[k] = head_word[33*k+32];
+    assign beyond_depth[k] = occupancy[k] > 4'(DEPTH);
+    assign near_full[k] = occupancy[k] >= 4'(RELEASE_LEVEL);
+    assign head_marker[k] = head_word[34*k+32];
+    assign overwritten[k] = not_empty[k] & (head_word[34*k+33] != read_pointer[k][3]);
     assign read_index[3*k +: 3] = read_pointer[k][2:0];
   end
 
@@ -70,18 +74,20 @@ module lane_align #(
   logic       lock_start;
   logic [3:0] discard;
 
-  assign held = not_empty & head_marker;
+  assign held = not_empty & head_marker & ~overwritten;
   assign searching = ~locked & ~restart;
   assign lock_start = searching & acquire & (&held);
 
   // every held marker is dropped after the time limit, or earlier when a holding
-  // lane reaches one entry below the overrun level, because a search that starts
-  // with the backlog of full skew (restart, lost marker) would otherwise overwrite
-  // the held entry before the time limit
+  // lane reaches the release level, because a search that starts with the backlog
+  // of full skew (restart, lost marker) would otherwise overwrite the held entry
+  // before the time limit
   assign hold_release = (hold_count == 3'(HOLD_LIMIT)) | (|(held & near_full));
 
   // discards while searching
-  assign discard = {4{searching}} & not_empty & ({4{~acquire | hold_release}} | ~head_marker);
+  // a head overwritten while searching is discarded like a word without a marker,
+  // so that the lock never starts on a word of another lap
+  assign discard = {4{searching}} & not_empty & ({4{~acquire | hold_release}} | ~head_marker | overwritten);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,8 +108,12 @@ module lane_align #(
 
   assign all_ready = &not_empty;
   assign pattern_error = all_ready & ((word_next == 7'd0) ? ~(&head_marker) : (|head_marker));
-  assign overrun_now = locked & (|over_level);
-  assign lock_lost = locked & (restart | ~acquire | (|lane_reset) | (|over_level) | pattern_error);
+
+  // a lane has lost a word when the head due for the pop holds a word of a later
+  // lap, or when even its lagging synchronized pointer is more than the depth ahead,
+  // which also catches a lane that has run two laps ahead
+  assign overrun_now = locked & ((all_ready & (|overwritten)) | (|beyond_depth));
+  assign lock_lost = locked & (restart | ~acquire | (|lane_reset) | overrun_now | pattern_error);
   assign word_pop = lock_start | (locked & ~lock_lost & all_ready);
 
   // read pointers
@@ -158,7 +168,7 @@ module lane_align #(
 
     always_ff @(posedge clk) begin
       if (not_empty[k]) begin
-        lane_data <= head_word[33*k +: 32];
+        lane_data <= head_word[34*k +: 32];
       end
     end
 

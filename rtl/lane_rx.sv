@@ -7,7 +7,7 @@ module lane_rx (
   input  logic        core_rst_n,
   output logic [3:0]  write_gray_sync,
   input  logic [2:0]  read_index,
-  output logic [32:0] head_word
+  output logic [33:0] head_word
 );
 
   // input capture
@@ -53,12 +53,12 @@ module lane_rx (
     end
   end
 
-  // buffer entries
-  logic [32:0] entry [8];
+  // buffer entries, each with the lap bit of the pointer that wrote it
+  logic [33:0] entry [8];
 
   always_ff @(posedge lane_clk) begin
     if (capture_valid) begin
-      entry[write_binary[2:0]] <= capture_word;
+      entry[write_binary[2:0]] <= {write_binary[3], capture_word};
     end
   end
 
