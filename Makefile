@@ -18,16 +18,18 @@ vectors:
 
 # every bench run in the open simulator, outside sign-off
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+# the buffer monitor reaches into the design, so sign-off's bench builds without it
+BENCH_MONITOR = tb/buffer_monitor.sv
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-build/bench/Vhamburg_acq_tb: $(BENCH_SOURCES) tb/cells/sg13g2_slgcp_1.v
+build/bench/Vhamburg_acq_tb: $(BENCH_SOURCES) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v
 	mkdir -p build/bench
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
 	  --top-module hamburg_acq_tb -Mdir build/bench/obj -o ../Vhamburg_acq_tb \
-	  $(BENCH_SOURCES) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench/build.log 2>&1 \
+	  $(BENCH_SOURCES) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench/build.log 2>&1 \
 	  || (tail -30 build/bench/build.log; exit 1)
 
 bench: build/bench/Vhamburg_acq_tb
@@ -42,10 +44,14 @@ bench: build/bench/Vhamburg_acq_tb
 	echo "bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
 # the 300-symbol run with random lane phases and skews
+LONG_SEED ?= 7
+LONG_LOG = build/bench/long_seed$(LONG_SEED).log
 long-sim: build/bench/Vhamburg_acq_tb
-	timeout 900 build/bench/Vhamburg_acq_tb +test=phases +symbols=300 +seed=7 +period_ns=7.142 > build/bench/long.log 2>&1
-	tail -3 build/bench/long.log
-	[ "$$(grep -v "^- " build/bench/long.log | tail -1)" = "BENCH PASS" ]
+	timeout 900 build/bench/Vhamburg_acq_tb +test=phases +symbols=300 +seed=$(LONG_SEED) +figures +period_ns=7.142 > $(LONG_LOG) 2>&1
+	grep '^FIGURE' $(LONG_LOG)
+	tail -3 $(LONG_LOG)
+	grep -q '^FIGURE alignments' $(LONG_LOG)
+	[ "$$(grep -v "^- " $(LONG_LOG) | tail -1)" = "BENCH PASS" ]
 
 # continuous integration: each step counts, a step that can't run fails
 CI_STEPS ?= function place equivalence early fpcheck fpcheck-fault
@@ -67,10 +73,10 @@ clean:
 # four-state runs of the bench: the SRAM models start unknown, and no control
 # output may be unknown once the resets have acted
 XSIM_DIR = build/four_state
-$(XSIM_DIR)/files.f: design.json
+$(XSIM_DIR)/files.f: design.json Makefile
 	mkdir -p $(XSIM_DIR)
 	$(PYTHON) -c 'import json; d=json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
-	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v >> $@
+	printf '%s\n' $(BENCH_MONITOR) -DFUNCTIONAL $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v >> $@
 
 four-state: $(XSIM_DIR)/files.f
 	@pass=0; fail=0; \

@@ -72,3 +72,30 @@ def run_windows(settings, words):
         results.append(WindowResult(window, weights, y, peak_lag, peak_mag, report))
 
     return results
+
+
+BUFFER_DEPTH = 8
+LANE_PERIOD_NS = 8.012
+CORE_PERIOD_NS = 7.142
+
+
+def lost_writes(write_times, pop_times, depth=BUFFER_DEPTH):
+    # a write is lost when the words written on the lane minus the words popped exceed the depth
+    pops = sorted(pop_times)
+    popped = 0
+    lost = []
+    for written, time in enumerate(sorted(write_times), start=1):
+        while popped < len(pops) and pops[popped] <= time:
+            popped += 1
+        if written - popped > depth:
+            lost.append(written - 1)
+    return lost
+
+
+def gap_losses(skew_ns, gap_words, latency_ns, words=48, gap_after=16):
+    # the latest lane pauses for gap_words after word gap_after, the earliest runs on,
+    # and every common pop follows the latest lane's write by latency_ns
+    earliest = [word * LANE_PERIOD_NS for word in range(words)]
+    latest = [(word + (gap_words if word > gap_after else 0)) * LANE_PERIOD_NS + skew_ns for word in range(words)]
+    pops = [time + latency_ns for time in latest]
+    return lost_writes(earliest, pops)

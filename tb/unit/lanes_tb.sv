@@ -3,7 +3,7 @@
 module lanes_tb;
 
   parameter int HOLD_LIMIT = 5;
-  parameter int OVERRUN_LEVEL = 7;
+  parameter int RELEASE_LEVEL = 6;
 
   localparam int CORE_PERIOD = 7142;
   localparam int LANE_PERIOD = 8012;
@@ -128,7 +128,7 @@ module lanes_tb;
   logic [3:0]   lane_capture_rst_n;
   logic [3:0]   core_lane_rst_n;
   logic [15:0]  write_gray_sync;
-  logic [131:0] head_word;
+  logic [135:0] head_word;
   logic [11:0]  read_index;
   logic         word_valid;
   logic [127:0] word_data;
@@ -176,7 +176,7 @@ module lanes_tb;
       .core_rst_n      (core_rst_sync_n),
       .write_gray_sync (write_gray_sync[4*k +: 4]),
       .read_index      (read_index[3*k +: 3]),
-      .head_word       (head_word[33*k +: 33])
+      .head_word       (head_word[34*k +: 34])
     );
 
     // overwrite of an unread entry, seen from both pointers
@@ -200,7 +200,7 @@ module lanes_tb;
 
   lane_align #(
     .HOLD_LIMIT    (HOLD_LIMIT),
-    .OVERRUN_LEVEL (OVERRUN_LEVEL)
+    .RELEASE_LEVEL (RELEASE_LEVEL)
   ) u_align (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
@@ -317,7 +317,7 @@ module lanes_tb;
       for (int k = 0; k < 4; k++) begin
         if (u_align.word_pop || u_align.discard[k]) begin
           int popped;
-          popped = int'(head_word[33*k +: 30]);
+          popped = int'(head_word[34*k +: 30]);
           if (lane_reset_time[k] != 0 && capture_time[k][popped % 1024] < lane_reset_time[k]) begin
             fail($sformatf("lane %0d: word %0d from before the lane reset popped", k, popped));
           end

@@ -370,8 +370,8 @@ module regs_tb;
     logic status_clear;
     #0.5;
     if (hclk_rst_sync_n) begin
-      detect_set   = u_ahb.status_copy && u_ahb.status_seen && sts_data[178:163] != u_ahb.report_count;
-      overrun_set  = u_ahb.status_copy && u_ahb.status_seen && sts_data[146:131] != u_ahb.lost;
+      detect_set   = u_ahb.status_copy && sts_data[200];
+      overrun_set  = u_ahb.status_copy && sts_data[201];
       status_clear = u_ahb.data_phase && u_ahb.data_write && u_ahb.data_word == 10'h006;
       detect_next  = detect_set ? 1'b1 : ((status_clear && hwdata[8]) ? 1'b0 : u_ahb.detect);
       overrun_next = overrun_set ? 1'b1 : ((status_clear && hwdata[9]) ? 1'b0 : u_ahb.overrun);

@@ -8,7 +8,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1]))
 
-from model.acq import Settings, run_windows, sample  # noqa: E402
+from model.acq import CORE_PERIOD_NS, Settings, gap_losses, run_windows, sample  # noqa: E402
 from model.beamform import beamform  # noqa: E402
 from model.correlate import correlate, pack_code  # noqa: E402
 from model import nsu  # noqa: E402
@@ -30,11 +30,19 @@ DELTA_PROGRAMMED = 0x1800
 SIGNAL_LAG = 137
 JAMMER_STEERING = [1, 1j, -1, -1j]
 
+# overrun run: skews of the gapped lane behind the earliest, gaps of 1 to 8 words
+OVERRUN_SKEWS_PS = [0, 8012, 16024, 24036, 31648]
+OVERRUN_GAPS = 8
+LANE_WANDER_NS = 0.3
+POP_LATENCY_NS = (2 * CORE_PERIOD_NS, 22.4)
+KEPT = 0
+LOST = 1
+EITHER = 2
+
 # event kinds, shared with the testbench
 LANE_RESET = 1
 LANE_RESET_AT_MARKER = 2
 PHY_RESTART = 3
-VALID_GAP = 4
 
 
 def quantize(value):
@@ -176,6 +184,26 @@ def segments_from_events(events, first_lock=0):
     return segments
 
 
+def gap_class(skew_ps, gap):
+    # the pop follows the write by two synchronizer cycles at least and by 22.4 ns at most,
+    # and the two lanes wander apart by up to 0.3 ns
+    low = gap_losses(skew_ps / 1000 - LANE_WANDER_NS, gap, POP_LATENCY_NS[0])
+    high = gap_losses(skew_ps / 1000 + LANE_WANDER_NS, gap, POP_LATENCY_NS[1])
+    if low:
+        return LOST
+    if not high:
+        return KEPT
+    return EITHER
+
+
+def overrun_lines():
+    lines = [f"{len(OVERRUN_SKEWS_PS):08x}", f"{OVERRUN_GAPS:08x}"]
+    for skew_ps in OVERRUN_SKEWS_PS:
+        lines.append(f"{skew_ps:08x}")
+        lines += [f"{gap_class(skew_ps, gap):08x}" for gap in range(1, OVERRUN_GAPS + 1)]
+    return lines
+
+
 def jammer_gain(weights, steering):
     total = sum(complex(w[0], -w[1]) * v for w, v in zip(weights, steering))
     return abs(total)
@@ -231,17 +259,15 @@ def main():
     lane_reset = run_segments(main_pool, chips, DELTA, segments_from_events(lane_events), 3)
     gray_events = [(LANE_RESET, index % 4, index % 7, 0, 2 + 2 * index) for index in range(28)]
     gray = run_segments(main_pool, chips, DELTA, segments_from_events(gray_events), 1)
-    overrun_events = [(VALID_GAP, 0, 2, 3, 3), (VALID_GAP, 0, 4, 4, 6), (VALID_GAP, 0, 1, 3, 9)]
-    overrun = run_segments(main_pool, chips, DELTA, segments_from_events(overrun_events), 1)
     reset_min_events = [(LANE_RESET, 3, 3, 1, 18)]
     reset_min = run_segments(main_pool, chips, DELTA, segments_from_events(reset_min_events), 10)
 
     # every window of every scenario must report, with a clear margin
-    peaks = [peak[1] for table in (main, fresh, delta, jammer, lane_reset, gray, overrun, reset_min)
+    peaks = [peak[1] for table in (main, fresh, delta, jammer, lane_reset, gray, reset_min)
              for _, _, window_peaks in table for peak in window_peaks]
     threshold = min(peaks) // 2
     assert threshold > 64
-    for table in (main, fresh, lane_reset, gray, overrun, reset_min):
+    for table in (main, fresh, lane_reset, gray, reset_min):
         for _, _, window_peaks in table:
             assert window_peaks[0][0] == SIGNAL_LAG
             assert len(set(window_peaks)) == len(SHIFTS)
@@ -267,7 +293,7 @@ def main():
     write_expect("bench_jammer.hex", [], jammer)
     write_expect("bench_lane_reset.hex", lane_events, lane_reset)
     write_expect("bench_gray.hex", gray_events, gray)
-    write_expect("bench_overrun.hex", overrun_events, overrun)
+    write_lines("bench_overrun.hex", overrun_lines())
     write_expect("bench_reset_min.hex", reset_min_events, reset_min)
     print(f"threshold {threshold}, peaks {min(peaks)}..{max(peaks)}")
     for name, table in (("main", main), ("delta", delta), ("lane_reset", lane_reset), ("gray", gray)):
