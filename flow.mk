@@ -67,7 +67,7 @@ FAST_SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(sram)_fast_1p
 
 # clock trees, then timing repair against the built trees
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DEF) flow/cts_repair.tcl flow/stage_report.tcl
+$(CTS_DB): $(PLACED_DEF) flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_report.tcl
 	$(ORFS) do-4_1_cts do-4_cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/cts.log; exit 1)
 	sed -n '3,/^$$/p' $(STAGE_REPORTS)/cts.txt; grep '^report_' $(STAGE_REPORTS)/cts.txt
 
@@ -158,7 +158,8 @@ clock-check: $(CHECK_DEF)
 gray-check: $(CHECK_DEF)
 	@$(call TIMING_CHECK,gray_pointers,$(CHECK_DEF))
 
-# each check must fail on a copy with a chain of delay cells in front of a clock pin or a first stage
+# each check must fail on a copy with a chain of delay cells in front of a clock pin or a first stage,
+# and the clock check also on a copy with one clock pin open
 timing-checks-fault: $(FINAL_DEF)
 	mkdir -p $(CHECK_DIR)/faults
 	FAULT_LEFS="$(ALL_LEFS)" FAULT_IN=$(FINAL_DEF) FAULT_OUT=$(CHECK_DIR)/faults/clock.def FAULT_CELLS=6 FAULT_PIN=CLK \
@@ -167,6 +168,12 @@ timing-checks-fault: $(FINAL_DEF)
 	if $(MAKE) --no-print-directory clock-check CHECK_DEF=$(CHECK_DIR)/faults/clock.def > $(CHECK_DIR)/faults/clock.check 2>&1; then \
 	  echo "clock_tree passed a design with a delayed clock pin"; exit 1; fi
 	grep FAIL $(CHECK_DIR)/faults/clock.check
+	FAULT_LEFS="$(ALL_LEFS)" FAULT_IN=$(FINAL_DEF) FAULT_OUT=$(CHECK_DIR)/faults/open_clock.def FAULT_PIN=CLK \
+	  FAULT_INSTANCE='^u_nsu\.u_boundary\.product_high' openroad -exit -no_init tests/cases/plant_open.tcl \
+	  > $(CHECK_DIR)/faults/open_clock_plant.log 2>&1
+	if $(MAKE) --no-print-directory clock-check CHECK_DEF=$(CHECK_DIR)/faults/open_clock.def > $(CHECK_DIR)/faults/open_clock.check 2>&1; then \
+	  echo "clock_tree passed a design with an open clock pin"; exit 1; fi
+	grep 'no clock arrival' $(CHECK_DIR)/faults/open_clock.check
 	FAULT_LEFS="$(ALL_LEFS)" FAULT_IN=$(FINAL_DEF) FAULT_OUT=$(CHECK_DIR)/faults/gray.def FAULT_CELLS=6 FAULT_PIN=D \
 	  FAULT_INSTANCE='^g_lane\[1\]\.u_lane_rx\.g_sync\[2\]\.u_sync\.stage1' openroad -exit -no_init tests/cases/plant_delay.tcl \
 	  > $(CHECK_DIR)/faults/gray_plant.log 2>&1

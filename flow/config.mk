@@ -42,7 +42,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # clock trees, one for each clock port
 # The library's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most. The tree builder
-# spends skew on timing unless it is bounded, and 0.4 ns keeps every clock inside its skew target.
+# spends skew on timing unless it is bounded, and 0.4 ns keeps every clock inside its skew target once the
+# SRAMs' clock pins are brought up to the flip-flops after the tree (flow/clock_tree.tcl). A bound of 0.2 ns
+# cost 0.2 ns of setup on the alignment's port paths and the null-steering unit after the tree.
 # No buffer distance is given: at 160 um the core tree grew to 41 levels and 3.1 ns of insertion delay,
 # against 11 levels and 2.0 ns without. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -repair_clock_nets

@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+
 # port budgets follow the built trees, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_FILE)

@@ -1,6 +1,8 @@
 # setup by path group, hold and area of the current stage, named by stage_name
 source [file join $::env(PROJECT_DIR) flow slack_groups.tcl]
-set report_dir [file join $::env(PROJECT_DIR) build flow reports]
+# reports go to the build folder that make was given, so that runs in other folders leave build/flow alone
+set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir [file join $::env(PROJECT_DIR) $flow_build reports]
 file mkdir $report_dir
 
 report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end > $report_dir/${stage_name}_ends.txt

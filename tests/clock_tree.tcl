@@ -19,7 +19,11 @@ foreach {clock skew_limit insertion_limit} $targets {
   set latencies {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
+    if {![string is double -strict $arrival]} {
+      puts [format "%-6s %-10s no arrival at %s" $corner $clock [get_full_name $pin]]
+      incr failures
+      continue
+    }
     lappend latencies $arrival
   }
   if {![llength $latencies]} {
@@ -35,8 +39,27 @@ foreach {clock skew_limit insertion_limit} $targets {
   puts [format "%-6s %-10s %6d %9.3f %9.3f %8.3f %8s %9s  %s" $corner $clock [llength $latencies] $low $high $skew \
     $skew_limit [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] [expr {$ok ? "pass" : "FAIL"}]]
 }
+
+# An open or unclocked clock pin has no arrival from any clock: STA gives it 0, and it drops out of
+# every clock's list above instead of widening a spread, so each one fails here.
+set reached {}
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
+  dict set reached [get_full_name $pin] 1
+}
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $reached [get_full_name $pin]]} {
+    puts [format "%-6s %-10s no clock arrival at %s" $corner - [get_full_name $pin]]
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  puts [format "%-6s %-10s %d register clock pins that no clock reaches" $corner - $unclocked]
+  incr failures
+}
+
 if {$failures} {
-  puts "clock_tree: $failures clocks miss their targets at the $corner corner"
+  puts "clock_tree: $failures failures at the $corner corner"
   exit 1
 }
 puts "clock_tree: every clock within its targets at the $corner corner"

@@ -1,0 +1,58 @@
+# macro clock pins balanced against the flip-flops of their clock, after the tree is built
+# The tree builder gives the SRAMs' clock pins branches two levels short, and in the routed design they
+# came 0.3 ns ahead of the earliest flip-flop, half of the core clock's skew. Each macro gets buffers in
+# front of its clock pins until it is within half a buffer's delay of the earliest flip-flop, and no
+# further, because each step later costs hold on the SRAMs' inputs, the smallest hold margin of the block. The buffers
+# are set dont_touch, because repair takes out buffers that it finds needless.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set delay_cell sg13g2_buf_4
+set delay_count 0
+
+proc arrival_of {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+foreach clock [all_clocks] {
+  set flops {}
+  set macros {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+      dict lappend macros [get_full_name $cell] $pin
+    } else {
+      lappend flops [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![dict size $macros] || ![llength $flops]} continue
+  set flops [lsort -real $flops]
+  set floor [lindex $flops 0]
+  utl::info FLW 401 [format "%s: flip-flops from %.3f ns to %.3f ns" [get_name $clock] $floor [lindex $flops end]]
+
+  # one buffer a round for every macro still early by more than half a buffer's delay
+  set stage 0.12
+  for {set round 0} {$round < 6} {incr round} {
+    set added 0
+    dict for {macro pins} $macros {
+      if {[arrival_of $pins] >= $floor - $stage / 2} continue
+      foreach net [lsort -unique [lmap pin $pins { get_full_name [get_nets -of_objects $pin] }]] {
+        set loads [lmap pin $pins { expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]} }]
+        lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+        incr delay_count
+        insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+        set_dont_touch [get_cells clock_delay_$delay_count]
+      }
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+  }
+
+  dict for {macro pins} $macros {
+    utl::info FLW 402 [format "%s: %s at %.3f ns" [get_name $clock] $macro [arrival_of $pins]]
+  }
+}
+utl::info FLW 403 "$delay_count buffers put in front of macro clock pins"
