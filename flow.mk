@@ -189,32 +189,178 @@ final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/final.png IMAGE_WIDTH=480 \
 	  openroad -exit -no_init flow/placed_image.tcl > $(FLOW_BUILD)/reports/final_image.log 2>&1
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of both modes
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of both modes at both corners, pin order
+# and the Gray report, checked before they are placed in the folder
 # The timing views are written one corner a session, from an SDC without the driving cells, because
 # with several corners loaded the fast view gets the slow clock-to-output and the driver's delay
 # would be counted into every arc.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_WORK = $(HANDOFF)/checks
+HANDOFF_JOBS ?= 3
 VIEW_LIBS_slow = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
 VIEW_LIBS_fast = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
-handoff: $(HANDOFF)/hamburg_acq.v
-$(HANDOFF)/hamburg_acq.v: $(FINAL_GDS) flow/handoff_views.tcl
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF)/view.sdc
-	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(VIEW_LIBS_slow)"; else libs="$(VIEW_LIBS_fast)"; fi; \
-	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/view.sdc \
-	    VIEW_SPEF=$(ORFS_RESULTS)/6_final.spef FINAL_DB=$(FINAL_DB) \
-	    $(ROUTER_SCRIPT) flow/handoff_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-	    || (tail -20 $(HANDOFF)/views_$$corner.log; exit 1); \
+TECH_LEF := $(STDCELL_VIEWS)/lef/sg13g2_tech.lef
+KEEPOUT := $(shell sed -n 's/^export KEEPOUT_AREA *= *//p' flow/config.mk)
+
+# sign-off's extraction from a whole run, or from the run named by SIGNOFF=DIR, never the flow's own
+SIGNOFF ?= build/signoff_full
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_SPEF_slow = $(SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef
+HANDOFF_SPEF_fast = $(SIGNOFF)/parasitics/$(SIGNOFF_CORNER_fast).spef
+$(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast):
+	@echo "handoff: no sign-off extraction $@; run a whole sign-off, or name a run with SIGNOFF=DIR"; exit 1
+
+# The models are compared with flat timing at 20 ps, below half the hold uncertainty. Each port's paths are
+# reduced to one arc, read from tables between characterized slews and loads, which left up to 9 ps at r06.
+# The constraints must give the project's slack to 1 ps.
+LIBERTY_TOLERANCE := 0.020
+SDC_TOLERANCE := 0.001
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),hamburg_acq_$(mode)_$(corner).sdc))
+
+# timing models, abstract, netlist and pin order, the abstract's obstructions redrawn
+$(HANDOFF_WORK)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) flow/handoff_views.tcl flow/handoff_lef.py
+	mkdir -p $(HANDOFF_WORK)
+	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_WORK)/view.sdc
+	for corner in fast slow; do \
+	  if [ $$corner = slow ]; then libs="$(VIEW_LIBS_slow)"; spef=$(HANDOFF_SPEF_slow); \
+	  else libs="$(VIEW_LIBS_fast)"; spef=$(HANDOFF_SPEF_fast); fi; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_WORK) VIEW_SDC=$(HANDOFF_WORK)/view.sdc \
+	    VIEW_SPEF=$$spef VIEW_NETLIST=$@.new FINAL_DB=$(FINAL_DB) \
+	    $(ROUTER_SCRIPT) flow/handoff_views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1) || exit 1; \
 	done
-	rm $(HANDOFF)/view.sdc
+	python3 flow/handoff_lef.py $(HANDOFF_WORK)/hamburg_acq_abstract.lef $(TECH_LEF) $(HANDOFF_WORK)/hamburg_acq.lef \
+	  --keepout $(KEEPOUT)
+	mv $@.new $@
+
+# abstract and pin order read back
+HANDOFF_LEF_CHECK = CHECK_TECH_LEF=$(TECH_LEF) CHECK_CONFIG=flow/config.mk CHECK_PIN_ORDER=$(HANDOFF_WORK)/pin_order.txt \
+  CHECK_NETLIST=$(HANDOFF_WORK)/hamburg_acq.v openroad -exit -no_init tests/handoff_lef.tcl
+$(HANDOFF_WORK)/lef.check: $(HANDOFF_WORK)/hamburg_acq.v tests/handoff_lef.tcl
+	CHECK_LEF=$(HANDOFF_WORK)/hamburg_acq.lef $(HANDOFF_LEF_CHECK) > $@.log 2>&1 || (grep handoff_lef: $@.log; exit 1)
+	mv $@.log $@
+
+# Gray pointer buses on sign-off's extraction
+# The sub-make gets -o for the layout, which the caller has settled, because make passes no -o down.
+$(HANDOFF_WORK)/gray_report.txt: $(FINAL_DEF) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) tests/gray_pointers.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -o $(FINAL_DEF) gray-check CHECK_DIR=$(HANDOFF_WORK) \
+	  CHECK_SPEF_slow=$(HANDOFF_SPEF_slow) CHECK_SPEF_fast=$(HANDOFF_SPEF_fast) > $@.new 2>&1 || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# $(1) constraints, $(2) corner, $(3) output without extension
+# The file must not source anything or read the environment, and must read without a warning.
+HANDOFF_SDC_CHECK = ! grep -n -E '^\s*source|env\(|SIGNOFF' $(1) && \
+  CHECK_LEFS="$(ALL_LEFS)" CHECK_LIBS="$(VIEW_LIBS_$(2))" CHECK_NETLIST=$(HANDOFF_WORK)/hamburg_acq.v \
+  CHECK_SPEF=$(HANDOFF_SPEF_$(2)) CHECK_SDC=$(1) CHECK_GROUPS=$(3).txt \
+  openroad -exit -no_init -threads 1 tests/handoff_sdc.tcl > $(3).log 2>&1 && \
+  sed -n '/^handoff_sdc: reading/,/^handoff_sdc: read$$/p' $(3).log > $(3).read && grep -q '^handoff_sdc: read$$' $(3).read && \
+  ! grep -E 'WARNING|ERROR|Error' $(3).read || (tail -20 $(3).log; exit 1)
+
+# each mode's constraints resolved at each corner, with the project's worst slack by path group beside them,
+# then the same groups from the hand-off netlist, parasitics and constraints alone
+# The constraints are resolved in OpenROAD, whose timer sign-off runs, because the router's own arrival
+# procedures chose other reference registers at r06.
+define HANDOFF_SDC_RULES
+$(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF_$(2)) constraints/hamburg_acq_$(1).sdc \
+  flow/handoff_sdc.tcl flow/slack_groups.tcl
+	mkdir -p $(HANDOFF_WORK)
+	VIEW_LEFS="$(ALL_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$(2))" FINAL_DEF=$(FINAL_DEF) VIEW_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  VIEW_MODE=$(1) VIEW_MODE_SDC=constraints/hamburg_acq_$(1).sdc VIEW_CORNER=$(SIGNOFF_CORNER_$(2)) VIEW_ROLE=$(2) \
+	  PROJECT_DIR=$(CURDIR) VIEW_OUT=$$@.new VIEW_GROUPS=$(HANDOFF_WORK)/groups_$(1)_$(2).txt \
+	  openroad -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1)
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/sdc_$(1)_$(2).check: $(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc $(HANDOFF_WORK)/hamburg_acq.v \
+  tests/handoff_sdc.tcl tests/compare_slacks.py
+	$$(call HANDOFF_SDC_CHECK,$(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc,$(2),$(HANDOFF_WORK)/check_$(1)_$(2))
+	python3 tests/compare_slacks.py $(HANDOFF_WORK)/groups_$(1)_$(2).txt $(HANDOFF_WORK)/check_$(1)_$(2).txt \
+	  --tolerance $(SDC_TOLERANCE) --label $(1)_$(2) > $$@.log || (cat $$@.log; exit 1)
+	mv $$@.log $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_SDC_RULES,$(mode),$(corner)))))
+
+# $(1) model, $(2) output without extension
+HANDOFF_ARCS_CHECK = mkdir -p $(2) && ARCS_ROLE=model ARCS_LEFS="$(TECH_LEF) $(HANDOFF_WORK)/hamburg_acq.lef" ARCS_MODEL=$(1) \
+  ARCS_NETLIST=$(HANDOFF_WORK)/hamburg_acq.v ARCS_SDC=tests/liberty_arcs.sdc ARCS_DIR=$(2) ARCS_OUT=$(2).txt \
+  openroad -exit -no_init -threads 1 tests/liberty_arcs.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
+# timing models against flat timing at a few ports
+define HANDOFF_ARCS_RULES
+$(HANDOFF_WORK)/arcs_flat_$(1).txt: $(FINAL_DEF) $(HANDOFF_SPEF_$(1)) tests/liberty_arcs.tcl tests/liberty_arcs.sdc
+	mkdir -p $(HANDOFF_WORK)/arcs_flat_$(1)
+	ARCS_ROLE=flat ARCS_LEFS="$(ALL_LEFS)" ARCS_LIBS="$(VIEW_LIBS_$(1))" ARCS_DEF=$(FINAL_DEF) \
+	  ARCS_SPEF=$(HANDOFF_SPEF_$(1)) ARCS_SDC=tests/liberty_arcs.sdc ARCS_DIR=$(HANDOFF_WORK)/arcs_flat_$(1) \
+	  ARCS_OUT=$$@.new openroad -exit -no_init -threads 1 tests/liberty_arcs.tcl > $(HANDOFF_WORK)/arcs_flat_$(1).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/arcs_flat_$(1).log; exit 1)
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/arcs_$(1).check: $(HANDOFF_WORK)/arcs_flat_$(1).txt $(HANDOFF_WORK)/hamburg_acq.v tests/compare_slacks.py
+	$$(call HANDOFF_ARCS_CHECK,$(HANDOFF_WORK)/hamburg_acq_$(1).lib,$(HANDOFF_WORK)/arcs_model_$(1))
+	python3 tests/compare_slacks.py $(HANDOFF_WORK)/arcs_flat_$(1).txt $(HANDOFF_WORK)/arcs_model_$(1).txt \
+	  --tolerance $(LIBERTY_TOLERANCE) --label $(1) > $$@.log || (cat $$@.log; exit 1)
+	mv $$@.log $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_ARCS_RULES,$(corner))))
+
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,lef.check gray_report.txt arcs_slow.check arcs_fast.check \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc_$(mode)_$(corner).check)))
+.PHONY: handoff-checks handoff-faults
+handoff-checks: $(HANDOFF_CHECKS)
+
+# each check must fail on a planted fault: four abstracts, a model with one arc 0.1 ns late and constraints
+# with a wider uncertainty and with a lost path group
+LEF_FAULTS := keepout_open topmetal2 topmetal1_keepout pin_missing
+SDC_FAULTS := uncertainty lost_group
+handoff-faults: $(HANDOFF)/hamburg_acq.v $(HANDOFF_WORK)/arcs_flat_slow.txt tests/cases/plant_lef_fault.py \
+  tests/cases/plant_liberty_fault.py tests/cases/plant_sdc_fault.py
+	mkdir -p $(HANDOFF_WORK)/faults
+	for fault in $(LEF_FAULTS); do \
+	  python3 tests/cases/plant_lef_fault.py $$fault $(HANDOFF)/hamburg_acq.lef $(HANDOFF_WORK)/faults/$$fault.lef \
+	    --keepout $(KEEPOUT) || exit 1; \
+	  if CHECK_LEF=$(HANDOFF_WORK)/faults/$$fault.lef $(HANDOFF_LEF_CHECK) > $(HANDOFF_WORK)/faults/$$fault.log 2>&1; then \
+	    echo "handoff_lef passed the abstract with the fault '$$fault'"; exit 1; fi; \
+	  grep FAIL $(HANDOFF_WORK)/faults/$$fault.log | head -3; \
+	done
+	python3 tests/cases/plant_liberty_fault.py $(HANDOFF)/hamburg_acq_slow.lib $(HANDOFF_WORK)/faults/hamburg_acq_slow.lib
+	$(call HANDOFF_ARCS_CHECK,$(HANDOFF_WORK)/faults/hamburg_acq_slow.lib,$(HANDOFF_WORK)/faults/arcs_model_slow)
+	if python3 tests/compare_slacks.py $(HANDOFF_WORK)/arcs_flat_slow.txt $(HANDOFF_WORK)/faults/arcs_model_slow.txt \
+	  --tolerance $(LIBERTY_TOLERANCE) --label slow > $(HANDOFF_WORK)/faults/arcs.log; then \
+	  echo "the model comparison passed a model with a late arc"; exit 1; fi
+	grep -E 'FAIL' $(HANDOFF_WORK)/faults/arcs.log
+	for fault in $(SDC_FAULTS); do \
+	  python3 tests/cases/plant_sdc_fault.py $$fault $(HANDOFF)/hamburg_acq_func_slow.sdc \
+	    $(HANDOFF_WORK)/faults/$$fault.sdc || exit 1; \
+	  ($(call HANDOFF_SDC_CHECK,$(HANDOFF_WORK)/faults/$$fault.sdc,slow,$(HANDOFF_WORK)/faults/check_$$fault)) || exit 1; \
+	  if python3 tests/compare_slacks.py $(HANDOFF_WORK)/groups_func_slow.txt $(HANDOFF_WORK)/faults/check_$$fault.txt \
+	    --tolerance $(SDC_TOLERANCE) --label func_slow > $(HANDOFF_WORK)/faults/$$fault.compare; then \
+	    echo "the constraints comparison passed constraints with the fault '$$fault'"; exit 1; fi; \
+	  grep FAIL $(HANDOFF_WORK)/faults/$$fault.compare; \
+	done
+
+# the checks in parallel, then the checked views in place of any earlier ones
+# The sub-make gets -o for the layout, which is settled here, because make passes no -o down.
+handoff: $(HANDOFF)/hamburg_acq.v
+$(HANDOFF)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) flow/handoff_views.tcl flow/handoff_lef.py \
+  flow/handoff_sdc.tcl flow/handoff_files.txt tests/handoff_lef.tcl tests/handoff_sdc.tcl tests/liberty_arcs.tcl \
+  tests/liberty_arcs.sdc tests/compare_slacks.py
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) -o $(FINAL_GDS) -o $(FINAL_DEF) handoff-checks
+	find $(HANDOFF) -maxdepth 1 -type f \( -name 'hamburg_acq*' -o -name 'views_*.log' \) -delete
 	cp $(FINAL_GDS) $(HANDOFF)/hamburg_acq.gds
-	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/hamburg_acq.spef
-	cp constraints/hamburg_acq_func.sdc constraints/hamburg_acq_shift.sdc $(HANDOFF)/
-	test -f $(CHECK_DIR)/gray_pointers_fast.log || $(MAKE) --no-print-directory gray-check
-	cat $(CHECK_DIR)/gray_pointers_slow.log $(CHECK_DIR)/gray_pointers_fast.log \
-	  | grep -E '^(corner|slow|fast) |^gray_pointers:' > $(HANDOFF)/gray_report.txt
-	ls $(HANDOFF)
+	cp $(HANDOFF_SPEF_slow) $(HANDOFF)/hamburg_acq_slow.spef
+	cp $(HANDOFF_SPEF_fast) $(HANDOFF)/hamburg_acq_fast.spef
+	cp $(addprefix $(HANDOFF_WORK)/,hamburg_acq.lef hamburg_acq_slow.lib hamburg_acq_fast.lib $(HANDOFF_SDCS) pin_order.txt) $(HANDOFF)/
+	grep -E '^(corner|slow|fast) |^gray_pointers:' $(HANDOFF_WORK)/gray_report.txt > $(HANDOFF)/gray_report.txt
+	(cat flow/handoff_files.txt; echo "Written by make handoff from $(FINAL_DB)"; \
+	  echo "and sign-off's extraction in $(SIGNOFF)/parasitics.") > $(HANDOFF)/README.txt
+	cat $(HANDOFF_WORK)/lef.check | grep -E 'pins|pass'
+	cat $(addprefix $(HANDOFF_WORK)/,arcs_slow.check arcs_fast.check sdc_*.check) | grep compare_slacks
+	grep -E '^gray_pointers:' $(HANDOFF)/gray_report.txt
+	cp $(HANDOFF_WORK)/hamburg_acq.v $@
 
 # equivalence of the final netlist with the RTL, by way of the synthesized netlist
 equivalence-final: $(HANDOFF)/hamburg_acq.v

@@ -1,68 +1,177 @@
 Hamburg-ACQ integration notes
 =============================
 
-One ``hamburg_acq`` block sits on each anchor chip, with the four RF chains
-and ADCs to its south, the PHY controller to its east and the fabric to its
-west. The block is hardened flat and delivered as GDS, LEF, Liberty models
-at the slow and fast corners, a netlist, SPEF and SDC for the modes
-``func`` and ``shift``. Port timing and register behaviour are given in
-*Hamburg-ACQ interface*.
+``hamburg_acq`` is hardened flat on IHP SG13G2 as one block of 2,430.24 ×
+2,029.86 µm with ten SRAM macros. One block sits on each anchor chip, with
+the four RF chains and ADCs to its south, the PHY controller to its east and
+the fabric to its west. Port timing and register behaviour are given in
+*Hamburg-ACQ interface*, and the function in *Hamburg-ACQ specification*.
+
+The figures in these notes come from run r06 (commit 1834725, RTL 299d64c),
+the routed design on the frozen outline, and from its sign-off extraction,
+unless a figure names another source. Timing and power figures rest on the
+SRAMs' Liberty models wherever a path or a current passes through a macro.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the routed database and sign-off's
+extraction into one folder, together with a file list (``README.txt``) and
+the logs of the checks that the views passed (``checks/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``hamburg_acq.gds``
+     - layout with the SRAM layouts merged
+   * - ``hamburg_acq.lef``
+     - abstract with the pins on their layers and edges and the obstructions
+       described under *Keep-out* and *Power*
+   * - ``hamburg_acq_slow.lib``
+     - timing model at the slow corner (1.08 V, 125 °C)
+   * - ``hamburg_acq_fast.lib``
+     - timing model at the fast corner (1.32 V, -40 °C, SRAMs at -55 °C)
+   * - ``hamburg_acq.v``
+     - netlist without fill cells
+   * - ``hamburg_acq_slow.spef``, ``hamburg_acq_fast.spef``
+     - sign-off's extraction, with maximum RC at the slow corner and minimum
+       RC at the fast corner
+   * - ``hamburg_acq_func_slow.sdc``, ``hamburg_acq_func_fast.sdc``
+     - constraints of the mode ``func`` at each corner
+   * - ``hamburg_acq_shift_slow.sdc``, ``hamburg_acq_shift_fast.sdc``
+     - constraints of the mode ``shift`` at each corner
+   * - ``pin_order.txt``
+     - every pin shape with its edge, layer and centre
+   * - ``gray_report.txt``
+     - bit-to-bit spread and source-to-synchronizer delay of each lane's
+       Gray write pointer at both corners
+
+The timing models are written one corner at a time, from the block's own
+constraints without driving cells, with clocks propagated over the built
+trees. Their setup and hold arcs include the block's 5% on-chip variation,
+but their clock-to-output arcs do not. The chip's derate of 5% on cell and
+net delays must therefore also apply to the block instance, as it does in
+flat timing, and it leaves the setup and hold arcs unchanged. In the
+hand-off check on run r06, with that derate, the models gave the flat slack
+of the routed design within 9 ps at the slow corner and within 2 ps at the
+fast corner, for setup and hold at ``lane_word1[12]``, ``ahb_hwdata[3]``,
+``ahb_hrdata[7]``, ``phy_report[5]`` and ``phy_report_valid``. The check
+allows 20 ps.
+
+The SDC files are the block's constraints as sign-off reads them on the
+routed design, written out by the timer with nothing sourced and no
+environment setting left. Their port delays count from the mean clock
+arrival at the block's registers, for which each file names one register's
+clock pin with ``-reference_pin``. That register differs between the
+corners, so each corner has a file of its own. In the same check, read with
+the netlist and the SPEF of its corner, each file gave the same worst setup
+and hold slack in every path group as the project's constraints, in both
+modes at both corners. That check, like sign-off, analysed on-chip
+variation with recovery, removal and clock-gating checks on, which the
+files do not set. The ``set_driving_cell`` and ``set_load`` lines stand for
+the chip's drivers and loads and can be replaced by them.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 50
+   :widths: 18 22 20 40
 
    * - Clock port
+     - Frequency
+     - Edge
      - Source
-     - Requirement
    * - ``core_clk``
-     - chip synthesizer, 140 MHz
-     - enters from the north. The PHY controller must be clocked from the
-       same clock, because its ports are timed on ``core_clk``.
-   * - ``lane_clk<k>``
-     - forwarded by ADC k, 124.8 MHz
-     - routed with lane k's word, so that the word keeps its input delay
-       at the block pins
+     - 140 MHz (7.142 ns)
+     - north
+     - chip synthesizer
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 124.8 MHz (8.012 ns)
+     - south
+     - forwarded by ADC k with lane k's word
    * - ``hclk``
-     - fabric, 70 MHz
-     - none beyond its period
+     - 70 MHz (14.285 ns)
+     - west
+     - fabric
 
-The block treats all five clocks as asynchronous to each other. If the chip
-derives ``hclk`` from the synthesizer, no phase relation to ``core_clk`` is
-needed or used. The targets for insertion delay inside the block are given
-in *Hamburg-ACQ specification*, section *Sign-off targets*, and the Liberty
-models carry the measured values.
+The five clocks are asynchronous to each other. The lane clocks share a
+reference but have unknown, wandering phase, so no lane clock has a
+relation to another or to ``core_clk``. If the chip derives ``hclk`` from
+the synthesizer, the block neither needs nor uses a phase relation to
+``core_clk``. Every crossing between the clocks passes a synchronizer or a
+handshake inside the block and is bounded there at 3.5 ns.
 
-In the mode ``shift`` the chip must drive every clock port from the test
-clock at 40 ns with ``scan_en`` and ``test_mode`` at 1. In ``func`` both are
-held at 0.
+Each lane clock must be routed with its own lane word, so that the word keeps
+its input delay at the block pins. The PHY controller must be clocked from
+``core_clk``, because ``phy_enable``, ``phy_restart`` and the report are
+timed on it.
 
-Scan capture
-------------
+The insertion delays inside the block at the slow corner, from the
+project's clock check of run r06 on sign-off's extraction, are:
 
-Capture paths between clock domains are not timed in any mode. The chip level
-must therefore pulse one clock domain at a time during capture, with the
-other clock ports held low. Paths from the other domains then start from
-flip-flops that hold still during the pulse. Each of the 16 chains (11 in
-``core_clk``, one in each lane clock, one in ``hclk``) stays within one
-domain.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 20 20 26
 
-Reset sequencing
-----------------
+   * - Clock
+     - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+     - Specification's limit (ns)
+   * - ``core_clk``
+     - 9,423
+     - 1.993
+     - 2.584
+     - 3.0
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 306 each
+     - 0.495
+     - 0.546
+     - 2.7
+   * - ``hclk``
+     - 833
+     - 1.074
+     - 1.108
+     - none
 
-Each reset port is asynchronous and can be asserted at any time. Its minimum
-length is given in *Hamburg-ACQ specification*, section *Minimum lengths*.
-The clocks that a reset clears must run for its release to complete,
-because each domain releases through its own synchronizer. A lane whose
-clock has not started keeps its write side in reset, and the core cannot
-lock until it runs.
+The timing models carry these delays in their arcs. A chip clock tree that is
+balanced to the block's clock pins places the block's registers this much
+later than its own.
 
-The resets may be released in any order. ``DELTA`` is used only once after
-each core reset, so a chip that programs a value other than the reset value
-uses this order:
+Resets
+------
+
+Each domain has its own active-low asynchronous reset port. A reset asserts
+at once and is released through a two-flop synchronizer in every domain that
+it clears, so the clocks of those domains must run for the release to
+complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length (low)
+     - Clears
+   * - ``core_rst_n``
+     - 4 lane_clk cycles, 32.05 ns
+     - the core domain, and each lane's capture valid bit and Gray write
+       pointer
+   * - ``lane_rst_n<k>``
+     - 4 lane_clk cycles, 32.05 ns
+     - lane k's capture valid bit
+   * - ``hresetn``
+     - 4 hclk cycles, 57.1 ns
+     - the hclk registers
+
+The resets may be asserted and released in any order. A lane whose clock has
+not started keeps its write side in reset, and the core cannot lock until it
+runs. ``DELTA`` is used only once after each core reset, so a chip that
+programs a value other than the reset value uses this order:
 
 #. Release ``hresetn`` while ``core_rst_n`` is held low.
 #. Write the settings over AHB-Lite, ``DELTA`` and ``CTRL.ENABLE``
@@ -70,59 +179,135 @@ uses this order:
 #. Release ``core_rst_n`` and the lane resets.
 
 The core then copies the settings, starts its factor from ``DELTA`` and
-searches for the preamble once ``phy_enable`` is high.
-
-A ``DELTA`` written later takes effect at the next core reset. After a core
-reset, software clears ``STATUS.DETECT`` and ``STATUS.OVERRUN`` before it
-relies on them.
-
-Pin order
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Edge
-     - Ports
-   * - north
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
-   * - south
-     - lane 0 to lane 3 from west to east, each group ``lane_clk<k>``,
-       ``lane_rst_n<k>`` and ``lane_word<k>[33:0]``, all west of the
-       keep-out
-   * - west
-     - ``hclk``, ``hresetn`` and the ``ahb_`` ports
-   * - east
-     - ``phy_report[31:0]``, ``phy_report_valid``, ``phy_enable``,
-       ``phy_restart``
-
-Exact pin positions and layers are those of the delivered LEF.
-
-Keep-out
---------
-
-A 180 × 180 µm area at the block's south-east corner is kept free for the
-chip's process and temperature monitor. The block places no cells there and
-draws no shape below TopMetal1. Its TopMetal1 power straps may pass over the
-area without a via down. Because the area touches the block's south and east
-edges, the monitor can be connected from outside the outline without
-crossing the block.
+searches for the preamble once ``phy_enable`` is high. A ``DELTA`` written
+later takes effect at the next core reset. After a core reset, software
+clears ``STATUS.DETECT`` and ``STATUS.OVERRUN`` before it relies on them.
 
 Power
 -----
 
-The block's VDD and VSS pins are vertical TopMetal1 straps. The chip level
-joins them from TopMetal2, which the block does not use. The block's grid
-continues on Metal5 and Metal1 and feeds the SRAM macros' ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins. ``VDDARRAY!`` is joined to VDD inside the
-block, so the chip provides one core supply.
+The block has one core supply. Its pins are vertical TopMetal1 straps, which
+the abstract lists as the ports of ``VDD`` and ``VSS``:
 
-Static IR drop is shared between the two levels, because their drops add.
-The block holds its own drop within 2.5% on each rail, measured from its
-TopMetal1 pins. The chip level must hold the drop from its supply pads to
-those pins within the rest of the chip's total limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - straps
+     - 32 ``VDD`` and 32 ``VSS``, 2.2 µm wide, in pairs with centres
+       4.4 µm apart
+   * - pitch
+     - 75.6 µm, the first ``VSS`` strap centred at x = 23.68 µm and the
+       first ``VDD`` strap at x = 28.08 µm
+   * - extent
+     - between y = 10.71 µm and 2,019.15 µm
+   * - obstruction
+     - TopMetal1 over the whole block except the keep-out, nothing on
+       TopVia2 and TopMetal2
+
+TopMetal2 over the block belongs to the chip, which joins the straps from it
+through TopVia2. Inside the block the grid continues on Metal5 and Metal1
+and feeds the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+``VDDARRAY!`` is joined to ``VDD`` inside the block.
+
+The specification's limit for static IR drop is 2.5% on each rail, which the
+block and the chip share because their drops add. Sign-off of run r06 read
+0.09% on each rail inside the block (1.08 mV on ``VDD`` and 1.03 mV on
+``VSS`` at 1.20 V), at the typical corner with the workload's activity
+(160.0 mW) and the supplies ideal at the TopMetal1 pins. The SRAMs' share of
+that power comes from their Liberty models. The chip's grid, from its supply
+pads to the block's TopMetal1 pins, is left 2.41% on each rail.
+
+Keep-out
+--------
+
+A 180 × 180 µm area at the block's south-east corner (x = 2,250.24 µm to
+2,430.24 µm, y = 0 to 180 µm) is kept free for the chip's process and
+temperature monitor. The block places no cell there and draws no shape below
+TopMetal1, which the project's floorplan check confirmed on run r06. Two
+``VDD`` and two ``VSS`` straps pass over the area on TopMetal1 with no via
+down. Because the area touches the block's south and east edges, the monitor
+can be connected from outside the outline.
+
+The abstract obstructs Metal1 to Metal5 and the cuts from Via1 to TopVia1
+over the whole block, the keep-out included, so that the chip's router does
+not route through the block's outline below TopMetal1. TopMetal1 is not
+obstructed over the keep-out, where only the four straps are drawn, and
+TopVia2 and TopMetal2 are not obstructed anywhere. The monitor is placed and
+connected by the chip, which must accept its overlap with the block's
+outline.
+
+Pin placement
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - north
+     - Metal2
+     - 36
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``, between x = 1,046.88 µm and
+       1,382.88 µm
+   * - south
+     - Metal2
+     - 144
+     - lane 0 to lane 3 from west to east, each group ``lane_clk<k>``,
+       ``lane_rst_n<k>`` and ``lane_word<k>[33:0]``, between x = 128.16 µm
+       and 2,122.08 µm, all west of the keep-out
+   * - west
+     - Metal3
+     - 88
+     - ``hclk``, ``hresetn`` and the ``ahb_`` ports
+   * - east
+     - Metal3
+     - 35
+     - ``phy_report[31:0]``, ``phy_report_valid``, ``phy_enable``,
+       ``phy_restart``
+
+The exact positions are those of ``pin_order.txt`` and the abstract, which
+the hand-off check compares with each other and with the netlist's ports.
+
+Scan capture
+------------
+
+The block is fully scanned with 16 chains, each within one clock domain, so
+no chain has a lockup latch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Flip-flops in run r06
+   * - 0 to 10
+     - ``core_clk``
+     - 855 each
+   * - 11 to 14
+     - ``lane_clk0`` to ``lane_clk3``
+     - 306 each
+   * - 15
+     - ``hclk``
+     - 833
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the mode ``shift``
+the chip drives every clock port from the test clock at 40 ns, with
+``scan_en`` and ``test_mode`` at 1 and the reset ports held high while the
+chains shift. In ``func`` both ``scan_en`` and ``test_mode`` are held at 0.
+
+Capture paths between clock domains are not timed in any mode, and the block
+does not prevent their capture. The chip must therefore pulse one clock
+domain at a time during capture, with the other clock ports held low. Paths
+from the other domains then start from flip-flops that hold still during the
+pulse.
 
 What the chip level provides
 ----------------------------
@@ -147,9 +332,12 @@ What the chip level provides
    * - test control
      - ``scan_en`` and ``test_mode`` static in each mode, capture pulses one
        domain at a time
+   * - timing
+     - the chip's 5% derate applied to the block's timing models, or the
+       netlist, SPEF and SDC of each corner for flat analysis
    * - power
      - TopMetal2 straps over the block joined to its TopMetal1 pins, and a
-       grid whose drop leaves the block its 2.5%
+       grid whose drop stays within 2.41% on each rail
    * - keep-out
      - the process and temperature monitor, placed and connected by the
-       chip level
+       chip

@@ -1,4 +1,4 @@
-# abstract and timing view of the routed block, one corner a session
+# timing model of the routed block, one corner a session
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -6,40 +6,52 @@ read_db $::env(FINAL_DB)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name hamburg_acq_$::env(VIEW_CORNER) $::env(VIEW_DIR)/hamburg_acq_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) ne "slow"} {
+  exit
+}
 
-if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/hamburg_acq.lef
-  write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_DIR)/hamburg_acq.v
+# abstract, before the obstructions are redrawn for the keep-out and the top metals
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/hamburg_acq_abstract.lef
 
-  # pin order: edge, then position along it
-  set die [[ord::get_db_block] getDieArea]
-  set order {}
-  foreach term [[ord::get_db_block] getBTerms] {
-    foreach pin [$term getBPins] {
-      foreach box [$pin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set layer [[$box getTechLayer] getName]
-        if {$y <= [$die yMin] + 1000} {
-          lappend order [list south $x [$term getName] $layer]
-        } elseif {$y >= [$die yMax] - 1000} {
-          lappend order [list north $x [$term getName] $layer]
-        } elseif {$x <= [$die xMin] + 1000} {
-          lappend order [list west $y [$term getName] $layer]
-        } elseif {$x >= [$die xMax] - 1000} {
-          lappend order [list east $y [$term getName] $layer]
-        } else {
-          lappend order [list top [expr {$x * 1000000 + $y}] [$term getName] $layer]
-        }
+# netlist without fill
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_NETLIST)
+
+# pin order: edge, then position along it
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set order {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box yMin] <= [$die yMin]} {
+        set edge south
+        set position $x
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set edge north
+        set position $x
+      } elseif {[$box xMin] <= [$die xMin]} {
+        set edge west
+        set position $y
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set edge east
+        set position $y
+      } else {
+        set edge top
+        set position $x
       }
+      lappend order [list $edge $position $x $y [[$box getTechLayer] getName] [$term getName]]
     }
   }
-  set file [open $::env(VIEW_DIR)/pin_order.txt w]
-  puts $file "edge   position_um  layer      pin"
-  foreach entry [lsort -index 1 -integer [lsort -index 0 $order]] {
-    lassign $entry edge position name layer
-    puts $file [format "%-6s %11.2f  %-10s %s" $edge [expr {$position / 1000.0}] $layer $name]
-  }
-  close $file
 }
-write_timing_model -library_name hamburg_acq_$::env(VIEW_CORNER) $::env(VIEW_DIR)/hamburg_acq_$::env(VIEW_CORNER).lib
+set file [open $::env(VIEW_DIR)/pin_order.txt w]
+puts $file [format "%-6s %-10s %10s %10s  %s" edge layer x_um y_um pin]
+foreach edge {north east south west top} {
+  foreach entry [lsort -integer -index 1 [lsearch -all -inline -index 0 $order $edge]] {
+    lassign $entry edge position x y layer name
+    puts $file [format "%-6s %-10s %10.3f %10.3f  %s" $edge $layer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $name]
+  }
+}
+close $file
