@@ -106,9 +106,11 @@ mutants:
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = handoff equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
+OWN_CHECKS = handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
+# SIGNOFF_FLAGS=--record keeps the figures for the record check
+SIGNOFF_FLAGS ?=
 signoff: layout
-	signoff run signoff/hamburg_acq.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/hamburg_acq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_OUT).log; \
 	  $(MAKE) --no-print-directory clock-check gray-check \
 	    CHECK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \

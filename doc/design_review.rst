@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed twice against the requirements, and every finding was
 shown with a failing case. Findings 1 to 10 come from the first review and
-11 to 16 from the review of the revised plan. All sixteen fixes are part of
-*Hamburg-ACQ specification*. Testbench runs are named by their ``+test``
+11 to 16 from the review of the revised plan. Finding 17 was found in the
+status behaviour of the frozen RTL, and finding 14 was fixed again there.
+All seventeen fixes are part of *Hamburg-ACQ specification* or *Hamburg-ACQ
+interface*. Testbench runs are named by their ``+test``
 name.
 
 .. list-table::
@@ -121,13 +123,17 @@ name.
      - ``lane_reset``, ``search``
    * - 14
      - Overrun flagged above an occupancy of 8 missed overruns of one or two
-       words, because the synchronized pointer lags the write.
+       words, because the synchronized pointer lags the write. The level of
+       7 that replaced it counted gaps a few nanoseconds before any word was
+       lost.
      - serious
-     - Overrun flagged at a synchronized occupancy of 7 or more, which
-       normal operation never reaches. A 2-word valid gap on the latest
-       lane at almost 4 words of skew is still not flagged; it remains
-       open.
-     - ``overrun`` (gaps of 3 and 4 words)
+     - Each entry stores the lap bit of the write pointer. While locked, a
+       head whose lap bit differs from the read pointer's, or a
+       synchronized occupancy of 9 or more, is a loss and is counted once.
+       An overwrite inside the aperture of the core's read of that entry is
+       not counted (*Hamburg-ACQ specification*, section *Overrun*).
+     - ``overrun`` (gaps of 1 to 8 words on every lane at 0 to 3.95 words
+       of skew, with the buffer monitor in the project's builds)
    * - 15
      - The factor was set to δ·I before the programmed ``DELTA`` reached the
        core.
@@ -143,3 +149,13 @@ name.
        pulses one clock domain at a time in capture (*Hamburg-ACQ
        integration notes*, section *Scan capture*).
      - none in the block
+   * - 17
+     - A core reset returned the counts to 0, and the hclk side flagged any
+       change of the copied counts, so a core reset alone set ``DETECT`` and
+       ``OVERRUN``.
+     - minor
+     - Each status transfer carries one event bit for reports and one for
+       overruns, which only events set. A core reset clears them with the
+       counts (*Hamburg-ACQ interface*, section *Event flags*).
+     - ``core_reset`` (``STATUS`` read in every hclk cycle after a minimum
+       core reset)

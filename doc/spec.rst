@@ -1008,7 +1008,10 @@ area of the first full pass (commit 4c14d80, core 2,263.68 × 1,886.22 µm,
 The plan's estimate of 0.84 mm² of cells, and so of a 3.31 mm² core, was
 low by a factor of two: the correlator's 24 lag units hold 2,688 sum bits
 with their adders, and the null-steering unit's rotation, reciprocal square
-root and solve take about 31,000 cells.
+root and solve take about 31,000 cells. The planned size is therefore
+corrected to about 87,000 logic cells and 1.65 mm² of routed cells, and the
+specification's size limit is twice that, 174,000 cells. The correlator keeps
+24 lag units.
 
 .. list-table::
    :header-rows: 1
@@ -1175,7 +1178,10 @@ once the resets have acted.
        reset alone at a random word with the PHY inputs toggling, and
        ``phy_restart`` in the first cycle after it, the status and counts
        at 0 before the next lock, then the first windows against the model
-       with the programmed ``DELTA``
+       with the programmed ``DELTA``, and a minimum core reset alone after a
+       counted overrun with both flags cleared, ``STATUS`` read in every hclk
+       cycle from the release: no flag until the next report, which sets
+       ``DETECT``
    * - ``lane_reset``
      - lane resets while the previous window is being correlated, a
        ``phy_restart`` and a release with the marker in the first lane
@@ -1204,9 +1210,11 @@ once the resets have acted.
        transfers, and an hclk reset inside a window whose report must use
        the last transferred ``SHIFT``
    * - ``overrun``
-     - no overrun at 3.95 words of skew, then valid gaps of 3, 4 and 3
-       words on the latest lane, each counted in ``LOST`` and flagged in
-       ``STATUS.OVERRUN``
+     - valid gaps of 1 to 8 words on each lane as the latest, at 0, 1, 2, 3
+       and 3.95 words of skew, each restored by an equal pause of the other
+       lanes: a gap that loses a word is counted once in ``LOST``, flags
+       ``STATUS.OVERRUN`` and drops its window, and a gap that loses nothing
+       is not counted and keeps its window
    * - ``jammer``
      - three jammer windows against the model, the weights holding the
        response to (1, j, -1, -j) below 0.1 of their norm
@@ -1223,7 +1231,16 @@ cycles over its windows from the last lane word at the pins to the report
 every window that failed to report or differed from the model and 16 for
 each overrun in ``LOST`` (limit 0), and ``FIGURE queue_peak N``.
 
-The testbench sees only the ports. A drop of lock shorter than about 150 ns
+The testbench sees only the ports, except for the buffer monitor. The
+project's own builds (``make bench``, ``make four-state``, ``make
+long-sim``) bind it to the lanes' write pointers and the alignment's read
+pointers, where it counts the words written and popped on each lane and
+marks a loss when the difference exceeds 8. Sign-off's bench check also
+runs the bench on netlists, which lack those names, so it builds without
+the monitor and its ``overrun`` run rests on the model's classes alone. The
+model classes a gap as lost, kept or either from pop latencies of 2 core
+cycles to 22.4 ns and 0.3 ns of lane wander, and one gap length for each
+skew is either. A drop of lock shorter than about 150 ns
 is not seen, because ``STATUS.LOCKED`` lags by a status transfer. The write
 pointer in ``gray`` is estimated from the words presented and may be off by
 one. The race between a set and a clear of ``DETECT`` cannot be aimed at
