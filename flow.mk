@@ -369,15 +369,21 @@ equivalence-final: $(HANDOFF)/hamburg_acq.v
 # scan shift simulation of the routed netlist, and its planted fault
 SCAN_DIR := build/scan
 
-scan-flush: $(HANDOFF)/hamburg_acq.v tests/scan_flush_tb.sv tests/scan_flush.sh
+# chain lengths from the stitching's lines in the placement log
+SCAN_CHAINS := $(SCAN_DIR)/chains.txt
+$(SCAN_CHAINS): $(PLACED_DEF)
+	mkdir -p $(SCAN_DIR)
+	grep -h 'scan chain [0-9]*:' $(ORFS_WORK)/logs/ihp-sg13g2/hamburg_acq/base/3_3_place_gp.log > $@
+
+scan-flush: $(HANDOFF)/hamburg_acq.v $(SCAN_CHAINS) tests/scan_flush_tb.sv tests/scan_flush.sh
 	python3 tests/scan_fault.py $(HANDOFF)/hamburg_acq.v
-	tests/scan_flush.sh $(HANDOFF)/hamburg_acq.v $(SCAN_DIR)/flush
+	tests/scan_flush.sh $(HANDOFF)/hamburg_acq.v $(SCAN_DIR)/flush $(SCAN_CHAINS)
 
 # chain 12 with one scan input tied low must fail
-scan-flush-fault: $(HANDOFF)/hamburg_acq.v tests/scan_flush_tb.sv tests/scan_flush.sh tests/scan_fault.py
+scan-flush-fault: $(HANDOFF)/hamburg_acq.v $(SCAN_CHAINS) tests/scan_flush_tb.sv tests/scan_flush.sh tests/scan_fault.py
 	mkdir -p $(SCAN_DIR)
 	python3 tests/scan_fault.py $(HANDOFF)/hamburg_acq.v --cut 12 --output $(SCAN_DIR)/hamburg_acq_cut.v
-	! tests/scan_flush.sh $(SCAN_DIR)/hamburg_acq_cut.v $(SCAN_DIR)/fault > $(SCAN_DIR)/fault.log 2>&1 \
+	! tests/scan_flush.sh $(SCAN_DIR)/hamburg_acq_cut.v $(SCAN_DIR)/fault $(SCAN_CHAINS) > $(SCAN_DIR)/fault.log 2>&1 \
 	  || (cat $(SCAN_DIR)/fault.log; echo "scan-flush-fault: the cut chain passed"; exit 1)
 	grep -E '^chain 12 .*FAIL' $(SCAN_DIR)/fault.log
 	grep -E '^scan_flush: 15 of 16 chains pass' $(SCAN_DIR)/fault.log

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# usage: tests/scan_flush.sh [NETLIST [WORK_DIR]]
+# usage: tests/scan_flush.sh NETLIST WORK_DIR CHAINS
+# CHAINS holds the scan stitching's lines 'scan chain N: DOMAIN, L flops', one for each chain
 set -euo pipefail
 
-netlist=${1:-build/handoff/hamburg_acq.v}
-work=${2:-build/scan/flush}
+netlist=$1
+work=$2
+chains=$3
 threads=${SCAN_THREADS:-4}
 library=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_library=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -26,6 +28,13 @@ for cell in $used; do
   fi
 done
 
+# chain lengths as the stitching made them, not as the netlist under test holds them
+lengths=$(sed -nE 's/.*scan chain ([0-9]+): \w+, ([0-9]+) flops.*/+length\1=\2/p' "$chains")
+if [ "$(echo "$lengths" | grep -c length)" -ne 16 ]; then
+  echo "scan_flush: $chains does not give the length of each of the 16 chains"
+  exit 1
+fi
+
 # build and run
 start=$SECONDS
 verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
@@ -36,7 +45,7 @@ echo "scan_flush: built in $((SECONDS - start)) s"
 
 start=$SECONDS
 status=0
-"$work/obj/Vscan_flush_tb" +verilator+rand+reset+2 +verilator+seed+7 > "$work/run.log" 2>&1 || status=$?
+"$work/obj/Vscan_flush_tb" +verilator+rand+reset+2 +verilator+seed+7 $lengths > "$work/run.log" 2>&1 || status=$?
 grep -E '^chain|^scan_flush' "$work/run.log" || true
 echo "scan_flush: ran in $((SECONDS - start)) s"
 if [ "$status" -ne 0 ] || ! grep -q '^scan_flush: 16 of 16 chains pass' "$work/run.log"; then

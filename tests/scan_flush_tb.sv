@@ -4,15 +4,30 @@ module scan_flush_tb;
 
   localparam int CHAINS = 16;
   localparam int EXTRA = 64;
-  localparam int LONGEST = 855;
-  localparam int SHIFTS = LONGEST + EXTRA;
+  localparam int MAX_SHIFTS = 4096;
   localparam realtime HALF_PERIOD = 20ns;
 
   // chains 0 to 10 on core_clk, 11 to 14 on lane_clk0 to 3, 15 on hclk
-  int length [CHAINS] = '{855, 855, 855, 855, 855, 855, 855, 855, 855, 855, 855, 306, 306, 306, 306, 833};
+  // each length comes from the scan stitching as +length<chain>=N
+  int length [CHAINS];
+  int shifts;
   string domain [CHAINS] = '{"core_clk", "core_clk", "core_clk", "core_clk", "core_clk", "core_clk", "core_clk",
                              "core_clk", "core_clk", "core_clk", "core_clk", "lane_clk0", "lane_clk1",
                              "lane_clk2", "lane_clk3", "hclk"};
+
+  initial begin
+    int longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+        $fatal(1, "scan_flush: no length for chain %0d", chain);
+      end
+      longest = (length[chain] > longest) ? length[chain] : longest;
+    end
+    shifts = longest + EXTRA;
+    if (shifts > MAX_SHIFTS) begin
+      $fatal(1, "scan_flush: chains longer than %0d", MAX_SHIFTS - EXTRA);
+    end
+  end
 
   logic test_clock = 1'b0;
   logic [15:0] scan_in = '0;
@@ -58,11 +73,11 @@ module scan_flush_tb;
   always #(HALF_PERIOD) test_clock = ~test_clock;
 
   // one xorshift stream per chain
-  bit pattern [CHAINS][SHIFTS];
+  bit pattern [CHAINS][MAX_SHIFTS];
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic bit [31:0] state = 32'h9e3779b9 ^ (32'h01000193 * (chain + 1));
-      for (int shift = 0; shift < SHIFTS; shift++) begin
+      for (int shift = 0; shift < MAX_SHIFTS; shift++) begin
         state ^= state << 13;
         state ^= state >> 17;
         state ^= state << 5;
@@ -84,7 +99,8 @@ module scan_flush_tb;
       first_bad[chain] = -1;
     end
 
-    for (int shift = 0; shift < SHIFTS; shift++) begin
+    #1;
+    for (int shift = 0; shift < shifts; shift++) begin
       @(negedge test_clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
         automatic int offset = shift - length[chain];
@@ -105,12 +121,12 @@ module scan_flush_tb;
     // last comparison after the final edge
     @(negedge test_clock);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      automatic int offset = SHIFTS - length[chain];
+      automatic int offset = shifts - length[chain];
       compared[chain]++;
       if (scan_out[chain] !== pattern[chain][offset]) begin
         mismatches[chain]++;
         if (first_bad[chain] < 0) begin
-          first_bad[chain] = SHIFTS;
+          first_bad[chain] = shifts;
           first_seen[chain] = scan_out[chain];
         end
       end
