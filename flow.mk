@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) $(ROUTER_FLOW_ARGS)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 
-.PHONY: synth floorplan place placed-timing cts global-route route final gds layout equivalence early fpcheck fpcheck-fault \
+.PHONY: synth floorplan place placed-timing cts global-route route routed eco final gds layout equivalence early fpcheck fpcheck-fault \
   clock-check gray-check timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
 
 # synthesis
@@ -58,7 +58,6 @@ $(PLACED_REPAIRED): $(PLACED_DEF) flow/placed_timing.tcl flow/slack_groups.tcl
 CTS_DB := $(ORFS_RESULTS)/4_cts.odb
 GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTE_DB := $(ORFS_RESULTS)/5_route.odb
-FINAL_DB := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 STAGE_REPORTS := $(FLOW_BUILD)/reports
@@ -85,12 +84,53 @@ $(ROUTE_DB): $(GRT_DB)
 	  || (tail -20 $(FLOW_BUILD)/route.log; exit 1)
 	grep -E 'DRT-0199|Number of violations' $(FLOW_BUILD)/route.log | tail -2
 
-# final database, then the DEF and the netlist that sign-off reads
-final: $(FINAL_DEF)
-$(FINAL_DEF): $(ROUTE_DB) flow/final_views.tcl
+# routed database before the ECO, with the flow's final report, and its DEF for sign-off's extraction
+ROUTED_DB := $(ORFS_RESULTS)/6_final.odb
+ROUTED_DIR := $(FLOW_BUILD)/routed
+ROUTED_DEF := $(ROUTED_DIR)/final.def
+routed: $(ROUTED_DEF)
+$(ROUTED_DEF): $(ROUTE_DB) flow/final_views.tcl flow/stage_report.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(FLOW_BUILD)/final.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
-	FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_SDC=$(ORFS_RESULTS)/6_final.sdc FINAL_SPEF=$(ORFS_RESULTS)/6_final.spef \
+	mkdir -p $(ROUTED_DIR)
+	STAGE_NAME=routed FINAL_DB=$(ROUTED_DB) FINAL_DEF=$(ROUTED_DEF) FINAL_SDC=$(ORFS_RESULTS)/6_final.sdc \
+	  FINAL_SPEF=$(ORFS_RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" \
+	  FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
+	  $(ROUTER_SCRIPT) flow/final_views.tcl > $(FLOW_BUILD)/routed_views.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/routed_views.log; exit 1)
+	sed -n '3,/^$$/p' $(STAGE_REPORTS)/routed.txt; grep '^report_' $(STAGE_REPORTS)/routed.txt
+
+# sign-off's extraction of the routed design at each corner, which the ECO repairs on
+ECO_PARASITICS := $(FLOW_BUILD)/eco_parasitics
+ECO_SPEF_slow := $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_fast := $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+$(ECO_SPEF_slow): $(ROUTED_DEF)
+	signoff run signoff/hamburg_acq.toml --only parasitics -j $(TOOL_THREADS) -D flow=$(ROUTED_DIR) --out $(ECO_PARASITICS) \
+	  > $(FLOW_BUILD)/eco_parasitics.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_parasitics.log; exit 1)
+	grep -q '^PASS  parasitics' $(FLOW_BUILD)/eco_parasitics.log
+	test -s $(ECO_SPEF_fast)
+
+# timing ECO on the routed design (flow/eco.tcl), then the final report of the changed design
+ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/hamburg_acq/eco
+# The repair works on sign-off's own extraction, so it keeps in hand only what the rerouted wires may cost.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.05
+FINAL_DB := $(ECO_RESULTS)/6_final.odb
+eco: $(FINAL_DB)
+$(FINAL_DB): $(ECO_SPEF_slow) flow/eco.tcl flow/stage_report.tcl
+	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS)
+	cp $(ROUTED_DB) $(ECO_RESULTS)/6_0_routed.odb
+	for sdc in 6_0_routed 6_1_fill 6_final; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
+	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_slow)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_fast)) FLOW_BUILD=$(FLOW_BUILD) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > $(FLOW_BUILD)/eco.log 2>&1
+	test -s $(ECO_RESULTS)/6_1_fill.odb || (tail -20 $(FLOW_BUILD)/eco.log; exit 1)
+	grep -E 'FLW-0405|Number of violations' $(FLOW_BUILD)/eco.log | tail -2
+	$(ORFS) FLOW_VARIANT=eco do-6_report >> $(FLOW_BUILD)/eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco.log; exit 1)
+
+# final database, then the DEF and the netlist that sign-off reads
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(FINAL_DB) flow/final_views.tcl
+	FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_SDC=$(ECO_RESULTS)/6_final.sdc FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
 	  $(ROUTER_SCRIPT) flow/final_views.tcl > $(FLOW_BUILD)/final_views.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/final_views.log; exit 1)
@@ -99,8 +139,8 @@ $(FINAL_DEF): $(ROUTE_DB) flow/final_views.tcl
 # layout stream with the macros' layouts merged
 gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FINAL_DEF)
-	$(ORFS) do-gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(ORFS) FLOW_VARIANT=eco do-gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
 
 layout: $(FINAL_GDS)
 
@@ -137,8 +177,8 @@ fpcheck-fault: $(PLACED_DEF)
 # clock trees and Gray pointers of the routed design at both corners, on the flow's extraction by default
 # (sign-off's own, one for each corner, with CHECK_SPEF_slow and CHECK_SPEF_fast)
 CHECK_DEF ?= $(FINAL_DEF)
-CHECK_SPEF_slow ?= $(ORFS_RESULTS)/6_final.spef
-CHECK_SPEF_fast ?= $(ORFS_RESULTS)/6_final.spef
+CHECK_SPEF_slow ?= $(ECO_RESULTS)/6_final.spef
+CHECK_SPEF_fast ?= $(ECO_RESULTS)/6_final.spef
 CHECK_DIR := $(FLOW_BUILD)/checks
 CORNER_LIBS_slow = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
 CORNER_LIBS_fast = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)

@@ -14,5 +14,5 @@ read_sdc $::env(FINAL_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(FINAL_SPEF)
 read_spef -corner fast $::env(FINAL_SPEF)
-set stage_name final
+set stage_name [expr {[info exists ::env(STAGE_NAME)] ? $::env(STAGE_NAME) : "final"}]
 source $::env(PROJECT_DIR)/flow/stage_report.tcl
