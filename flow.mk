@@ -12,12 +12,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) $(ROUTER_FLOW_ARGS)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 
+# Stages are redone when the content of a source changes, not its date: each source file has a stamp
+# under build/stamps, holding its hash, which is rewritten only when the hash differs. A checkout, a copy
+# or an edit that leaves a file as it was redoes nothing.
+STAMPS := build/stamps
+content = $(patsubst /%,$(STAMPS)/%.sha256,$(abspath $(1)))
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(dir $@); sha256sum < /$* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place placed-timing cts global-route route routed eco final gds layout equivalence early fpcheck fpcheck-fault \
   clock-check gray-check timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
 
 # synthesis
 synth: $(FLOW_NETLIST)
-$(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
+$(FLOW_NETLIST): $(call content,$(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl)
 	mkdir -p $(FLOW_BUILD)/synth
 	$(call SYNTHESIZE,hamburg_acq,$(FLOW_RTL),$(FLOW_SDC),$(FLOW_BUILD)/synth) > $(FLOW_BUILD)/synth/synth.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1)
@@ -26,12 +36,12 @@ $(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
 # floorplan, macros, pins, rows, power grid and scan flops
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
-$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS)
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(call content,$(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
 	$(ORFS) $(ORFS_RESULTS)/2_floorplan.odb
 
 # global placement, scan stitching, buffering and legal placement, then the placed design as DEF with its timing
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed_reports.tcl flow/slack_groups.tcl
+$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb $(call content,flow/scan_stitch.tcl flow/placed_reports.tcl flow/slack_groups.tcl)
 	$(ORFS) $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
 	mkdir -p $(FLOW_BUILD)/reports
 	PLACED_DB=$(ORFS_RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) REPORT_DIR=$(FLOW_BUILD)/reports \
@@ -46,7 +56,7 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed_
 # the placed design after design and timing repair at the slow corner, as the trial netlist is judged
 PLACED_REPAIRED := $(FLOW_BUILD)/reports/placed_repaired.txt
 placed-timing: $(PLACED_REPAIRED)
-$(PLACED_REPAIRED): $(PLACED_DEF) flow/placed_timing.tcl flow/slack_groups.tcl
+$(PLACED_REPAIRED): $(PLACED_DEF) $(call content,flow/placed_timing.tcl flow/slack_groups.tcl)
 	PLACED_DB=$(ORFS_RESULTS)/3_place.odb REPORT_DIR=$(FLOW_BUILD)/reports THREADS=$(TOOL_THREADS) \
 	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" PLATFORM_DIR=$(STDCELL_VIEWS) \
 	  FLOW_SDC=$(FLOW_SDC) $(ROUTER_SCRIPT) flow/placed_timing.tcl > $(FLOW_BUILD)/reports/placed_timing.log 2>&1 \
@@ -66,13 +76,13 @@ FAST_SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(sram)_fast_1p
 
 # clock trees, then timing repair against the built trees
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DEF) flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_report.tcl
+$(CTS_DB): $(PLACED_DEF) $(call content,flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_report.tcl)
 	$(ORFS) do-4_1_cts do-4_cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/cts.log; exit 1)
 	sed -n '3,/^$$/p' $(STAGE_REPORTS)/cts.txt; grep '^report_' $(STAGE_REPORTS)/cts.txt
 
 # global routing with repair and antenna diodes; detailed routing starts only from here
 global-route: $(GRT_DB)
-$(GRT_DB): $(CTS_DB) flow/routing_layers.tcl flow/global_route_report.tcl
+$(GRT_DB): $(CTS_DB) $(call content,flow/routing_layers.tcl flow/global_route_report.tcl)
 	$(ORFS) do-5_1_grt > $(FLOW_BUILD)/global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_route.log; exit 1)
 	grep -E 'GRT-0096|Total +[0-9]' $(FLOW_BUILD)/global_route.log | tail -3
 	sed -n '3,/^$$/p' $(STAGE_REPORTS)/global_route.txt; grep '^report_' $(STAGE_REPORTS)/global_route.txt
@@ -89,7 +99,7 @@ ROUTED_DB := $(ORFS_RESULTS)/6_final.odb
 ROUTED_DIR := $(FLOW_BUILD)/routed
 ROUTED_DEF := $(ROUTED_DIR)/final.def
 routed: $(ROUTED_DEF)
-$(ROUTED_DEF): $(ROUTE_DB) flow/final_views.tcl flow/stage_report.tcl
+$(ROUTED_DEF): $(ROUTE_DB) $(call content,flow/final_views.tcl flow/stage_report.tcl)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(FLOW_BUILD)/final.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	mkdir -p $(ROUTED_DIR)
@@ -117,7 +127,7 @@ ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
 FINAL_DB := $(ECO_RESULTS)/6_final.odb
 eco: $(FINAL_DB)
-$(FINAL_DB): $(ECO_SPEF_slow) flow/eco.tcl flow/stage_report.tcl
+$(FINAL_DB): $(ECO_SPEF_slow) $(call content,flow/eco.tcl flow/stage_report.tcl)
 	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS)
 	cp $(ROUTED_DB) $(ECO_RESULTS)/6_0_routed.odb
 	for sdc in 6_0_routed 6_1_fill 6_final; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
@@ -129,7 +139,7 @@ $(FINAL_DB): $(ECO_SPEF_slow) flow/eco.tcl flow/stage_report.tcl
 
 # final database, then the DEF and the netlist that sign-off reads
 final: $(FINAL_DEF)
-$(FINAL_DEF): $(FINAL_DB) flow/final_views.tcl
+$(FINAL_DEF): $(FINAL_DB) $(call content,flow/final_views.tcl)
 	FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_SDC=$(ECO_RESULTS)/6_final.sdc FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
 	  $(ROUTER_SCRIPT) flow/final_views.tcl > $(FLOW_BUILD)/final_views.log 2>&1 \
@@ -261,7 +271,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),hamburg_acq_$(mode)_$(corner).sdc))
 
 # timing models, abstract, netlist and pin order, the abstract's obstructions redrawn
-$(HANDOFF_WORK)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) flow/handoff_views.tcl flow/handoff_lef.py
+$(HANDOFF_WORK)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) $(call content,flow/handoff_views.tcl flow/handoff_lef.py)
 	mkdir -p $(HANDOFF_WORK)
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_WORK)/view.sdc
 	for corner in fast slow; do \
@@ -279,13 +289,13 @@ $(HANDOFF_WORK)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_
 # abstract and pin order read back
 HANDOFF_LEF_CHECK = CHECK_TECH_LEF=$(TECH_LEF) CHECK_CONFIG=flow/config.mk CHECK_PIN_ORDER=$(HANDOFF_WORK)/pin_order.txt \
   CHECK_NETLIST=$(HANDOFF_WORK)/hamburg_acq.v openroad -exit -no_init tests/handoff_lef.tcl
-$(HANDOFF_WORK)/lef.check: $(HANDOFF_WORK)/hamburg_acq.v tests/handoff_lef.tcl
+$(HANDOFF_WORK)/lef.check: $(HANDOFF_WORK)/hamburg_acq.v $(call content,tests/handoff_lef.tcl)
 	CHECK_LEF=$(HANDOFF_WORK)/hamburg_acq.lef $(HANDOFF_LEF_CHECK) > $@.log 2>&1 || (grep handoff_lef: $@.log; exit 1)
 	mv $@.log $@
 
 # Gray pointer buses on sign-off's extraction
 # The sub-make gets -o for the layout, which the caller has settled, because make passes no -o down.
-$(HANDOFF_WORK)/gray_report.txt: $(FINAL_DEF) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) tests/gray_pointers.tcl
+$(HANDOFF_WORK)/gray_report.txt: $(FINAL_DEF) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) $(call content,tests/gray_pointers.tcl)
 	mkdir -p $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -o $(FINAL_DEF) gray-check CHECK_DIR=$(HANDOFF_WORK) \
 	  CHECK_SPEF_slow=$(HANDOFF_SPEF_slow) CHECK_SPEF_fast=$(HANDOFF_SPEF_fast) > $@.new 2>&1 || (cat $@.new; exit 1)
@@ -305,8 +315,8 @@ HANDOFF_SDC_CHECK = ! grep -n -E '^\s*source|env\(|SIGNOFF' $(1) && \
 # The constraints are resolved in OpenROAD, whose timer sign-off runs, because the router's own arrival
 # procedures chose other reference registers at r06.
 define HANDOFF_SDC_RULES
-$(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF_$(2)) constraints/hamburg_acq_$(1).sdc \
-  flow/handoff_sdc.tcl flow/slack_groups.tcl
+$(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF_$(2)) \
+  $(call content,constraints/hamburg_acq_$(1).sdc flow/handoff_sdc.tcl flow/slack_groups.tcl)
 	mkdir -p $(HANDOFF_WORK)
 	VIEW_LEFS="$(ALL_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$(2))" FINAL_DEF=$(FINAL_DEF) VIEW_SPEF=$(HANDOFF_SPEF_$(2)) \
 	  VIEW_MODE=$(1) VIEW_MODE_SDC=constraints/hamburg_acq_$(1).sdc VIEW_CORNER=$(SIGNOFF_CORNER_$(2)) VIEW_ROLE=$(2) \
@@ -316,7 +326,7 @@ $(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF_$(2)) con
 	mv $$@.new $$@
 
 $(HANDOFF_WORK)/sdc_$(1)_$(2).check: $(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc $(HANDOFF_WORK)/hamburg_acq.v \
-  tests/handoff_sdc.tcl tests/compare_slacks.py
+  $(call content,tests/handoff_sdc.tcl tests/compare_slacks.py)
 	$$(call HANDOFF_SDC_CHECK,$(HANDOFF_WORK)/hamburg_acq_$(1)_$(2).sdc,$(2),$(HANDOFF_WORK)/check_$(1)_$(2))
 	python3 tests/compare_slacks.py $(HANDOFF_WORK)/groups_$(1)_$(2).txt $(HANDOFF_WORK)/check_$(1)_$(2).txt \
 	  --tolerance $(SDC_TOLERANCE) --label $(1)_$(2) > $$@.log || (cat $$@.log; exit 1)
@@ -331,7 +341,7 @@ HANDOFF_ARCS_CHECK = mkdir -p $(2) && ARCS_ROLE=model ARCS_LEFS="$(TECH_LEF) $(H
 
 # timing models against flat timing at a few ports
 define HANDOFF_ARCS_RULES
-$(HANDOFF_WORK)/arcs_flat_$(1).txt: $(FINAL_DEF) $(HANDOFF_SPEF_$(1)) tests/liberty_arcs.tcl tests/liberty_arcs.sdc
+$(HANDOFF_WORK)/arcs_flat_$(1).txt: $(FINAL_DEF) $(HANDOFF_SPEF_$(1)) $(call content,tests/liberty_arcs.tcl tests/liberty_arcs.sdc)
 	mkdir -p $(HANDOFF_WORK)/arcs_flat_$(1)
 	ARCS_ROLE=flat ARCS_LEFS="$(ALL_LEFS)" ARCS_LIBS="$(VIEW_LIBS_$(1))" ARCS_DEF=$(FINAL_DEF) \
 	  ARCS_SPEF=$(HANDOFF_SPEF_$(1)) ARCS_SDC=tests/liberty_arcs.sdc ARCS_DIR=$(HANDOFF_WORK)/arcs_flat_$(1) \
@@ -339,7 +349,7 @@ $(HANDOFF_WORK)/arcs_flat_$(1).txt: $(FINAL_DEF) $(HANDOFF_SPEF_$(1)) tests/libe
 	  || (tail -20 $(HANDOFF_WORK)/arcs_flat_$(1).log; exit 1)
 	mv $$@.new $$@
 
-$(HANDOFF_WORK)/arcs_$(1).check: $(HANDOFF_WORK)/arcs_flat_$(1).txt $(HANDOFF_WORK)/hamburg_acq.v tests/compare_slacks.py
+$(HANDOFF_WORK)/arcs_$(1).check: $(HANDOFF_WORK)/arcs_flat_$(1).txt $(HANDOFF_WORK)/hamburg_acq.v $(call content,tests/compare_slacks.py)
 	$$(call HANDOFF_ARCS_CHECK,$(HANDOFF_WORK)/hamburg_acq_$(1).lib,$(HANDOFF_WORK)/arcs_model_$(1))
 	python3 tests/compare_slacks.py $(HANDOFF_WORK)/arcs_flat_$(1).txt $(HANDOFF_WORK)/arcs_model_$(1).txt \
 	  --tolerance $(LIBERTY_TOLERANCE) --label $(1) > $$@.log || (cat $$@.log; exit 1)
@@ -385,9 +395,9 @@ handoff-faults: $(HANDOFF)/hamburg_acq.v $(HANDOFF_WORK)/arcs_flat_slow.txt test
 # the checks in parallel, then the checked views in place of any earlier ones
 # The sub-make gets -o for the layout, which is settled here, because make passes no -o down.
 handoff: $(HANDOFF)/hamburg_acq.v
-$(HANDOFF)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) flow/handoff_views.tcl flow/handoff_lef.py \
-  flow/handoff_sdc.tcl flow/handoff_files.txt tests/handoff_lef.tcl tests/handoff_sdc.tcl tests/liberty_arcs.tcl \
-  tests/liberty_arcs.sdc tests/compare_slacks.py
+$(HANDOFF)/hamburg_acq.v: $(FINAL_GDS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) $(call content,flow/handoff_views.tcl \
+  flow/handoff_lef.py flow/handoff_sdc.tcl flow/handoff_files.txt tests/handoff_lef.tcl tests/handoff_sdc.tcl tests/liberty_arcs.tcl \
+  tests/liberty_arcs.sdc tests/compare_slacks.py)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) -o $(FINAL_GDS) -o $(FINAL_DEF) handoff-checks
 	find $(HANDOFF) -maxdepth 1 -type f \( -name 'hamburg_acq*' -o -name 'views_*.log' \) -delete
 	cp $(FINAL_GDS) $(HANDOFF)/hamburg_acq.gds
