@@ -112,7 +112,7 @@ SIGNOFF_FLAGS ?=
 signoff: layout
 	signoff run signoff/hamburg_acq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_OUT).log; \
-	  $(MAKE) --no-print-directory clock-check gray-check \
+	  $(MAKE) --no-print-directory clock-check gray-check clock-groups \
 	    CHECK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status

@@ -23,7 +23,7 @@ $(STAMPS)/%.sha256: FORCE
 FORCE:
 
 .PHONY: synth floorplan place placed-timing cts global-route route routed eco final gds layout equivalence early fpcheck fpcheck-fault \
-  clock-check gray-check timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
+  clock-check gray-check clock-groups timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
 
 # synthesis
 synth: $(FLOW_NETLIST)
@@ -207,6 +207,11 @@ clock-check: $(CHECK_DEF)
 
 gray-check: $(CHECK_DEF)
 	@$(call TIMING_CHECK,gray_pointers,$(CHECK_DEF))
+
+# core clock arrivals by group of sinks (SRAM clock pins, registers behind each clock gate, ungated
+# flip-flops by quarter), a report for the run records
+clock-groups: $(CHECK_DEF)
+	@$(call TIMING_CHECK,clock_groups,$(CHECK_DEF))
 
 # each check must fail on a copy with a chain of delay cells in front of a clock pin or a first stage,
 # and the clock check also on a copy with one clock pin open
