@@ -237,12 +237,13 @@ timing-checks-fault: $(FINAL_DEF)
 	grep FAIL $(CHECK_DIR)/faults/gray.check
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(FINAL_DEF) $(FINAL_GDS)
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(ROUTED_DIR) $(ECO_PARASITICS) $(FINAL_DEF) $(FINAL_GDS)
 
-# picture of the routed design
+# picture of the routed design, and a copy in 32 colours for doc/images/layout.png
 final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/final.png IMAGE_WIDTH=480 \
 	  openroad -exit -no_init flow/placed_image.tcl > $(FLOW_BUILD)/reports/final_image.log 2>&1
+	convert $(FLOW_BUILD)/final.png -colors 32 $(FLOW_BUILD)/layout.png
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of both modes at both corners, pin order
 # and the Gray report, checked before they are placed in the folder
