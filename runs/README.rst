@@ -2,10 +2,14 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner in
-ns (synthesis rows: the synthesis estimate with ideal clocks; r05 and r06:
+ns (synthesis rows: the synthesis estimate with ideal clocks; from r05:
 sign-off's, after extraction, hold at the fast corner); area is standard
 cells without fill, in mm² (with scan from placement on). Overflow counts
-global route gcell edges, DRC the router's violations.
+global route gcell edges, DRC the router's violations. A dash marks a
+figure that the run did not keep. "Slack checks" are runs of ``signoff run
+--only parasitics,slack,electrical,antenna`` on a trial layout; a "+" after
+a commit means that run's working tree, whose flow changes landed in the
+commit named in its record.
 
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 Run   Commit   RTL     Stage reached          WNS      TNS       Hold   Overflow DRC   Area   Record
@@ -15,6 +19,12 @@ r02   6bca822  6bca822 synthesis              -1.09    -427      n/a    n/a     
 r03   3a2a4f6  2b06633 global placement       -4.93    -2,525    n/a    n/a      n/a   1.71   r03_first_placement.rst
 r05   4c14d80  6bca822 sign-off, 60% outline  +0.070   0         +0.040 0        0     1.65   r05_first_full_pass.rst
 r06   1834725  299d64c sign-off, frozen       +0.070   0         +0.044 1        0     1.66   r06_frozen_outline.rst
+r07   8855f77  ee0c883 sign-off, closure      +0.100   0         +0.005 0        0     1.66   r07_closure_first.rst
+r08   7930bef+ ee0c883 slack checks           -0.028   \-        +0.046 \-       \-    \-     r08_port_buffers_hold.rst
+r09   7930bef+ ee0c883 slack checks           -0.101   -1.408    +0.025 0        0     1.67   r09_setup_margin.rst
+r10   97e6425  ee0c883 slack checks, ECO      +0.054   0         +0.058 0        0     1.67   r10_eco.rst
+r11   97e6425  ee0c883 sign-off, closure flow +0.054   0         +0.058 0        0     1.67   r11_closure_signoff.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
-r04 (the mutants check) has a record of its own and no layout.
+r04 (the mutants check) has a record of its own and no layout. r12 is the
+300-symbol simulation at three seeds (r12_long_sim.rst), with no layout.
