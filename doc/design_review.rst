@@ -34,7 +34,7 @@ name.
      - Budget stated with the phase term, pointer path held to 1 ns, no
        register between the write pointer and the pop.
      - ``phases``; the Gray bus report on the routed design at both
-       corners (run r06: spread at most 0.376 ns, delay at most 0.698 ns)
+       corners (run r11: spread at most 0.519 ns, delay at most 0.844 ns)
    * - 3
      - At 24 and 25 lag units the 508 lags ended at 2,100 and 2,101 cycles,
        with nothing left for the pipelines. The first symbol of the next
@@ -75,7 +75,7 @@ name.
      - serious
      - No rows in the keep-out, and no followpin, Metal5 strap or via below
        TopMetal1 there.
-     - floorplan check on the placed and the routed design (run r06), seen
+     - floorplan check on the placed and the routed design (run r11), seen
        to fail on a planted Metal1 shape and a planted cell in the keep-out
    * - 8
      - Snapshots can be 15 words apart, not 16. The mean spacing and the
@@ -98,8 +98,8 @@ name.
      - minor
      - Counted as sign-off counts it, on the routed design. The outline is
        set from it at RTL freeze.
-     - floorplan check on the routed design, 53.1%, equal to sign-off's
-       utilisation_pct of run r06
+     - floorplan check on the routed design, 53.5%, equal to sign-off's
+       utilisation_pct of run r11
    * - 11
      - The snapshot x was rotated into R instead of x\ :sup:`H`. The
        weights then doubled a jammer with 90 degrees between antennas.

@@ -7,8 +7,9 @@ the four RF chains and ADCs to its south, the PHY controller to its east and
 the fabric to its west. Port timing and register behaviour are given in
 *Hamburg-ACQ interface*, and the function in *Hamburg-ACQ specification*.
 
-The figures in these notes come from run r06 (commit 1834725, RTL 299d64c),
-the routed design on the frozen outline, and from its sign-off extraction,
+The figures in these notes come from run r11 (commit 97e6425, RTL ee0c883),
+the routed design on the frozen outline after its timing ECO, and from its
+sign-off extraction,
 unless a figure names another source. Timing and power figures rest on the
 SRAMs' Liberty models wherever a path or a current passes through a macro.
 
@@ -55,8 +56,8 @@ trees. Their setup and hold arcs include the block's 5% on-chip variation,
 but their clock-to-output arcs do not. The chip's derate of 5% on cell and
 net delays must therefore also apply to the block instance, as it does in
 flat timing, and it leaves the setup and hold arcs unchanged. In the
-hand-off check on run r06, with that derate, the models gave the flat slack
-of the routed design within 9 ps at the slow corner and within 2 ps at the
+hand-off check on run r11, with that derate, the models gave the flat slack
+of the routed design within 8 ps at the slow corner and within 2 ps at the
 fast corner, for setup and hold at ``lane_word1[12]``, ``ahb_hwdata[3]``,
 ``ahb_hrdata[7]``, ``phy_report[5]`` and ``phy_report_valid``. The check
 allows 20 ps.
@@ -111,7 +112,7 @@ its input delay at the block pins. The PHY controller must be clocked from
 timed on it.
 
 The insertion delays inside the block at the slow corner, from the
-project's clock check of run r06 on sign-off's extraction, are:
+project's clock check of run r11 on sign-off's extraction, are:
 
 .. list-table::
    :header-rows: 1
@@ -123,19 +124,19 @@ project's clock check of run r06 on sign-off's extraction, are:
      - Latest (ns)
      - Specification's limit (ns)
    * - ``core_clk``
-     - 9,423
-     - 1.993
-     - 2.584
+     - 9,394
+     - 1.995
+     - 2.229
      - 3.0
    * - ``lane_clk0`` to ``lane_clk3``
-     - 306 each
-     - 0.495
-     - 0.546
+     - 314 each
+     - 0.509
+     - 0.558
      - 2.7
    * - ``hclk``
-     - 833
-     - 1.074
-     - 1.108
+     - 816
+     - 1.014
+     - 1.038
      - none
 
 The timing models carry these delays in their arcs. A chip clock tree that is
@@ -213,10 +214,10 @@ and feeds the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 ``VDDARRAY!`` is joined to ``VDD`` inside the block.
 
 The specification's limit for static IR drop is 2.5% on each rail, which the
-block and the chip share because their drops add. Sign-off of run r06 read
-0.09% on each rail inside the block (1.08 mV on ``VDD`` and 1.03 mV on
+block and the chip share because their drops add. Sign-off of run r11 read
+0.09% on each rail inside the block (1.06 mV on ``VDD`` and 1.08 mV on
 ``VSS`` at 1.20 V), at the typical corner with the workload's activity
-(160.0 mW) and the supplies ideal at the TopMetal1 pins. The SRAMs' share of
+(160.3 mW) and the supplies ideal at the TopMetal1 pins. The SRAMs' share of
 that power comes from their Liberty models. The chip's grid, from its supply
 pads to the block's TopMetal1 pins, is left 2.41% on each rail.
 
@@ -226,7 +227,7 @@ Keep-out
 A 180 × 180 µm area at the block's south-east corner (x = 2,250.24 µm to
 2,430.24 µm, y = 0 to 180 µm) is kept free for the chip's process and
 temperature monitor. The block places no cell there and draws no shape below
-TopMetal1, which the project's floorplan check confirmed on run r06. Two
+TopMetal1, which the project's floorplan check confirmed on run r11. Two
 ``VDD`` and two ``VSS`` straps pass over the area on TopMetal1 with no via
 down. Because the area touches the block's south and east edges, the monitor
 can be connected from outside the outline.
@@ -287,16 +288,16 @@ no chain has a lockup latch:
 
    * - Chains
      - Clock
-     - Flip-flops in run r06
+     - Flip-flops in run r11
    * - 0 to 10
      - ``core_clk``
-     - 855 each
+     - 853 each, 846 in chain 10
    * - 11 to 14
      - ``lane_clk0`` to ``lane_clk3``
-     - 306 each
+     - 314 each
    * - 15
      - ``hclk``
-     - 833
+     - 816
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the mode ``shift``
 the chip drives every clock port from the test clock at 40 ns, with
