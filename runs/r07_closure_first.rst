@@ -32,8 +32,8 @@ The verdict was FAIL on one electrical item, with ``mutants`` pending::
 
 Timing repair after the clock tree removed the port buffer that placement
 had put on ``phy_enable``. The ``rtl`` check passed without any
-``[[retimed]]`` entry: 1,793 of 37,417 compare points rest on random cycles
-(the SRAMs' address and data pins), none is left unpaired.
+``[[retimed]]`` entry: 1,793 of 37,417 compare points rest on random
+cycles, and none is left unpaired.
 
 Worst path of each group, sign-off, slow corner unless marked:
 

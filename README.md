@@ -55,7 +55,7 @@ rest are `signoff`'s.
 | correlator lag units | 24 | 24 |
 | power, workload at the typical corner | no limit | 160.3 mW |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches |
-| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,791 of 37,417 points on random cycles); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
+| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,791 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
 | scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
 | hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast) |
 | mutants | 26 of 30, 14 of 20 | pending (tool); own script 27 of 30 and 17 of 20 caught (r11), six survivors listed in runs/r11 |
@@ -72,9 +72,10 @@ rest are `signoff`'s.
   change no output, by reading of the RTL; the sixth is a miss of the
   bench: no run gives the null-steering solve an all-zero sum, so its zero
   test is untested.
-- The rtl check is not a full proof: 1,791 of 37,417 compare points (the
-  beamformer's pair registers and the SRAMs' pins) rest on 20,000 random
-  cycles.
+- The rtl check is not a full proof: the next states of 1,791 of 11,442
+  registers rest on 64 random runs of 20,000 cycles, not on a proof: 1,200
+  in the null-steering unit's arithmetic, 549 in the beamformer's
+  multipliers, weights and sums, and 42 in the peak detector's magnitudes.
 - A lane that writes the word eight later into the head entry within
   3.5 ns plus setup before the core edge that pops it can give the core a
   mixed word with the old lap bit, and no overrun is counted for it
