@@ -92,6 +92,38 @@ rest are `signoff`'s.
   its slack is 0.1 to 0.15 ns better than sign-off's at the slow corner; the
   ECO stage repairs on sign-off's own extraction instead.
 
+## Release 1.0
+
+Release 1.0 is commit e949448 (RTL ee0c883); later commits change documents
+only. From a clean clone of it, `make signoff` rebuilt the layout (the same
+as run r11), gave SIGNOFF OPEN with 29 checks passed and `mutants` pending,
+and passed every one of the project's own checks; `signoff run
+signoff/hamburg_acq.toml --release` on that build gave **SIGNOFF FAIL (not
+signed off): 29 passed; failed: mutants** (runs/r13). Every figure in the
+targets table above was compared with that run and is the same.
+
+**The block is not signed off.** The release bars allow no open item, and
+the sign-off command's mutants check cannot run on this RTL: its own
+simulation of five legal variable part-select writes takes the wrong bits,
+so its unmutated netlist fails the bench (runs/r04). The project's mutation
+script stands in: 27 of 30 and 17 of 20 caught (bars 26 and 14).
+
+What the other 29 checks pass on the release build: lock, design, bench,
+coverage (99.4% of lines, 98.7% of branches), gate-level simulation, size
+(87,244 logic cells of 174,000), equivalence and the rtl check, structure,
+crossings, placement, macros, grid, routing, antenna, power (160.3 mW), IR
+drop (0.09%), DRC and LVS (main rules), corners, parasitics, slack (setup
++0.054 ns, hold +0.058 ns), clocks, electrical, constraints, exceptions,
+goals (the frozen outline) and the record of figures.
+
+Open items with their figures and causes, as listed under *Open items and
+known weaknesses*: the mutants check (tool fault, above); the rtl check's
+1,791 registers on random cycles (not a full proof); six survivors of the
+mutation script, one of them a miss of the bench (the null-steering solve's
+zero test); the uncounted overwrite within 3.5 ns of a pop; the weights'
+latency of 143 to 150 cycles against 160 in the unit bench; the kit's extra
+DRC rules and density rules not run.
+
 ## Building and testing
 
 The test command, which CI runs, is
