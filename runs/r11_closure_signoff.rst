@@ -124,9 +124,13 @@ all with the flow):
     down. The gated clock then runs on while idle; registers on it change
     only with valid data, so only power changes.
   - ``nsu_solve.sv:219``, the zero test of the solve's sum compares with
-    2^18 instead of 0. This one is a miss of the bench: no run gives the
-    solve an all-zero sum (antennas that carry no signal for a whole
-    window would), so no better test answers it yet.
+    2^18 instead of 0. An all-zero sum then keeps a zero mantissa with a
+    low exponent, which the following sums ignore: the reference model with
+    its zero test removed gave the same weights and reports for three
+    windows of the main data with antenna 3 silent, whose solve sums for
+    that antenna are all zero. The mutant changes results only for a sum of
+    exactly 2^18 + 0j, which no bench run is known to reach; no better test
+    was written.
 
 Next: a release run from a clean clone (``make signoff`` and ``signoff run
 --release``). For more setup margin, the null-steering unit's gated

@@ -69,9 +69,10 @@ rest are `signoff`'s.
   as shifts lets the check run, but the RTL is legal and frozen, so they
   stay as written.
 - The project's mutation script leaves six survivors (runs/r11). Five
-  change no output, by reading of the RTL; the sixth is a miss of the
-  bench: no run gives the null-steering solve an all-zero sum, so its zero
-  test is untested.
+  change no output, by reading of the RTL. The sixth, the null-steering
+  solve's zero test comparing with 2^18, changes results only for a sum of
+  exactly 2^18 + 0j, which no bench run is known to reach; no test answers
+  it.
 - The rtl check is not a full proof: the next states of 1,791 of 11,442
   registers rest on 64 random runs of 20,000 cycles, not on a proof: 1,200
   in the null-steering unit's arithmetic, 549 in the beamformer's
@@ -119,8 +120,8 @@ goals (the frozen outline) and the record of figures.
 Open items with their figures and causes, as listed under *Open items and
 known weaknesses*: the mutants check (tool fault, above); the rtl check's
 1,791 registers on random cycles (not a full proof); six survivors of the
-mutation script, one of them a miss of the bench (the null-steering solve's
-zero test); the uncounted overwrite within 3.5 ns of a pop; the weights'
+mutation script, one of them (the null-steering solve's zero test) with no
+test that reaches it; the uncounted overwrite within 3.5 ns of a pop; the weights'
 latency of 143 to 150 cycles against 160 in the unit bench; the kit's extra
 DRC rules and density rules not run.
 
