@@ -90,8 +90,8 @@ rest are `signoff`'s.
 - The TopMetal1 straps cross the keep-out, with no via down (*Hamburg-ACQ
   integration notes*, section *Keep-out*).
 - The flow's final report reads the typical extraction at both corners, so
-  its slack is 0.1 to 0.15 ns better than sign-off's at the slow corner; the
-  ECO stage repairs on sign-off's own extraction instead.
+  its setup slack reads 0.06 ns (r11) to 0.13 ns (r09) better than
+  sign-off's; the ECO stage repairs on sign-off's own extraction instead.
 
 ## Release 1.0
 
@@ -132,10 +132,11 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks on the RTL and the bench
-(lock, design, bench, coverage, mutants), the flow through global placement, the
-equivalence check of that netlist against the RTL, the early sign-off of the
-placed design, and the project's floorplan and scan check with its planted
-fault. Other targets:
+(lock, design, bench, coverage, mutants), the flow through global placement,
+the equivalence check of that netlist against the RTL, the early sign-off of
+the placed design, and the project's floorplan and scan check with its
+planted fault. `.ci/run` took 4 minutes from a clean clone of commit
+f1ee24e with an empty HOME (8 threads). Other targets:
 
 | target | what it does |
 |---|---|
