@@ -232,9 +232,12 @@ module beamformer (
   assign word_complete = total_valid & (total_phase == 2'd3);
   assign finish        = word_complete & (word_count == 7'(LAST_WORD));
 
+  // one field per enable, decoded from the phase
   always_ff @(posedge clk) begin
-    if (total_valid) begin
-      out_data[14*total_phase +: 14] <= {output_i, output_q};
+    for (int field = 0; field < 4; field++) begin
+      if (total_valid && total_phase == 2'(field)) begin
+        out_data[14*field +: 14] <= {output_i, output_q};
+      end
     end
   end
 

@@ -725,16 +725,24 @@ module nsu (
     inverse_z_now     = inverse_z;
     inverse_ready_now = inverse_ready;
     if (reciprocal_valid && reciprocal_tag[3:2] == 2'b01) begin
-      inverse_y1_now[16*reciprocal_tag[1:0] +: 16] = reciprocal_y1[15:0];
-      inverse_z_now[4*reciprocal_tag[1:0] +: 4]    = reciprocal_z;
-      inverse_ready_now[reciprocal_tag[1:0]]       = 1'b1;
+      inverse_ready_now[reciprocal_tag[1:0]] = 1'b1;
+    end
+    // one field per enable, decoded from the row of the tag
+    for (int field = 0; field < 4; field++) begin
+      if (reciprocal_valid && reciprocal_tag[3:2] == 2'b01 && reciprocal_tag[1:0] == 2'(field)) begin
+        inverse_y1_now[16*field +: 16] = reciprocal_y1[15:0];
+        inverse_z_now[4*field +: 4]    = reciprocal_z;
+      end
     end
   end
 
+  // one field per enable, decoded from the row of the tag
   always_ff @(posedge clk) begin
-    if (reciprocal_valid && !reciprocal_tag[3]) begin
-      inverse_y1[16*reciprocal_tag[1:0] +: 16] <= reciprocal_y1[15:0];
-      inverse_z[4*reciprocal_tag[1:0] +: 4]    <= reciprocal_z;
+    for (int field = 0; field < 4; field++) begin
+      if (reciprocal_valid && !reciprocal_tag[3] && reciprocal_tag[1:0] == 2'(field)) begin
+        inverse_y1[16*field +: 16] <= reciprocal_y1[15:0];
+        inverse_z[4*field +: 4]    <= reciprocal_z;
+      end
     end
   end
 
