@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci function vectors bench long-sim mutants signoff record clean
+.PHONY: all ci function vectors bench long-sim mutants signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults
 
 all: place
 
@@ -18,8 +18,8 @@ vectors:
 
 # every bench run in the open simulator, outside sign-off
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-# the buffer monitor reaches into the design, so sign-off's bench builds without it
-BENCH_MONITOR = tb/buffer_monitor.sv
+# the buffer and gate monitors reach into the design, so sign-off's bench builds without them
+BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -43,6 +43,24 @@ bench: build/bench/Vhamburg_acq_tb
 	done; \
 	echo "bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
+# the monitors must fail on planted faults: each patch goes into a copy of the RTL, whose bench
+# build with the monitors must fail the workload run with the monitor's message
+MONITOR_FAULTS = nsu_gate_never_idle:arithmetic.clock.of.the.null-steering.unit.runs \
+                 lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane
+monitor-faults: $(foreach f,$(MONITOR_FAULTS),build/monitor_fault/$(firstword $(subst :, ,$(f))).checked)
+build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v
+	rm -rf build/monitor_fault/$* && mkdir -p build/monitor_fault/$*
+	cp -r rtl build/monitor_fault/$*/
+	patch -s -d build/monitor_fault/$* -p1 < tests/cases/$*.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
+	  --top-module hamburg_acq_tb -Mdir build/monitor_fault/$*/obj -o ../Vbench \
+	  $(patsubst rtl/%,build/monitor_fault/$*/rtl/%,$(BENCH_SOURCES)) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  > build/monitor_fault/$*/build.log 2>&1 || (tail -30 build/monitor_fault/$*/build.log; exit 1)
+	! timeout 120 build/monitor_fault/$*/Vbench +test=workload +period_ns=7.142 > build/monitor_fault/$*/workload.log 2>&1 \
+	  || ! grep -q '^BENCH PASS' build/monitor_fault/$*/workload.log
+	grep -m1 -E '$(lastword $(subst :, ,$(filter $*:%,$(MONITOR_FAULTS))))' build/monitor_fault/$*/workload.log
+	touch $@
+
 # the 300-symbol run with random lane phases and skews
 LONG_SEED ?= 7
 LONG_LOG = build/bench/long_seed$(LONG_SEED).log
@@ -52,6 +70,16 @@ long-sim: build/bench/Vhamburg_acq_tb
 	tail -3 $(LONG_LOG)
 	grep -q '^FIGURE alignments' $(LONG_LOG)
 	[ "$$(grep -v "^- " $(LONG_LOG) | tail -1)" = "BENCH PASS" ]
+
+# the RTL of this tree proved equal to the RTL of release 1.0 (commit e949448), register by register
+RELEASE_1_0 ?= e949448
+rtl-equivalence:
+	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_0),-,$(FLOW_RTL))
+
+# the same job must find a planted fault: output fields written with their halves swapped, so
+# that the beamformer's output register differs
+rtl-equivalence-fault:
+	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_0),$(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data)
 
 # continuous integration: each step counts, a step that can't run fails
 CI_STEPS ?= function place equivalence early fpcheck fpcheck-fault
@@ -106,7 +134,7 @@ mutants:
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout

@@ -102,10 +102,13 @@ clock at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1 and every
 flip-flop shifts.
 
 Clock gates stop the correlator's lag units and code register and the
-null-steering unit's arithmetic while they are idle. The 256x64 macro, the
-beamformer's write port, the 64x64 macro and the snapshot queue stay on the
-free-running core clock, because they are written while the gated logic is
-idle.
+null-steering unit's arithmetic while they are idle. The clock of each lag
+unit and of the code register runs in each core cycle in which the
+correlator starts a window or takes a word, and in no other. The
+null-steering unit's arithmetic clock follows the rule given under
+*Null-steering unit*. The 256x64 macro, the beamformer's write port, the
+64x64 macro and the snapshot queue stay on the free-running core clock,
+because they are written while the gated logic is idle.
 
 Units and data flow
 -------------------
@@ -198,6 +201,11 @@ of full skew from overwriting a held entry. A head whose lap bit differs
 from bit 3 of the lane's read pointer has been overwritten, and the search
 discards it like a word without a marker, so the lock never starts on it.
 Words discarded during the search are not lost samples.
+
+A lane's aligned-word register loads the lane's head only in a cycle in
+which that lane is non-empty as the core sees it (synchronized write pointer
+ahead of the read pointer) and not in reset, so the entry it reads was
+written before the pointer that qualifies it.
 
 While locked, all four lanes are popped together in each cycle in which all
 four are non-empty. The word index counts 0 to 126 and the symbol index 0 to
@@ -514,9 +522,12 @@ snapshot waits in a register for the next queue-write phase. The queue
 absorbs one snapshot a slot, against a mean arrival of one every
 2,279.5 / 128 = 17.81 cycles.
 
-The arithmetic clock (boundary, rotation and solve) runs while a row holds a
-snapshot, a snapshot is popped or the solve is busy, and for 3 cycles after
-that. It stops after every solve and whenever the queue runs empty.
+The arithmetic clock (boundary, rotation and solve) runs in each cycle in
+which a snapshot is popped, a row holds a snapshot, the solve is busy, a
+reciprocal is requested or a row hands its snapshot on, and for 3 cycles
+after the last of these; in every other cycle it is stopped. It stops after
+every solve and whenever the queue runs empty, and it runs in the cycle of
+every pop, the first after a reset included.
 
 Solve
 ^^^^^
@@ -1190,6 +1201,9 @@ once the resets have acted.
    * - ``hclk_reset``
      - ``hresetn`` alone in traffic, transfers while it is held and in the
        first three address phases after it, the core keeping its settings,
+       ``STATUS`` read in the first ten address phases after a second
+       ``hresetn`` in traffic (reset value in phases 0 to 3, the core's
+       status from phase 4, as the two synchronizers and the copy give),
        and the next write sending every setting
    * - ``reset_min``
      - all resets together at minimum length, a lane reset at minimum
@@ -1222,8 +1236,11 @@ once the resets have acted.
      - access just after ``hresetn`` with ``test_mode`` high and low, every
        reset value and field width, read-only and unmapped addresses, a
        byte write, ``DETECT`` cleared while reports arrive, a threshold
-       equal to the peak and one below it, and ``phy_enable`` low for a
-       symbol
+       equal to the peak and one below it, 48 windows with ``CODE``
+       rotated so that the peak falls once into every lag unit in the
+       first pass and once in a later pass, each against the model,
+       ``phy_enable`` low for a symbol, and a window with ``test_mode``
+       high and the reset ports released
 
 The workload run prints ``FIGURE lag_cycles N``, the worst number of core
 cycles over its windows from the last lane word at the pins to the report
@@ -1231,13 +1248,18 @@ cycles over its windows from the last lane word at the pins to the report
 every window that failed to report or differed from the model and 16 for
 each overrun in ``LOST`` (limit 0), and ``FIGURE queue_peak N``.
 
-The testbench sees only the ports, except for the buffer monitor. The
-project's own builds (``make bench``, ``make four-state``, ``make
-long-sim``) bind it to the lanes' write pointers and the alignment's read
-pointers, where it counts the words written and popped on each lane and
-marks a loss when the difference exceeds 8. Sign-off's bench check also
+The testbench sees only the ports, except for the buffer monitor and the
+gate monitor. The project's own builds (``make bench``, ``make four-state``,
+``make long-sim``) bind the buffer monitor to the lanes' write pointers and
+the alignment's read pointers, where it counts the words written and popped
+on each lane and marks a loss when the difference exceeds 8. They bind the
+gate monitor to the gated clocks, the inputs of their enables and the
+aligned-word registers: at every core edge it checks the clock rules of the
+lag units, the code register and the null-steering unit given above, and
+that no aligned-word register loads from an empty lane (``make
+monitor-faults`` shows it failing on two planted faults). Sign-off's bench check also
 runs the bench on netlists, which lack those names, so it builds without
-the monitor and its ``overrun`` run rests on the model's classes alone. The
+the monitors and its ``overrun`` run rests on the model's classes alone. The
 model classes a gap as lost, kept or either from pop latencies of 2 core
 cycles to 22.4 ns and 0.3 ns of lane wander, and one gap length for each
 skew is either. A drop of lock shorter than about 150 ns
@@ -1254,3 +1276,10 @@ RTL freeze
 The RTL was frozen at commit 299d64c, together with the outline above.
 Since then an RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and is recorded with it in the run records.
+
+Release 1.1 changes the RTL once, for sign-off's mutants report: the five
+variable field writes (``inverse_y1`` and ``inverse_z`` in the null-steering
+unit, twice each, and ``out_data`` in the beamformer) are written as decoded
+writes, one field per enable. ``make rtl-equivalence`` proves the RTL equal,
+register by register, to the RTL of release 1.0 (commit e949448), and
+``make rtl-equivalence-fault`` shows that proof failing on a planted fault.

@@ -10,7 +10,7 @@ sys.path.insert(0, str(HERE.parents[1]))
 
 from model.acq import CORE_PERIOD_NS, Settings, gap_losses, run_windows, sample  # noqa: E402
 from model.beamform import beamform  # noqa: E402
-from model.correlate import correlate, pack_code  # noqa: E402
+from model.correlate import correlate, correlation, pack_code  # noqa: E402
 from model import nsu  # noqa: E402
 from model.nsu import NullSteer  # noqa: E402
 
@@ -28,6 +28,9 @@ FORGET = 8
 DELTA = 0x100
 DELTA_PROGRAMMED = 0x1800
 SIGNAL_LAG = 137
+TAPS = 24  # lag units, CORR_TAPS of the top
+CODE_FIRST_WINDOW = 12
+LOW_SHIFTS = [16, 17, 18]
 JAMMER_STEERING = [1, 1j, -1, -1j]
 
 # overrun run: skews of the gapped lane behind the earliest, gaps of 1 to 8 words
@@ -76,7 +79,7 @@ def symbol_samples(words):
     return [[sample(words[n // 4][antenna], n % 4) for n in range(SAMPLES)] for antenna in range(4)]
 
 
-def window_result(steer_weights, window_symbols, chips):
+def window_sums(window_symbols):
     acc = [[(0, 0)] * SAMPLES for _ in range(4)]
     for words in window_symbols:
         samples = symbol_samples(words)
@@ -84,6 +87,11 @@ def window_result(steer_weights, window_symbols, chips):
             row = acc[antenna]
             for n in range(SAMPLES):
                 row[n] = (row[n][0] + samples[antenna][n][0], row[n][1] + samples[antenna][n][1])
+    return acc
+
+
+def window_result(steer_weights, window_symbols, chips):
+    acc = window_sums(window_symbols)
     peaks = []
     for shift in SHIFTS:
         y = beamform(acc, steer_weights, shift)
@@ -204,6 +212,27 @@ def overrun_lines():
     return lines
 
 
+def code_rotations():
+    # rotations of the code, in chips, that put the peak of the main data into lag group g
+    # (lag 4g + 1) once for every lag unit in the first pass and once in a later pass
+    groups = []
+    for unit in range(TAPS):
+        groups += [unit, (1 + unit % ((126 - unit) // TAPS)) * TAPS + unit]
+    return [(group - SIGNAL_LAG // 4) % 127 for group in groups]
+
+
+def write_codes(name, windows, results):
+    # each window's threshold, shift and rotation stand where other tables hold their events,
+    # and every peak of a record is the one for the window's own shift
+    lines = [f"{len(windows):08x}", f"{len(results):08x}"]
+    lines += [f"{window:08x}" for window in windows]
+    for start, weights, peaks in results:
+        lines.append(f"{start:08x}")
+        lines += [f"{weight_word(weight):08x}" for weight in weights]
+        lines += [f"{peak_word(peak):08x}" for peak in peaks]
+    write_lines(name, lines)
+
+
 def jammer_gain(weights, steering):
     total = sum(complex(w[0], -w[1]) * v for w, v in zip(weights, steering))
     return abs(total)
@@ -281,6 +310,43 @@ def main():
         assert right < 0.1 and wrong > 0.5
         assert window_peaks[0][0] == SIGNAL_LAG
 
+    # the main data from window 12 on, correlated with the code rotated by r chips, which moves
+    # the peak to lag SIGNAL_LAG + 4r. A later pass starts its sums at a token, and an offset of
+    # a sum cancels in |I| + |Q| where the parts differ in sign and both exceed it, as they do at
+    # every peak of the main data; so each later-pass window uses the first SHIFT of 16 to 18
+    # that leaves the quadrature part of its peak under 16, with THRESHOLD at half the peak.
+    rotations = code_rotations()
+    continued = run_segments(main_pool, chips, DELTA, [(0, None, 0)], CODE_FIRST_WINDOW + len(rotations))
+    assert continued[:MAIN_WINDOWS] == main
+    codes = []
+    code_events = []
+    reached = set()
+    for index, rotation in enumerate(rotations):
+        start, weights, plain = continued[CODE_FIRST_WINDOW + index]
+        rotated = [chips[(chip + rotation) % 127] for chip in range(127)]
+        window_symbols = [main_pool[s % MAIN_POOL] for s in range(start, start + SYMBOLS)]
+        group = (rotation + SIGNAL_LAG // 4) % 127
+        later = group >= TAPS
+        sums = window_sums(window_symbols)
+        for shift in LOW_SHIFTS if later else [SHIFTS[1]]:
+            y = beamform(sums, weights, shift)
+            lag, mag, _ = correlate(y, rotated)
+            part_i, part_q = correlation(y, rotated, lag)
+            if not later or (part_i > 16 and -16 < part_q <= 0):
+                break
+        assert lag == 4 * group + SIGNAL_LAG % 4
+        if later:
+            assert part_i > 16 and -16 < part_q <= 0
+            window_threshold = mag // 2
+        else:
+            assert (lag, mag) == ((plain[1][0] + 4 * rotation) % SAMPLES, plain[1][1])
+            window_threshold = threshold
+        assert window_threshold < mag
+        reached.add((group % TAPS, later))
+        codes.append((start, weights, [(lag, mag)] * len(SHIFTS)))
+        code_events.append((window_threshold << 16) | (shift << 8) | rotation)
+    assert len(reached) == 2 * TAPS
+
     settings = [(code >> (32 * j)) & 0xFFFFFFFF for j in range(8)]
     settings += [threshold, FORGET, DELTA, DELTA_PROGRAMMED, MAIN_POOL, JAMMER_POOL, len(SHIFTS), SIGNAL_LAG]
     settings += SHIFTS
@@ -295,6 +361,7 @@ def main():
     write_expect("bench_gray.hex", gray_events, gray)
     write_lines("bench_overrun.hex", overrun_lines())
     write_expect("bench_reset_min.hex", reset_min_events, reset_min)
+    write_codes("bench_codes.hex", code_events, codes)
     print(f"threshold {threshold}, peaks {min(peaks)}..{max(peaks)}")
     for name, table in (("main", main), ("delta", delta), ("lane_reset", lane_reset), ("gray", gray)):
         print(name, [(start, peaks[0]) for start, _, peaks in table][:4], table[0][1])
