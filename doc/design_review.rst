@@ -5,8 +5,9 @@ The plan was reviewed twice against the requirements, and every finding was
 shown with a failing case. Findings 1 to 10 come from the first review and
 11 to 16 from the review of the revised plan. Finding 17 was found in the
 status behaviour of the frozen RTL, and finding 14 was fixed again there.
-All seventeen fixes are part of *Hamburg-ACQ specification* or *Hamburg-ACQ
-interface*. Testbench runs are named by their ``+test``
+Findings 18 and 19 come from sign-off's mutants check on release 1.0 (runs
+r04, r13 and r14). All fixes are part of *Hamburg-ACQ specification* or
+*Hamburg-ACQ interface*. Testbench runs are named by their ``+test``
 name.
 
 .. list-table::
@@ -34,7 +35,7 @@ name.
      - Budget stated with the phase term, pointer path held to 1 ns, no
        register between the write pointer and the pop.
      - ``phases``; the Gray bus report on the routed design at both
-       corners (run r11: spread at most 0.519 ns, delay at most 0.844 ns)
+       corners (run r14: spread at most 0.565 ns, delay at most 0.896 ns)
    * - 3
      - At 24 and 25 lag units the 508 lags ended at 2,100 and 2,101 cycles,
        with nothing left for the pipelines. The first symbol of the next
@@ -75,7 +76,7 @@ name.
      - serious
      - No rows in the keep-out, and no followpin, Metal5 strap or via below
        TopMetal1 there.
-     - floorplan check on the placed and the routed design (run r11), seen
+     - floorplan check on the placed and the routed design (run r15), seen
        to fail on a planted Metal1 shape and a planted cell in the keep-out
    * - 8
      - Snapshots can be 15 words apart, not 16. The mean spacing and the
@@ -98,8 +99,8 @@ name.
      - minor
      - Counted as sign-off counts it, on the routed design. The outline is
        set from it at RTL freeze.
-     - floorplan check on the routed design, 53.5%, equal to sign-off's
-       utilisation_pct of run r11
+     - floorplan check on the routed design, equal to sign-off's
+       utilisation_pct (53.0% in run r14)
    * - 11
      - The snapshot x was rotated into R instead of x\ :sup:`H`. The
        weights then doubled a jammer with 90 degrees between antennas.
@@ -159,3 +160,31 @@ name.
        counts (*Hamburg-ACQ interface*, section *Event flags*).
      - ``core_reset`` (``STATUS`` read in every hclk cycle after a minimum
        core reset)
+   * - 18
+     - Sign-off's mutants check could not run: its netlist wrote the five
+       variable field writes of the RTL (``inverse_y1`` and ``inverse_z``
+       in the null-steering unit, ``out_data`` in the beamformer) as reads
+       at a negative base, which its simulator took wrongly, so every run
+       failed with no mutant on.
+     - serious
+     - Each is a decoded write, one field per enable, in release 1.1. The
+       RTL is proved equal, register by register, to release 1.0's.
+     - the mutants check (runs every run with no mutant on, r14);
+       ``make rtl-equivalence`` and its planted fault
+   * - 19
+     - Once the check ran, the bench caught 22 of 30 mutants over all
+       modules. Every run had its peak at lag 137, so 23 of the 24 lag
+       units never held a peak; no run used ``test_mode`` in traffic or
+       timed the status after an hclk reset; and the clock gates' idle
+       behaviour and the aligned-word loads were seen by no check.
+     - serious
+     - ``registers`` rotates ``CODE`` so that the peak falls into every lag
+       unit in the first and in a later pass (small peaks in the later
+       pass, so that an offset of the sums shows) and checks a window with
+       ``test_mode`` high; ``hclk_reset`` reads ``STATUS`` in the ten
+       address phases after ``hresetn``. The gate monitor of the project's
+       builds checks the clock gate rules and the aligned-word loads. Six
+       survivors over all modules remain, with no run that reaches them
+       (24 of 30 against 26, runs/r14).
+     - ``registers``, ``hclk_reset``; ``make monitor-faults``; the mutants
+       check (open)

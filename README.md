@@ -13,70 +13,85 @@ SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed design of run r11 (commit 97e6425, RTL ee0c883),
+The picture is the routed design of run r14 (commit 182632c, RTL a326c36),
 written by `make final-picture`: accumulator macros in two columns of four
 on the west, the null-steering unit's 64x64 and the correlator's 256x64
 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
-**Status: not signed off.** On the frozen outline, `make signoff` (run r11)
-gives SIGNOFF OPEN: 28 checks pass and `mutants` is pending as a fault of the
-sign-off command. Its own netlist of the unmutated RTL fails the bench,
-because the simulator that runs it reads five variable part-select writes
-wrongly, while the RTL and every netlist of the flow pass the same bench
-(runs/r04; seen again with signoff 1.6d in run r11). The project's
-mutation script stands in for the check. `signoff/pending` lists the open
-item, and the release bars cannot pass while it is open (see *Release 1.0*).
+**Status: not signed off.** Release 1.1 (commit 0fc1274, run r15, from a
+clean clone) gives SIGNOFF OPEN from `make signoff` (28 passed, `mutants`
+open) and **SIGNOFF FAIL from `signoff run --release`** (29 passed, failed:
+`mutants`). Since the RTL revision of release 1.1 the mutants check runs on
+its own netlist, and the bench catches 24 of 30 mutants drawn over all
+modules against a bar of 26 (17 of 20 in control logic, bar 14 met). The six
+survivors over all modules change no output that a bench run can reach, by
+the analyses in runs/r14; `signoff/pending` lists the item with these
+figures. Every other check of the sign-off passes, and every one of the
+project's own checks passes.
 
 ## Targets and results
 
-Figures are from run r11 (commit 97e6425, RTL ee0c883), the whole sign-off
-on the frozen outline, unless a row says otherwise; "own" marks the
+Figures are from run r14 (commit 182632c, RTL a326c36), the whole sign-off
+of release 1.1 on the frozen outline, unless a row says otherwise; the
+release run r15 from a clean clone gave the same figures. "own" marks the
 project's own scripts, run by `make signoff` on sign-off's extraction, the
 rest are `signoff`'s.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.054 ns worst slack (`func`), +0.055 ns (`shift`) |
-| lane clocks, hclk | 124.8 MHz, 70 MHz | met (slack check, 36 of 36 items); lane crossings +0.055 ns to their 3.5 ns bound |
-| hold, fast and slow corners | 50 ps uncertainty | +0.058 ns worst slack (`shift`, a lane input), +0.095 ns in `func` |
-| skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.234 / 0.108, lanes 0.015, hclk 0.023 ns |
-| insertion delay, own | core 3.0, lanes 2.7 ns | core 2.229, lanes 0.558 ns at most |
-| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.519 ns, delay 0.844 ns at most (lane 1, slow corner) |
+| core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.057 ns worst slack (`func`), +0.211 ns (`shift`) |
+| lane clocks, hclk | 124.8 MHz, 70 MHz | met (slack check, 36 of 36 items); lane crossings met within their 3.5 ns bound (worst `shift` path +0.211 ns) |
+| hold, fast and slow corners | 50 ps uncertainty | +0.059 ns worst slack (`shift`, a lane input), +0.103 ns in `func` |
+| skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns |
+| insertion delay, own | core 3.0, lanes 2.7 ns | core 1.988, lanes 0.528 ns at most |
+| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) |
 | crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) |
-| utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.5%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm |
-| keep-out, own | no cell, no shape below TopMetal1 | none |
-| static IR drop | 2.5% a rail | 0.09% (supplies ideal at the TopMetal1 pins) |
+| utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm |
+| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r15) |
+| static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) |
 | DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) |
 | window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles |
 | lost samples, bench workload | 0 | 0 |
-| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seeds 7, 11 and 23 (runs/r12) |
-| size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,244 logic cells, 91,856 synthesized, 11,448 registers; 1.67 mm² of cells |
+| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r15); seeds 11 and 23 in runs/r12 on release 1.0 |
+| size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells |
 | correlator lag units | 24 | 24 |
-| power, workload at the typical corner | no limit | 160.3 mW |
+| power, workload at the typical corner | no limit | 158.2 mW |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches |
-| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,791 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
-| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
-| hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast) |
-| mutants | 26 of 30, 14 of 20 | pending (tool); own script 27 of 30 and 17 of 20 caught (r11), six survivors listed in runs/r11 |
+| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
+| equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r15): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
+| hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast), run r15 |
+| mutants | 26 of 30, 14 of 20 | **24 of 30** (missed), 17 of 20; six survivors over all modules with no bench run that reaches them (runs/r14) |
 
 ## Open items and known weaknesses
 
-- `signoff` mutants check: pending as a tool fault (runs/r04): Verilator
-  takes the wrong bits for the part-select writes that Yosys writes as
-  `x[$signed(offset) +: w]` with a negative offset. Retried with signoff
-  1.6d: the same five lines, the same failure. Writing those five RTL lines
-  as shifts lets the check run, but the RTL is legal and frozen, so they
-  stay as written.
-- The project's mutation script leaves six survivors (runs/r11). Five
-  change no output, by reading of the RTL. The sixth, the null-steering
-  solve's zero test comparing with 2^18, changes results only for a sum of
-  exactly 2^18 + 0j, which no bench run is known to reach; no test answers
-  it.
-- The rtl check is not a full proof: the next states of 1,791 of 11,442
-  registers rest on 64 random runs of 20,000 cycles, not on a proof: 1,200
-  in the null-steering unit's arithmetic, 549 in the beamformer's
-  multipliers, weights and sums, and 42 in the peak detector's magnitudes.
+- `signoff` mutants check: 24 of 30 caught over all modules against a bar
+  of 26 (17 of 20 in control logic, bar 14 met), run r14. Six survivors
+  (runs/r14): four change no output by reading of the RTL or only in cases
+  that the specification excludes (4, chips of unit 5 on negated, which
+  |I| + |Q| does not see; 7, `busy`; 10, a settings transfer started early,
+  which the core still takes at the specified clocks; 12,
+  `threshold_held`'s reset), one changes only the weights' timing, by
+  9 cycles within the 160-cycle bound (2), and one (31, lag unit 18's
+  quadrature sum of lag phase 0 starting at 16 in a later pass) needs a
+  preamble at a lag of phase 0, which no stimulus of the bench has. No
+  further test was written for these; the design and the draw stay as
+  they are.
+- Sign-off's bench cannot see inside the design, so the clock gate rules
+  and the aligned-word load rule are checked only by the gate monitor in
+  the project's builds; the mutants check's survivor 103 (the arithmetic
+  clock's activity stuck at 1) changes only power at the ports.
+- The project's mutation script (`make mutants`) still runs in
+  `make signoff` (27 of 30, 17 of 20 in r15); the sign-off check, which now
+  runs, is the one that counts. Two of its six survivors (lane 2 loading
+  while empty, the arithmetic clock's idle count test inverted) fail the
+  gate monitor of the project's builds (runs/r15); the script builds
+  without the monitors, so it still counts them as survivors.
+- The rtl check is not a full proof: the next states of 1,785 of 11,442
+  registers rest on 64 random runs of 20,000 cycles, not on a proof,
+  mostly in the null-steering unit's arithmetic, the beamformer's
+  multipliers and the peak detector's magnitudes.
 - A lane that writes the word eight later into the head entry within
   3.5 ns plus setup before the core edge that pops it can give the core a
   mixed word with the old lap bit, and no overrun is counted for it
@@ -90,40 +105,69 @@ rest are `signoff`'s.
 - The TopMetal1 straps cross the keep-out, with no via down (*Hamburg-ACQ
   integration notes*, section *Keep-out*).
 - The flow's final report reads the typical extraction at both corners, so
-  its setup slack reads 0.06 ns (r11) to 0.13 ns (r09) better than
-  sign-off's; the ECO stage repairs on sign-off's own extraction instead.
+  its setup slack reads better than sign-off's (r14: +0.13 ns in the flow,
+  +0.057 ns at sign-off); the ECO stage repairs on sign-off's own
+  extraction instead.
+
+## Release 1.1
+
+Release 1.1 is commit 0fc1274 (RTL a326c36); later commits change documents,
+run records and `runs/signoff.csv` only. From a clean clone of it into an
+empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis
+to GDS with the ECO on the frozen outline, gave SIGNOFF OPEN (28 passed,
+`mutants` open, the figures recorded) and passed every one of the project's
+own checks; `signoff run signoff/hamburg_acq.toml --release` on that build
+gave **SIGNOFF FAIL (not signed off): 29 passed; failed: mutants** (runs/r15).
+Each figure of the targets table above is the same in r14 and r15.
+
+**Release 1.1 is not signed off.** The release bars allow no open item, and
+the mutants check catches 24 of 30 mutants over all modules, two under its
+bar of 26. The six survivors (runs/r14): the solve's wait moved to an earlier
+step, which only delays the weights by 9 cycles within their 160-cycle bound;
+the chips of units 5 to 23 negated in the later passes, which |I| + |Q| does
+not see; `busy`, `threshold_held`'s reset and an early settings transfer,
+which act only in cases that the specification's timeline or clocks exclude;
+and an offset of lag unit 18's quadrature sum of lag phase 0, which only a
+preamble at a lag of phase 0 would show, and the bench has none.
+
+What changed from 1.0, and why:
+
+- RTL (commit a326c36), for sign-off's mutants report (runs/r04, r13): the
+  five variable field writes (`inverse_y1` and `inverse_z` in the
+  null-steering unit, `out_data` in the beamformer) are decoded writes, one
+  field per enable. The check's netlist wrote them as reads at a negative
+  base, which its simulator took wrongly, so the check could not run. The
+  RTL is proved equal to 1.0's, register by register (`make
+  rtl-equivalence`), and that proof fails on a planted fault. Synthesis
+  grew by 500 cells (92,356), with the same 11,448 registers.
+- Bench (commit 182632c): `registers` rotates `CODE` so that the peak falls
+  into every lag unit, in the first pass and in a later one, and runs a
+  window with `test_mode` high; `hclk_reset` times `STATUS` after an
+  `hresetn`. These raised the check from 22 to 24 of 30 and from 16 to 17 of
+  20. The gate monitor of the project's builds checks the clock gates' idle
+  rules and that no aligned-word register loads from an empty lane, the two
+  survivors of the project's mutation script with effects; `make
+  monitor-faults` shows it failing on both.
+- Layout: rebuilt from the revised RTL with the same flow and outline;
+  setup +0.057 ns and hold +0.059 ns at sign-off (1.0: +0.054, +0.058).
+
+Still open, with figures and causes: the mutants bar (above); the rtl
+check's 1,785 registers on random cycles (not a full proof); the uncounted
+overwrite within 3.5 ns of a pop; the weights' latency of 143 to 150 cycles
+against 160 in the unit bench; the kit's extra DRC rules and density rules
+not run (see *Open items and known weaknesses*).
 
 ## Release 1.0
 
-Release 1.0 is commit e949448 (RTL ee0c883); later commits change documents
-only. From a clean clone of it, `make signoff` rebuilt the layout (the same
-as run r11), gave SIGNOFF OPEN with 29 checks passed and `mutants` pending,
-and passed every one of the project's own checks; `signoff run
-signoff/hamburg_acq.toml --release` on that build gave **SIGNOFF FAIL (not
-signed off): 29 passed; failed: mutants** (runs/r13). Every figure in the
-targets table above was compared with that run and is the same.
-
-**The block is not signed off.** The release bars allow no open item, and
-the sign-off command's mutants check cannot run on this RTL: its own
-simulation of five legal variable part-select writes takes the wrong bits,
-so its unmutated netlist fails the bench (runs/r04). The project's mutation
-script stands in: 27 of 30 and 17 of 20 caught (bars 26 and 14).
-
-What the other 29 checks pass on the release build: lock, design, bench,
-coverage (99.4% of lines, 98.7% of branches), gate-level simulation, size
-(87,244 logic cells of 174,000), equivalence and the rtl check, structure,
-crossings, placement, macros, grid, routing, antenna, power (160.3 mW), IR
-drop (0.09%), DRC and LVS (main rules), corners, parasitics, slack (setup
-+0.054 ns, hold +0.058 ns), clocks, electrical, constraints, exceptions,
-goals (the frozen outline) and the record of figures.
-
-Open items with their figures and causes, as listed under *Open items and
-known weaknesses*: the mutants check (tool fault, above); the rtl check's
-1,791 registers on random cycles (not a full proof); six survivors of the
-mutation script, one of them (the null-steering solve's zero test) with no
-test that reaches it; the uncounted overwrite within 3.5 ns of a pop; the weights'
-latency of 143 to 150 cycles against 160 in the unit bench; the kit's extra
-DRC rules and density rules not run.
+Release 1.0 is commit e949448 (RTL ee0c883) and stays buildable from that
+commit. From a clean clone of it, `make signoff` gave SIGNOFF OPEN with 29
+checks passed and `mutants` pending, and `signoff run --release` gave
+**SIGNOFF FAIL (not signed off): 29 passed; failed: mutants** (runs/r13):
+the mutants check could not run on that RTL, because its own simulation of
+five variable part-select writes took the wrong bits (runs/r04). Its figures
+(run r11): setup +0.054 ns, hold +0.058 ns, core skew 0.234 / 0.108 ns,
+91,856 synthesized cells, 1.67 mm² of cells, 160.3 mW; the project's
+mutation script caught 27 of 30 and 17 of 20.
 
 ## Building and testing
 
@@ -136,7 +180,8 @@ It runs the sign-off command's function checks on the RTL and the bench
 the equivalence check of that netlist against the RTL, the early sign-off of
 the placed design, and the project's floorplan and scan check with its
 planted fault. `.ci/run` took 4 minutes from a clean clone of commit
-f1ee24e with an empty HOME (8 threads). Other targets:
+f1ee24e with an empty HOME (8 threads); see *Release 1.1* for the run on
+that release. Other targets:
 
 | target | what it does |
 |---|---|
@@ -151,7 +196,9 @@ f1ee24e with an empty HOME (8 threads). Other targets:
 | `make clock-check`, `make gray-check`, `make clock-groups` | clock trees, Gray pointer buses and the core clock's arrivals by group of sinks, at both corners |
 | `make final-picture` | the picture of the routed design (`build/flow/layout.png`, committed as `doc/images/layout.png`) |
 | `make four-state` | every bench run in the four-state simulator, SRAMs starting unknown |
-| `make mutants` | the project's mutation script, standing in for the pending check |
+| `make mutants` | the project's mutation script, beside sign-off's mutants check |
+| `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL proved equal, register by register, to release 1.0's (commit e949448), and the same proof failing on a planted fault |
+| `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
 
