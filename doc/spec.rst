@@ -1155,7 +1155,9 @@ the block at its ports only, with every clock at its period and a random
 phase, and the lane clocks wandering by up to 150 ps. Its stimulus and
 expected results come from the reference model: a pool of 24 symbols with a
 preamble at lag 137, a weaker jammer and noise, and a pool of 8 symbols with
-a strong jammer of steering (1, j, -1, -j). ``+seed=N`` sets the lane skews
+a strong jammer of steering (1, j, -1, -j). In ``registers`` some windows
+take the main pool with each symbol's samples moved cyclically by 1 to 3,
+which moves the preamble to lags 136 to 134. ``+seed=N`` sets the lane skews
 and phases and every random choice.
 
 Every run compares each report with the expected window number, peak lag and
@@ -1238,7 +1240,9 @@ once the resets have acted.
        byte write, ``DETECT`` cleared while reports arrive, a threshold
        equal to the peak and one below it, 48 windows with ``CODE``
        rotated so that the peak falls once into every lag unit in the
-       first pass and once in a later pass, each against the model,
+       first pass and once in a later pass, 72 more with the samples of
+       each window moved by 1 to 3, so that the peak falls on lag phases
+       0, 3 and 2 in a later pass of every lag unit, each against the model,
        ``phy_enable`` low for a symbol, and a window with ``test_mode``
        high and the reset ports released
 

@@ -221,6 +221,43 @@ def code_rotations():
     return [(group - SIGNAL_LAG // 4) % 127 for group in groups]
 
 
+def shift_samples(words, samples):
+    # the symbol's 508 samples moved by a number of samples, cyclically: sample n of the result
+    # is sample n + samples of the symbol, so the preamble moves to a lag that many lower
+    shifted = [[0] * 4 for _ in range(WORDS)]
+    for n in range(SAMPLES):
+        source = (n + samples) % SAMPLES
+        for antenna in range(4):
+            field = (words[source // 4][antenna] >> (8 * (source % 4))) & 0xFF
+            shifted[n // 4][antenna] |= field << (8 * (n % 4))
+    return shifted
+
+
+class ShiftedPool:
+    # a pool addressed by absolute symbol, with some symbols' samples moved
+    def __init__(self, pool, shifts):
+        self.pool = pool
+        self.shifts = shifts
+
+    def __len__(self):
+        return 1 << 30
+
+    def __getitem__(self, symbol):
+        words = self.pool[symbol % len(self.pool)]
+        samples = self.shifts.get(symbol, 0)
+        return shift_samples(words, samples) if samples else words
+
+
+def phase_groups():
+    # (samples moved, lag group) for a peak on lag phases 0, 3 and 2 of every lag unit in a
+    # later pass, since every window before holds its preamble on lag phase 1
+    windows = []
+    for samples in (1, 2, 3):
+        for unit in range(TAPS):
+            windows.append((samples, (1 + (unit + samples) % ((126 - unit) // TAPS)) * TAPS + unit))
+    return windows
+
+
 def write_codes(name, windows, results):
     # each window's threshold, shift and rotation stand where other tables hold their events,
     # and every peak of a record is the one for the window's own shift
@@ -315,8 +352,17 @@ def main():
     # a sum cancels in |I| + |Q| where the parts differ in sign and both exceed it, as they do at
     # every peak of the main data; so each later-pass window uses the first SHIFT of 16 to 18
     # that leaves the quadrature part of its peak under 16, with THRESHOLD at half the peak.
+    # Then, with the samples of each window moved by 1 to 3, its preamble lies on lag phase 0,
+    # 3 or 2, and the rotations put its peak into a later pass of every lag unit.
     rotations = code_rotations()
-    continued = run_segments(main_pool, chips, DELTA, [(0, None, 0)], CODE_FIRST_WINDOW + len(rotations))
+    phases = phase_groups()
+    first_phase_window = CODE_FIRST_WINDOW + len(rotations)
+    shifts = {}
+    for index, (samples, _) in enumerate(phases):
+        for symbol in range((first_phase_window + index) * SYMBOLS, (first_phase_window + index + 1) * SYMBOLS):
+            shifts[symbol] = samples
+    data = ShiftedPool(main_pool, shifts)
+    continued = run_segments(data, chips, DELTA, [(0, None, 0)], first_phase_window + len(phases))
     assert continued[:MAIN_WINDOWS] == main
     codes = []
     code_events = []
@@ -346,6 +392,20 @@ def main():
         codes.append((start, weights, [(lag, mag)] * len(SHIFTS)))
         code_events.append((window_threshold << 16) | (shift << 8) | rotation)
     assert len(reached) == 2 * TAPS
+    for index, (samples, group) in enumerate(phases):
+        start, weights, plain = continued[first_phase_window + index]
+        signal_lag = SIGNAL_LAG - samples
+        rotation = (group - signal_lag // 4) % 127
+        rotated = [chips[(chip + rotation) % 127] for chip in range(127)]
+        window_symbols = [data[s] for s in range(start, start + SYMBOLS)]
+        y = beamform(window_sums(window_symbols), weights, SHIFTS[1])
+        lag, mag, _ = correlate(y, rotated)
+        assert plain[1][0] == signal_lag and lag == 4 * group + signal_lag % 4
+        assert mag == plain[1][1] and threshold < mag
+        reached.add((group % TAPS, 'lag phase', signal_lag % 4))
+        codes.append((start, weights, [(lag, mag)] * len(SHIFTS)))
+        code_events.append((threshold << 16) | (samples << 13) | (SHIFTS[1] << 8) | rotation)
+    assert len(reached) == 5 * TAPS
 
     settings = [(code >> (32 * j)) & 0xFFFFFFFF for j in range(8)]
     settings += [threshold, FORGET, DELTA, DELTA_PROGRAMMED, MAIN_POOL, JAMMER_POOL, len(SHIFTS), SIGNAL_LAG]
