@@ -27,8 +27,12 @@ r11   97e6425  ee0c883 sign-off, closure flow +0.054   0         +0.058 0       
 r13   e949448  ee0c883 release, clean clone   +0.054   0         +0.058 0        0     1.67   r13_release.rst
 r14   182632c  a326c36 sign-off, release 1.1  +0.057   0         +0.059 0        0     1.65   r14_release_1_1_rtl.rst
 r15   0fc1274  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r15_release_1_1.rst
+r17   b93d2a0  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r17_release_1_1.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
-mutants check's trial runs on the release 1.1 RTL are in r14's record. r12 is the
-300-symbol simulation at three seeds (r12_long_sim.rst), with no layout.
+mutants check's trial runs on the release 1.1 RTL are in r14's record, and
+r16 (r16_mutants_lag_phases.rst) is the mutants check alone with the
+lag-phase windows of the bench, with no layout. r12 is the 300-symbol
+simulation at three seeds (r12_long_sim.rst), with no layout. r17 replaces
+r15 as the release run of 1.1.

@@ -104,6 +104,8 @@ runs in r14):
   own quadrature part is under 16, which catches such an offset on the
   peak's parts (a probe with all eight sums of unit 18 offset failed
   window 49: magnitude 145 for 113), but not on lag phase 0.
+  Caught since commit 0fd4465, whose ``registers`` run puts the preamble
+  on lag phases 0, 3 and 2 (runs/r16).
 
 Survivors in control logic (bar met, 17 of 20):
 

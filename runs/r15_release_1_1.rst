@@ -1,6 +1,9 @@
 r15: release 1.1 from a clean clone
 ===================================
 
+r17 (commit b93d2a0) replaces this run as the release run of 1.1: the same
+RTL and layout, with the bench of commit 0fd4465.
+
 Commit 0fc1274 (RTL a326c36), cloned into an empty folder with an empty
 build folder, then ``make signoff SIGNOFF_FLAGS=--record`` there (51 min
 11 s: synthesis to GDS with the ECO, the whole sign-off with its figures
