@@ -6,7 +6,7 @@ shown with a failing case. Findings 1 to 10 come from the first review and
 11 to 16 from the review of the revised plan. Finding 17 was found in the
 status behaviour of the frozen RTL, and finding 14 was fixed again there.
 Findings 18 and 19 come from sign-off's mutants check on release 1.0 (runs
-r04, r13 and r14). All fixes are part of *Hamburg-ACQ specification* or
+r04, r13, r14 and r16). All fixes are part of *Hamburg-ACQ specification* or
 *Hamburg-ACQ interface*. Testbench runs are named by their ``+test``
 name.
 
@@ -174,17 +174,19 @@ name.
    * - 19
      - Once the check ran, the bench caught 22 of 30 mutants over all
        modules. Every run had its peak at lag 137, so 23 of the 24 lag
-       units never held a peak; no run used ``test_mode`` in traffic or
+       units never held a peak and no lag phase but 1 held one; no run used ``test_mode`` in traffic or
        timed the status after an hclk reset; and the clock gates' idle
        behaviour and the aligned-word loads were seen by no check.
      - serious
      - ``registers`` rotates ``CODE`` so that the peak falls into every lag
        unit in the first and in a later pass (small peaks in the later
-       pass, so that an offset of the sums shows) and checks a window with
+       pass, so that an offset of the sums shows), moves the samples of
+       72 windows by 1 to 3 so that the peak falls on lag phases 0, 3 and
+       2 in a later pass of every lag unit, and checks a window with
        ``test_mode`` high; ``hclk_reset`` reads ``STATUS`` in the ten
        address phases after ``hresetn``. The gate monitor of the project's
-       builds checks the clock gate rules and the aligned-word loads. Six
+       builds checks the clock gate rules and the aligned-word loads. Five
        survivors over all modules remain, with no run that reaches them
-       (24 of 30 against 26, runs/r14).
+       (25 of 30 against 26, runs/r14 and r16).
      - ``registers``, ``hclk_reset``; ``make monitor-faults``; the mutants
        check (open)

@@ -13,28 +13,29 @@ SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed design of run r14 (commit 182632c, RTL a326c36),
-written by `make final-picture`: accumulator macros in two columns of four
+The picture is the routed design of run r17 (release 1.1, commit b93d2a0,
+RTL a326c36, the same layout as r14), written by `make final-picture`: accumulator macros in two columns of four
 on the west, the null-steering unit's 64x64 and the correlator's 256x64
 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
-**Status: not signed off.** Release 1.1 (commit 0fc1274, run r15, from a
+**Status: not signed off.** Release 1.1 (commit b93d2a0, run r17, from a
 clean clone) gives SIGNOFF OPEN from `make signoff` (28 passed, `mutants`
 open) and **SIGNOFF FAIL from `signoff run --release`** (29 passed, failed:
 `mutants`). Since the RTL revision of release 1.1 the mutants check runs on
-its own netlist, and the bench catches 24 of 30 mutants drawn over all
-modules against a bar of 26 (17 of 20 in control logic, bar 14 met). The six
-survivors over all modules change no output that a bench run can reach, by
-the analyses in runs/r14; `signoff/pending` lists the item with these
-figures. Every other check of the sign-off passes, and every one of the
+its own netlist, and the bench catches 25 of 30 mutants drawn over all
+modules against a bar of 26 (17 of 20 in control logic, bar 14 met). The five
+survivors over all modules change no output that a bench run written from
+the specification can reach, by the analyses in runs/r14 and r16;
+`signoff/pending` lists the item with these figures. Every other check of the sign-off passes, and every one of the
 project's own checks passes.
 
 ## Targets and results
 
 Figures are from run r14 (commit 182632c, RTL a326c36), the whole sign-off
 of release 1.1 on the frozen outline, unless a row says otherwise; the
-release run r15 from a clean clone gave the same figures. "own" marks the
+release run r17 from a clean clone of release 1.1 gave the same layout
+figures. "own" marks the
 project's own scripts, run by `make signoff` on sign-off's extraction, the
 rest are `signoff`'s.
 
@@ -48,45 +49,44 @@ rest are `signoff`'s.
 | Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) |
 | crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) |
 | utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm |
-| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r15) |
+| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r17) |
 | static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) |
 | DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) |
 | window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles |
 | lost samples, bench workload | 0 | 0 |
-| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r15); seeds 11 and 23 in runs/r12 on release 1.0 |
+| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r17); seeds 11 and 23 in runs/r12 on release 1.0 |
 | size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells |
 | correlator lag units | 24 | 24 |
 | power, workload at the typical corner | no limit | 158.2 mW |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches |
 | equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
 | equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault |
-| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r15): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
-| hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast), run r15 |
-| mutants | 26 of 30, 14 of 20 | **24 of 30** (missed), 17 of 20; six survivors over all modules with no bench run that reaches them (runs/r14) |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r17): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
+| hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast), run r17 |
+| mutants | 26 of 30, 14 of 20 | **25 of 30** (missed), 17 of 20, runs r16 and r17; five survivors over all modules with no bench run that reaches them (runs/r14, r16) |
 
 ## Open items and known weaknesses
 
-- `signoff` mutants check: 24 of 30 caught over all modules against a bar
-  of 26 (17 of 20 in control logic, bar 14 met), run r14. Six survivors
-  (runs/r14): four change no output by reading of the RTL or only in cases
-  that the specification excludes (4, chips of unit 5 on negated, which
-  |I| + |Q| does not see; 7, `busy`; 10, a settings transfer started early,
-  which the core still takes at the specified clocks; 12,
-  `threshold_held`'s reset), one changes only the weights' timing, by
-  9 cycles within the 160-cycle bound (2), and one (31, lag unit 18's
-  quadrature sum of lag phase 0 starting at 16 in a later pass) needs a
-  preamble at a lag of phase 0, which no stimulus of the bench has. No
-  further test was written for these; the design and the draw stay as
-  they are.
+- `signoff` mutants check: 25 of 30 caught over all modules against a bar
+  of 26 (17 of 20 in control logic, bar 14 met), runs r16 and r17. Five
+  survivors (runs/r14, r16): four change no output by reading of the RTL
+  or only in cases that the specification excludes (4, chips of unit 5 on
+  negated, which the exact |I| + |Q| does not see; 7, `busy`; 10, a
+  settings transfer started early, which the core still takes at the
+  specified clocks; 12, `threshold_held`'s reset), and one changes only the
+  weights' timing, by 9 cycles within the 160-cycle bound (2). Survivor 31
+  of r14 is caught since the `registers` run puts the preamble on every lag
+  phase (commit 0fd4465). No further test was written for the five; the
+  design and the draw stay as they are.
 - Sign-off's bench cannot see inside the design, so the clock gate rules
   and the aligned-word load rule are checked only by the gate monitor in
   the project's builds; the mutants check's survivor 103 (the arithmetic
   clock's activity stuck at 1) changes only power at the ports.
 - The project's mutation script (`make mutants`) still runs in
-  `make signoff` (27 of 30, 17 of 20 in r15); the sign-off check, which now
-  runs, is the one that counts. Two of its six survivors (lane 2 loading
+  `make signoff` (27 of 30, 17 of 20 in r15 and r17); the sign-off check, which
+  now runs, is the one that counts. Two of its six survivors (lane 2 loading
   while empty, the arithmetic clock's idle count test inverted) fail the
-  gate monitor of the project's builds (runs/r15); the script builds
+  gate monitor of the project's builds (runs/r14, r15); the script builds
   without the monitors, so it still counts them as survivors.
 - The rtl check is not a full proof: the next states of 1,785 of 11,442
   registers rest on 64 random runs of 20,000 cycles, not on a proof,
@@ -111,24 +111,25 @@ rest are `signoff`'s.
 
 ## Release 1.1
 
-Release 1.1 is commit 0fc1274 (RTL a326c36); later commits change documents,
+Release 1.1 is commit b93d2a0 (RTL a326c36); later commits change documents,
 run records and `runs/signoff.csv` only. From a clean clone of it into an
 empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis
 to GDS with the ECO on the frozen outline, gave SIGNOFF OPEN (28 passed,
 `mutants` open, the figures recorded) and passed every one of the project's
 own checks; `signoff run signoff/hamburg_acq.toml --release` on that build
-gave **SIGNOFF FAIL (not signed off): 29 passed; failed: mutants** (runs/r15).
-Each figure of the targets table above is the same in r14 and r15.
+gave **SIGNOFF FAIL (not signed off): 29 passed; failed: mutants** (runs/r17).
+Each layout figure of the targets table above is the same in r14 and r17.
+An earlier release run of 1.1, r15 on commit 0fc1274, had the same layout
+and 24 of 30; the bench of b93d2a0 replaces it.
 
 **Release 1.1 is not signed off.** The release bars allow no open item, and
-the mutants check catches 24 of 30 mutants over all modules, two under its
-bar of 26. The six survivors (runs/r14): the solve's wait moved to an earlier
-step, which only delays the weights by 9 cycles within their 160-cycle bound;
-the chips of units 5 to 23 negated in the later passes, which |I| + |Q| does
-not see; `busy`, `threshold_held`'s reset and an early settings transfer,
-which act only in cases that the specification's timeline or clocks exclude;
-and an offset of lag unit 18's quadrature sum of lag phase 0, which only a
-preamble at a lag of phase 0 would show, and the bench has none.
+the mutants check catches 25 of 30 mutants over all modules, one under its
+bar of 26. The five survivors (runs/r14, r16): the solve's wait moved to an
+earlier step, which only delays the weights by 9 cycles within their
+160-cycle bound; the chips of units 5 to 23 negated in the later passes,
+which the exact |I| + |Q| does not see; and `busy`, `threshold_held`'s reset
+and an early settings transfer, which act only in cases that the
+specification's timeline or clocks exclude.
 
 What changed from 1.0, and why:
 
@@ -144,10 +145,13 @@ What changed from 1.0, and why:
   into every lag unit, in the first pass and in a later one, and runs a
   window with `test_mode` high; `hclk_reset` times `STATUS` after an
   `hresetn`. These raised the check from 22 to 24 of 30 and from 16 to 17 of
-  20. The gate monitor of the project's builds checks the clock gates' idle
-  rules and that no aligned-word register loads from an empty lane, the two
-  survivors of the project's mutation script with effects; `make
-  monitor-faults` shows it failing on both.
+  20. Bench (commit 0fd4465): `registers` adds 72 windows whose samples are
+  moved by 1 to 3, so that the peak falls on lag phases 0, 3 and 2 in a
+  later pass of every lag unit; this raised the check to 25 of 30. The gate
+  monitor of the project's builds checks the clock gates' idle rules and
+  that no aligned-word register loads from an empty lane, the two survivors
+  of the project's mutation script with effects; `make monitor-faults` shows
+  it failing on both.
 - Layout: rebuilt from the revised RTL with the same flow and outline;
   setup +0.057 ns and hold +0.059 ns at sign-off (1.0: +0.054, +0.058).
 
@@ -180,8 +184,11 @@ It runs the sign-off command's function checks on the RTL and the bench
 the equivalence check of that netlist against the RTL, the early sign-off of
 the placed design, and the project's floorplan and scan check with its
 planted fault. `.ci/run` took 4 minutes from a clean clone of commit
-f1ee24e with an empty HOME (8 threads); see *Release 1.1* for the run on
-that release. Other targets:
+f1ee24e with an empty HOME (8 threads), alone on the machine. From a clean
+clone of release 1.1 (commit b93d2a0) with an empty HOME it passed in
+11 min 37 s, run beside the project's own checks of `make signoff` in r17
+(function 351 s, place 95 s, equivalence 32 s, early 110 s, floorplan
+check 25 s, its planted fault 83 s). Other targets:
 
 | target | what it does |
 |---|---|
