@@ -14,8 +14,8 @@ SRAM macros.
 ![Routed layout](doc/images/layout.png)
 
 The picture is the routed design of run r17 (release 1.1, commit b93d2a0,
-RTL a326c36, the same layout as r14), written by `make final-picture`: accumulator macros in two columns of four
-on the west, the null-steering unit's 64x64 and the correlator's 256x64
+RTL a326c36, the same layout as r14), written by `make final-picture`:
+accumulator macros in two columns of four on the west, the null-steering unit's 64x64 and the correlator's 256x64
 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
@@ -24,20 +24,19 @@ clean clone) gives SIGNOFF OPEN from `make signoff` (28 passed, `mutants`
 open) and **SIGNOFF FAIL from `signoff run --release`** (29 passed, failed:
 `mutants`). Since the RTL revision of release 1.1 the mutants check runs on
 its own netlist, and the bench catches 25 of 30 mutants drawn over all
-modules against a bar of 26 (17 of 20 in control logic, bar 14 met). The five
-survivors over all modules change no output that a bench run written from
-the specification can reach, by the analyses in runs/r14 and r16;
-`signoff/pending` lists the item with these figures. Every other check of the sign-off passes, and every one of the
-project's own checks passes.
+modules against a bar of 26 (17 of 20 in control logic, bar 14 met). The
+five survivors over all modules change no output that a bench run written
+from the specification can reach, by the analyses in runs/r14 and r16;
+`signoff/pending` lists the item with these figures. Every other check of
+the sign-off passes, and every one of the project's own checks passes.
 
 ## Targets and results
 
 Figures are from run r14 (commit 182632c, RTL a326c36), the whole sign-off
 of release 1.1 on the frozen outline, unless a row says otherwise; the
 release run r17 from a clean clone of release 1.1 gave the same layout
-figures. "own" marks the
-project's own scripts, run by `make signoff` on sign-off's extraction, the
-rest are `signoff`'s.
+figures. "own" marks the project's own scripts, run by `make signoff` on
+sign-off's extraction, the rest are `signoff`'s.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -112,7 +111,7 @@ rest are `signoff`'s.
 ## Release 1.1
 
 Release 1.1 is commit b93d2a0 (RTL a326c36); later commits change documents,
-run records and `runs/signoff.csv` only. From a clean clone of it into an
+run records and the layout picture only. From a clean clone of it into an
 empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis
 to GDS with the ECO on the frozen outline, gave SIGNOFF OPEN (28 passed,
 `mutants` open, the figures recorded) and passed every one of the project's
