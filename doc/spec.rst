@@ -706,7 +706,12 @@ Each unit uses the copy at a fixed point:
 
 The status (lock, configuration, weights, counts, last report, queue peak
 and the event bits of reports and overruns) is copied to hclk in the other
-direction. Both transfers are described under *Clock-domain crossings*.
+direction. Both transfers are described under *Clock-domain crossings*,
+which also gives the clock ratios for which they hold: any ratio, with
+``hclk`` up to 70 MHz and ``core_clk`` up to 140 MHz, and ``core_clk`` at
+any lower frequency, changing if need be, while ``acquire`` is low. The
+settings may therefore be written at bring-up, before ``core_clk`` has
+reached its own period.
 
 Window timeline
 ---------------
@@ -855,6 +860,10 @@ Minimum lengths
      - 4 hclk cycles, 57.1 ns
      - four periods of hclk
 
+The lengths are given for the clocks at their own periods. Where
+``core_clk`` runs slower, as it may while ``acquire`` is low, a core reset
+lasts at least four ``core_clk`` periods, by the same reason.
+
 Every flip-flop clears as soon as its reset asserts, so for the core and
 hclk resets these lengths are a margin on the synchronizers and the
 flip-flops' minimum pulse width. A lane reset must also keep the core's
@@ -971,6 +980,34 @@ bits with the counts.
      - overrun event since the previous load
    * - 255 to 202
      - zero
+
+Neither transfer depends on the ratio of ``hclk`` to ``core_clk``. Each side
+changes its level only after it has seen the other side's level through a
+two-flop synchronizer, and the holding registers of each direction change
+only while request and acknowledge are both low, so a transfer carries one
+complete, stable set at any ratio, and a write that lands while a transfer
+is in flight sets the dirty flag for the next one. The ratio sets only how
+long a transfer takes: each of its four level changes takes one cycle of the
+sending clock and two or three of the receiving one. The bounds are those of
+timing: ``hclk`` at most 70 MHz and ``core_clk`` at most 140 MHz, since the
+block is timed at those periods, and the 3.5 ns bound of the crossing paths
+is shorter than the two synchronizer cycles that any lower frequency gives.
+
+Acquisition needs ``core_clk`` at its own period, because the buffer depth,
+the window timeline and the latency bounds are derived from it. While
+``acquire`` is low, ``core_clk`` may run at any lower frequency and may
+change its frequency, as at bring-up, when the fabric programs the block
+while the synthesizer is not yet locked and ``core_clk`` runs at its
+reference frequency, slower than ``hclk``. The change must come from a
+clock switch that makes no period shorter than 7.142 ns and no high or low
+phase shorter than half of it. While ``core_clk`` is slower than a lane
+clock, the lane overwrites words that the core has not yet popped; these are
+discarded words, not losses (*Overrun*). ``hclk`` may run at any frequency
+up to 70 MHz while the core acquires; the status then lags by a longer
+transfer. The ``handshake`` run of the testbench applies ``hclk`` to
+``core_clk`` at 70 to 26 MHz and 70 to 10 MHz (about 2.7:1 and 7:1) with
+acquisition off, and 17.5 to 140 MHz (1:8) while the core acquires, besides
+the 1:2 of the clocks' own periods in every run.
 
 Every crossing path and every asynchronous input is constrained as a maximum
 delay without clock latency and is excluded from hold checks. Each Gray
@@ -1152,7 +1189,8 @@ Verification
 The reference model is written in Python with integer arithmetic and is
 bit-exact with the RTL. The top-level testbench ``hamburg_acq_tb`` drives
 the block at its ports only, with every clock at its period and a random
-phase, and the lane clocks wandering by up to 150 ps. Its stimulus and
+phase, and the lane clocks wandering by up to 150 ps; only the ratio
+episodes of ``handshake`` run ``hclk`` or ``core_clk`` slower for a while. Its stimulus and
 expected results come from the reference model: a pool of 24 symbols with a
 preamble at lag 137, a weaker jammer and noise, and a pool of 8 symbols with
 a strong jammer of steering (1, j, -1, -j). In ``registers`` some windows
@@ -1224,7 +1262,16 @@ once the resets have acted.
    * - ``handshake``
      - hclk reset alone and core reset alone after one, two and three
        transfers, and an hclk reset inside a window whose report must use
-       the last transferred ``SHIFT``
+       the last transferred ``SHIFT``; then nine ratio episodes, each with
+       ``phy_enable`` low: the clocks at the episode's periods (``core_clk``
+       at 26 MHz in six, at 10 MHz in one, ``hclk`` at 17.5 MHz in two), a
+       core reset of at least four periods of the slowest clock, ``STATUS``,
+       ``WINDOWS`` and ``LOST`` read at that ratio, every setting written
+       back to back, ``SHIFT`` written again once the transfers are over and
+       the last ``SHIFT`` 0 to 12 hclk cycles later at a random phase, so
+       that it lands while that transfer is in flight; then ``core_clk`` at
+       its own period, ``phy_enable`` high and the first window against the
+       model with the last ``SHIFT``, weights included, and ``WINDOWS`` = 1
    * - ``overrun``
      - valid gaps of 1 to 8 words on each lane as the latest, at 0, 1, 2, 3
        and 3.95 words of skew, each restored by an equal pause of the other
