@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci function vectors bench long-sim mutants signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults
+.PHONY: all ci function vectors bench long-sim signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults
 
 all: place
 
@@ -128,13 +128,9 @@ four-state-fault: $(XSIM_DIR)/files.f
 	  || ! grep -q '^BENCH PASS' $(XSIM_DIR)/fault/workload.log
 	grep -m3 ERROR $(XSIM_DIR)/fault/workload.log
 
-# the project's own mutation run, standing in while sign-off's mutants check is pending
-mutants:
-	$(PYTHON) tests/mutants.py --jobs 8
-
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim mutants
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout

@@ -185,8 +185,30 @@ name.
        2 in a later pass of every lag unit, and checks a window with
        ``test_mode`` high; ``hclk_reset`` reads ``STATUS`` in the ten
        address phases after ``hresetn``. The gate monitor of the project's
-       builds checks the clock gate rules and the aligned-word loads. Five
-       survivors over all modules remain, with no run that reaches them
-       (25 of 30 against 26, runs/r14 and r16).
+       builds checks the clock gate rules and the aligned-word loads. These
+       raised the check to 25 of 30 against 26 (runs/r14 and r16); finding
+       20 gives the 26th.
      - ``registers``, ``hclk_reset``; ``make monitor-faults``; the mutants
-       check (open)
+       check
+   * - 20
+     - The settings and status transfers ran only at the clocks' own
+       periods, ``hclk`` at half the rate of ``core_clk``, and the
+       specification did not say at which ratios they hold. At that ratio a
+       settings transfer started while the synchronized acknowledge is still
+       high (survivor 10 of the mutants check) is still taken by the core;
+       with ``core_clk`` slower than ``hclk``, as at bring-up before the
+       synthesizer locks, the core misses the short request and the last
+       written setting is lost.
+     - serious
+     - The design was right: the start waits for the synchronized
+       acknowledge. The specification now states that both transfers hold
+       at any ratio, with ``hclk`` up to 70 MHz, ``core_clk`` up to 140 MHz
+       and slower only while ``acquire`` is low (*Clock-domain crossings*),
+       and the integration notes give the bring-up order. ``handshake``
+       runs nine ratio episodes: ``core_clk`` at 26 and 10 MHz against
+       ``hclk`` at 70 MHz and ``hclk`` at 17.5 MHz against ``core_clk`` at
+       140 MHz, with back-to-back settings and a last ``SHIFT`` that lands
+       in a transfer in flight. Survivor 10 applied by hand fails five of
+       the seven slow-core episodes at seed 1; the mutants check catches 26
+       of 30 and 17 of 20 (run r18).
+     - ``handshake``; the mutants check

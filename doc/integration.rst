@@ -106,6 +106,22 @@ the synthesizer, the block neither needs nor uses a phase relation to
 ``core_clk``. Every crossing between the clocks passes a synchronizer or a
 handshake inside the block and is bounded there at 3.5 ns.
 
+The settings and status transfers hold at any ratio of ``hclk`` to
+``core_clk``, with ``hclk`` at most 70 MHz and ``core_clk`` at most
+140 MHz (*Hamburg-ACQ specification*, section *Clock-domain crossings*).
+Acquisition needs ``core_clk`` at 140 MHz. While acquisition is off
+(``phy_enable`` or ``CTRL.ENABLE`` low), ``core_clk`` may run slower and
+change its frequency, so the fabric may program the block at bring-up while
+the synthesizer is not yet locked and ``core_clk`` runs at its reference
+frequency, for example 26 MHz against ``hclk`` at 70 MHz; ``core_clk`` then
+steps to 140 MHz, and ``phy_enable`` rises after the step. The chip's clock
+switch must make no ``core_clk`` period shorter than 7.142 ns and no phase
+shorter than half of it, and a core reset given while ``core_clk`` is slow
+lasts at least four of its periods. The testbench applies ``hclk`` to
+``core_clk`` at 70 to 26 MHz and 70 to 10 MHz with acquisition off and at
+17.5 to 140 MHz while the core acquires (``handshake`` run); other ratios
+follow from the design of the handshake, not from a run.
+
 Each lane clock must be routed with its own lane word, so that the word keeps
 its input delay at the block pins. The PHY controller must be clocked from
 ``core_clk``, because ``phy_enable``, ``phy_restart`` and the report are
@@ -321,7 +337,8 @@ What the chip level provides
      - Requirement
    * - clocks
      - as in the clock table, with the test clock on every clock port in
-       ``shift``
+       ``shift``; ``core_clk`` below 140 MHz only while acquisition is off,
+       switched without glitches
    * - lane words
      - valid and marker as in *Hamburg-ACQ interface*, section *Lane word*,
        within the input delay of the port table

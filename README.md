@@ -19,16 +19,15 @@ accumulator macros in two columns of four on the west, the null-steering unit's 
 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
-**Status: not signed off.** Release 1.1 (commit b93d2a0, run r17, from a
-clean clone) gives SIGNOFF OPEN from `make signoff` (28 passed, `mutants`
-open) and **SIGNOFF FAIL from `signoff run --release`** (29 passed, failed:
-`mutants`). Since the RTL revision of release 1.1 the mutants check runs on
-its own netlist, and the bench catches 25 of 30 mutants drawn over all
-modules against a bar of 26 (17 of 20 in control logic, bar 14 met). The
-five survivors over all modules change no output that a bench run written
-from the specification can reach, by the analyses in runs/r14 and r16;
-`signoff/pending` lists the item with these figures. Every other check of
-the sign-off passes, and every one of the project's own checks passes.
+**Status:** the mutants check now meets both bars: 26 of 30 caught over
+all modules (bar 26) and 17 of 20 in control logic (bar 14), run r18 on
+RTL a326c36 with the bench of commit 91ebde1, whose `handshake` run applies
+other ratios of `hclk` to `core_clk` (the survivor of the early settings
+transfer is caught there). `signoff/pending` is gone, with no row left in
+it. Release 1.1 (commit b93d2a0, run r17) is not signed off: it gave SIGNOFF
+OPEN from `make signoff` and SIGNOFF FAIL from `signoff run --release`, on
+the mutants check alone. Release 1.2 is this revision; its release run from
+a clean clone is recorded in runs/ and in the section below once made.
 
 ## Targets and results
 
@@ -62,31 +61,22 @@ sign-off's extraction, the rest are `signoff`'s.
 | equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault |
 | scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r17): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
 | hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast), run r17 |
-| mutants | 26 of 30, 14 of 20 | **25 of 30** (missed), 17 of 20, runs r16 and r17; five survivors over all modules with no bench run that reaches them (runs/r14, r16) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, run r18 (mutants check alone, bench of commit 91ebde1); four survivors over all modules with no bench run that reaches them (runs/r16, r18) |
 
 ## Open items and known weaknesses
 
-- `signoff` mutants check: 25 of 30 caught over all modules against a bar
-  of 26 (17 of 20 in control logic, bar 14 met), runs r16 and r17. Five
-  survivors (runs/r14, r16): four change no output by reading of the RTL
-  or only in cases that the specification excludes (4, chips of unit 5 on
-  negated, which the exact |I| + |Q| does not see; 7, `busy`; 10, a
-  settings transfer started early, which the core still takes at the
-  specified clocks; 12, `threshold_held`'s reset), and one changes only the
-  weights' timing, by 9 cycles within the 160-cycle bound (2). Survivor 31
-  of r14 is caught since the `registers` run puts the preamble on every lag
-  phase (commit 0fd4465). No further test was written for the five; the
-  design and the draw stay as they are.
+- `signoff` mutants check: four survivors over all modules remain, with no
+  bench run that reaches them (runs/r16, r18): 2, the solve's wait moved to
+  an earlier step, which delays the weights by 9 cycles within their
+  160-cycle bound; 4, the chips of units 5 to 23 negated in the later
+  passes, which the exact |I| + |Q| does not see; 7, `busy`, which matters
+  only for a window that arrives while one is correlated, which the window
+  timeline excludes; 12, `threshold_held`'s reset, loaded at every window
+  start. The bars allow for them.
 - Sign-off's bench cannot see inside the design, so the clock gate rules
   and the aligned-word load rule are checked only by the gate monitor in
   the project's builds; the mutants check's survivor 103 (the arithmetic
   clock's activity stuck at 1) changes only power at the ports.
-- The project's mutation script (`make mutants`) still runs in
-  `make signoff` (27 of 30, 17 of 20 in r15 and r17); the sign-off check, which
-  now runs, is the one that counts. Two of its six survivors (lane 2 loading
-  while empty, the arithmetic clock's idle count test inverted) fail the
-  gate monitor of the project's builds (runs/r14, r15); the script builds
-  without the monitors, so it still counts them as survivors.
 - The rtl check is not a full proof: the next states of 1,785 of 11,442
   registers rest on 64 random runs of 20,000 cycles, not on a proof,
   mostly in the null-steering unit's arithmetic, the beamformer's
@@ -202,7 +192,6 @@ check 25 s, its planted fault 83 s). Other targets:
 | `make clock-check`, `make gray-check`, `make clock-groups` | clock trees, Gray pointer buses and the core clock's arrivals by group of sinks, at both corners |
 | `make final-picture` | the picture of the routed design (`build/flow/layout.png`, committed as `doc/images/layout.png`) |
 | `make four-state` | every bench run in the four-state simulator, SRAMs starting unknown |
-| `make mutants` | the project's mutation script, beside sign-off's mutants check |
 | `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL proved equal, register by register, to release 1.0's (commit e949448), and the same proof failing on a planted fault |
 | `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
@@ -226,7 +215,7 @@ when the content of one of their sources changes, not its date.
 | `tests/` | vectors and their generator (`tests/cases/`), the project's own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, macro, pin, power, scan and report scripts |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
