@@ -35,4 +35,6 @@ mutants check's trial runs on the release 1.1 RTL are in r14's record, and
 r16 (r16_mutants_lag_phases.rst) is the mutants check alone with the
 lag-phase windows of the bench, with no layout. r12 is the 300-symbol
 simulation at three seeds (r12_long_sim.rst), with no layout. r17 replaces
-r15 as the release run of 1.1.
+r15 as the release run of 1.1. r18 (r18_mutants_ratios.rst) is the mutants
+check alone with the clock-ratio episodes of ``handshake``: 26 of 30 and 17
+of 20, both bars met, with no layout.
