@@ -7,8 +7,9 @@ the four RF chains and ADCs to its south, the PHY controller to its east and
 the fabric to its west. Port timing and register behaviour are given in
 *Hamburg-ACQ interface*, and the function in *Hamburg-ACQ specification*.
 
-The figures in these notes come from run r17, release 1.1 (commit b93d2a0,
-RTL a326c36) built from a clean clone, the routed design on the frozen
+The figures in these notes come from run r19, release 1.2 (commit fa343e9,
+RTL a326c36) built from a clean clone, whose layout is that of run r17,
+release 1.1, byte for byte; the routed design on the frozen
 outline after its timing ECO, and from its sign-off extraction,
 unless a figure names another source. Timing and power figures rest on the
 SRAMs' Liberty models wherever a path or a current passes through a macro.
@@ -56,7 +57,7 @@ trees. Their setup and hold arcs include the block's 5% on-chip variation,
 but their clock-to-output arcs do not. The chip's derate of 5% on cell and
 net delays must therefore also apply to the block instance, as it does in
 flat timing, and it leaves the setup and hold arcs unchanged. In the
-hand-off check on run r17, with that derate, the models gave the flat slack
+hand-off check on run r19, with that derate, the models gave the flat slack
 of the routed design within 8 ps (7.5 ps) at the slow corner and within 2 ps
 at the fast corner, for setup and hold at ``lane_word1[12]``, ``ahb_hwdata[3]``,
 ``ahb_hrdata[7]``, ``phy_report[5]`` and ``phy_report_valid``. The check
@@ -128,7 +129,7 @@ its input delay at the block pins. The PHY controller must be clocked from
 timed on it.
 
 The insertion delays inside the block at the slow corner, from the
-project's clock check of run r17 on sign-off's extraction, are:
+project's clock check of run r19 on sign-off's extraction, are:
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +231,7 @@ and feeds the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 ``VDDARRAY!`` is joined to ``VDD`` inside the block.
 
 The specification's limit for static IR drop is 2.5% on each rail, which the
-block and the chip share because their drops add. Sign-off of run r17 read
+block and the chip share because their drops add. Sign-off of run r19 read
 0.09% on each rail inside the block (1.12 mV on ``VDD`` and 1.05 mV on
 ``VSS`` at 1.20 V), at the typical corner with the workload's activity
 (158.2 mW) and the supplies ideal at the TopMetal1 pins. The SRAMs' share of
@@ -243,7 +244,7 @@ Keep-out
 A 180 × 180 µm area at the block's south-east corner (x = 2,250.24 µm to
 2,430.24 µm, y = 0 to 180 µm) is kept free for the chip's process and
 temperature monitor. The block places no cell there and draws no shape below
-TopMetal1, which the project's floorplan check confirmed on run r17. Two
+TopMetal1, which the project's floorplan check confirmed on run r19. Two
 ``VDD`` and two ``VSS`` straps pass over the area on TopMetal1 with no via
 down. Because the area touches the block's south and east edges, the monitor
 can be connected from outside the outline.
@@ -304,7 +305,7 @@ no chain has a lockup latch:
 
    * - Chains
      - Clock
-     - Flip-flops in run r17
+     - Flip-flops in run r19
    * - 0 to 10
      - ``core_clk``
      - 853 each, 846 in chain 10

@@ -1334,3 +1334,6 @@ unit, twice each, and ``out_data`` in the beamformer) are written as decoded
 writes, one field per enable. ``make rtl-equivalence`` proves the RTL equal,
 register by register, to the RTL of release 1.0 (commit e949448), and
 ``make rtl-equivalence-fault`` shows that proof failing on a planted fault.
+Release 1.2 changes no RTL: it adds the clock-ratio episodes of the
+``handshake`` run and the clock-ratio statements of *Clock-domain
+crossings*.

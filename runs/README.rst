@@ -28,6 +28,7 @@ r13   e949448  ee0c883 release, clean clone   +0.054   0         +0.058 0       
 r14   182632c  a326c36 sign-off, release 1.1  +0.057   0         +0.059 0        0     1.65   r14_release_1_1_rtl.rst
 r15   0fc1274  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r15_release_1_1.rst
 r17   b93d2a0  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r17_release_1_1.rst
+r19   fa343e9  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r19_release_1_2.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -37,4 +38,6 @@ lag-phase windows of the bench, with no layout. r12 is the 300-symbol
 simulation at three seeds (r12_long_sim.rst), with no layout. r17 replaces
 r15 as the release run of 1.1. r18 (r18_mutants_ratios.rst) is the mutants
 check alone with the clock-ratio episodes of ``handshake``: 26 of 30 and 17
-of 20, both bars met, with no layout.
+of 20, both bars met, with no layout. r19 is the release run of 1.2:
+SIGNOFF PASS from ``make signoff`` and from ``--release``, the layout of
+r17 byte for byte.

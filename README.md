@@ -13,28 +13,29 @@ SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed design of run r17 (release 1.1, commit b93d2a0,
-RTL a326c36, the same layout as r14), written by `make final-picture`:
-accumulator macros in two columns of four on the west, the null-steering unit's 64x64 and the correlator's 256x64
+The picture is the routed design of run r19 (release 1.2, commit fa343e9,
+RTL a326c36; its final DEF is byte for byte that of r17, release 1.1),
+written by `make final-picture` (the same pixels as r17's picture): accumulator macros in two columns of four
+on the west, the null-steering unit's 64x64 and the correlator's 256x64
 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
-**Status:** the mutants check now meets both bars: 26 of 30 caught over
-all modules (bar 26) and 17 of 20 in control logic (bar 14), run r18 on
-RTL a326c36 with the bench of commit 91ebde1, whose `handshake` run applies
-other ratios of `hclk` to `core_clk` (the survivor of the early settings
-transfer is caught there). `signoff/pending` is gone, with no row left in
-it. Release 1.1 (commit b93d2a0, run r17) is not signed off: it gave SIGNOFF
-OPEN from `make signoff` and SIGNOFF FAIL from `signoff run --release`, on
-the mutants check alone. Release 1.2 is this revision; its release run from
-a clean clone is recorded in runs/ and in the section below once made.
+**Status: signed off.** Release 1.2 (commit fa343e9, run r19, from a clean
+clone into an empty build folder) gives **SIGNOFF PASS** from `make signoff`
+(29 passed) and **SIGNOFF PASS** from `signoff run --release` (30 passed,
+the record check included), and every one of the project's own checks
+passes, planted faults included. The mutants check meets both bars: 26 of
+30 caught over all modules (bar 26) and 17 of 20 in control logic (bar 14),
+since the `handshake` run applies other ratios of `hclk` to `core_clk` (run
+r18). No pending row is left. Releases 1.0 and 1.1 are not signed off (see
+their sections).
 
 ## Targets and results
 
-Figures are from run r14 (commit 182632c, RTL a326c36), the whole sign-off
-of release 1.1 on the frozen outline, unless a row says otherwise; the
-release run r17 from a clean clone of release 1.1 gave the same layout
-figures. "own" marks the project's own scripts, run by `make signoff` on
+Figures are from run r19 (commit fa343e9, RTL a326c36), the release run of
+1.2 from a clean clone on the frozen outline, unless a row says otherwise.
+Its layout is that of r14 and r17 (release 1.1): the same final DEF, byte
+for byte, and the same 16 recorded figures. "own" marks the project's own scripts, run by `make signoff` on
 sign-off's extraction, the rest are `signoff`'s.
 
 | Target | Specification | Measured |
@@ -47,21 +48,22 @@ sign-off's extraction, the rest are `signoff`'s.
 | Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) |
 | crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) |
 | utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm |
-| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r17) |
+| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r19) |
 | static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) |
 | DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) |
 | window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles |
 | lost samples, bench workload | 0 | 0 |
-| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r17); seeds 11 and 23 in runs/r12 on release 1.0 |
+| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r19); seeds 11 and 23 in runs/r12 on release 1.0 |
 | size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells |
 | correlator lag units | 24 | 24 |
 | power, workload at the typical corner | no limit | 158.2 mW |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches |
 | equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
 | equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault |
-| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r17): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
-| hand-off models, own | within 20 ps of flat timing | within 8 ps (slow) and 2 ps (fast), run r17 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, run r18 (mutants check alone, bench of commit 91ebde1); four survivors over all modules with no bench run that reaches them (runs/r16, r18) |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r19): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
+| hand-off models, own | within 20 ps of flat timing | within 7.5 ps (slow) and 2 ps (fast), run r19 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, runs r18 and r19; four survivors over all modules with no bench run that reaches them (runs/r16, r18) |
+| settings and status transfers at other clock ratios | any ratio, `hclk` up to 70 MHz, `core_clk` up to 140 MHz and slower only with acquisition off | `handshake`: `hclk`:`core_clk` at 70:26, 70:10 and 17.5:140 MHz, nine episodes against the model (runs r18, r19); other ratios rest on the handshake's design, not on a run |
 
 ## Open items and known weaknesses
 
@@ -93,10 +95,64 @@ sign-off's extraction, the rest are `signoff`'s.
 - The kit's extra DRC rules and the density rules were not run.
 - The TopMetal1 straps cross the keep-out, with no via down (*Hamburg-ACQ
   integration notes*, section *Keep-out*).
+- The settings and status transfers are run at three ratios besides the
+  clocks' own (`hclk`:`core_clk` at 70:26, 70:10 and 17.5:140 MHz); the
+  specification's statement for any ratio rests on the handshake's design,
+  and no run changes a clock's frequency while acquisition is on, which the
+  specification does not allow. The bench changes a clock's period at an
+  edge; the chip's clock switch is not modelled.
 - The flow's final report reads the typical extraction at both corners, so
   its setup slack reads better than sign-off's (r14: +0.13 ns in the flow,
   +0.057 ns at sign-off); the ECO stage repairs on sign-off's own
   extraction instead.
+
+## Release 1.2
+
+Release 1.2 is commit fa343e9 (RTL a326c36, the RTL of 1.1); later commits
+change documents, run records and the layout picture only. From a clean
+clone of it into an empty folder with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt synthesis to GDS with the ECO on the frozen
+outline in 1 h 25 min 36 s, gave **SIGNOFF PASS (29 passed)** and passed
+every one of the project's own checks; `signoff run
+signoff/hamburg_acq.toml --release` on that build gave **SIGNOFF PASS**
+(runs/r19). What is signed off: the RTL, the layout and its hand-off views
+as that build makes them, against every check of the sign-off command with
+the release bars. The worst paths: setup +0.057 ns (`func`, slow corner,
+`u_nsu.high_shift[0]` to `u_nsu.u_boundary.product_high[0][25]`), hold
++0.059 ns (`shift`, fast corner, `lane_word0[21]` to the lane 0 capture
+register), +0.103 ns in `func`.
+
+What changed from 1.1, and why:
+
+- Bench (commit 91ebde1): the settings and status transfers had run only
+  at the clocks' own periods (`hclk` at half `core_clk`'s rate), where a
+  settings transfer started before the synchronized acknowledge falls
+  (survivor 10 of the mutants check) still reaches the core. `handshake`
+  adds nine ratio episodes: `core_clk` at 26 MHz (six) and at 10 MHz (one)
+  against `hclk` at 70 MHz, as at bring-up before the synthesizer locks, and
+  `hclk` at 17.5 MHz against `core_clk` at 140 MHz (two), with every setting
+  written back to back and a last `SHIFT` landing in a transfer in flight;
+  the first window after each must match the model with the last `SHIFT`.
+  Survivor 10 applied by hand fails five of the seven slow-core episodes at
+  seed 1 (runs/r18); the mutants check catches 26 of 30 and 17 of 20.
+- Specification and integration notes: the clock ratios for which the
+  transfers hold, `core_clk` slower or changing only while acquisition is
+  off, a glitch-free clock switch, and a core reset of at least four
+  periods of the slowest clock at a slower `core_clk` (*Hamburg-ACQ
+  specification*, sections *Clock-domain crossings* and *Minimum lengths*;
+  *Hamburg-ACQ integration notes*, section *Clocks*).
+- `signoff/pending` removed (no row left), and with it the project's own
+  mutation script and its make target, since the sign-off check stands.
+- RTL, constraints and flow: unchanged. The layout is that of 1.1 (the same
+  final DEF, byte for byte, and the same synthesized netlist), and the 16
+  recorded figures equal r17's digit for digit.
+
+Still open, as weaknesses that no check of the sign-off fails on (see *Open
+items and known weaknesses*): the rtl check's 1,785 registers on random
+cycles (not a full proof), the uncounted overwrite within 3.5 ns of a pop,
+the weights' latency of 143 to 150 cycles against 160 in the unit bench,
+the kit's extra DRC rules and density rules not run, and the TopMetal1
+straps over the keep-out with no via down.
 
 ## Release 1.1
 
@@ -174,10 +230,11 @@ the equivalence check of that netlist against the RTL, the early sign-off of
 the placed design, and the project's floorplan and scan check with its
 planted fault. `.ci/run` took 4 minutes from a clean clone of commit
 f1ee24e with an empty HOME (8 threads), alone on the machine. From a clean
-clone of release 1.1 (commit b93d2a0) with an empty HOME it passed in
-11 min 37 s, run beside the project's own checks of `make signoff` in r17
-(function 351 s, place 95 s, equivalence 32 s, early 110 s, floorplan
-check 25 s, its planted fault 83 s). Other targets:
+clone of release 1.2 (commit fa343e9) with an empty HOME it passed in
+12 min 45 s, run beside the flow and sign-off of `make signoff` in r19
+(function 430 s, place 110 s, equivalence 35 s, early 106 s, floorplan
+check 15 s, its planted fault 68 s); release 1.1's took 11 min 37 s in
+r17. Other targets:
 
 | target | what it does |
 |---|---|
