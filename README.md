@@ -15,9 +15,9 @@ SRAM macros.
 
 The picture is the routed design of run r19 (release 1.2, commit fa343e9,
 RTL a326c36; its final DEF is byte for byte that of r17, release 1.1),
-written by `make final-picture` (the same pixels as r17's picture): accumulator macros in two columns of four
-on the west, the null-steering unit's 64x64 and the correlator's 256x64
-along the north edge with their pins down, lanes on the south edge west of
+written by `make final-picture` (the same pixels as r17's picture):
+accumulator macros in two columns of four on the west, the null-steering
+unit's 64x64 and the correlator's 256x64 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
 **Status: signed off.** Release 1.2 (commit fa343e9, run r19, from a clean
@@ -35,8 +35,9 @@ their sections).
 Figures are from run r19 (commit fa343e9, RTL a326c36), the release run of
 1.2 from a clean clone on the frozen outline, unless a row says otherwise.
 Its layout is that of r14 and r17 (release 1.1): the same final DEF, byte
-for byte, and the same 16 recorded figures. "own" marks the project's own scripts, run by `make signoff` on
-sign-off's extraction, the rest are `signoff`'s.
+for byte, and the same 16 recorded figures. "own" marks the project's own
+scripts, run by `make signoff` on sign-off's extraction, the rest are
+`signoff`'s.
 
 | Target | Specification | Measured |
 |---|---|---|
