@@ -6,6 +6,7 @@ PYTHON ?= python3
 all: place
 
 include flow.mk
+include eco.mk
 
 # sign-off's function checks on the RTL and the bench
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

@@ -1,0 +1,101 @@
+# Release 1.3 is ECO 1 on the routed database of release 1.2. The RTL, bench, model and test data of
+# revision 2 are the patches in eco/, applied to a copy under build/eco1/src; the files of 1.2 stay as
+# they are, so that the rest of this Makefile still builds 1.2.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_DESIGN := $(ECO1_SRC)/design.json
+ECO1_COPIED := $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' | sort)
+
+.PHONY: eco1-sources eco1-bench
+
+eco1-sources: $(ECO1_DESIGN)
+$(ECO1_DESIGN): $(call content,design.json $(ECO1_PATCHES) $(ECO1_COPIED))
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/cases $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  d = json.load(open("design.json")); src = sys.argv[1] + "/"; \
+	  d["files"] = [src + f for f in d["files"]]; \
+	  d["bench"]["files"] = [src + f for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = [src + f for f in d["bench"]["data"]]; \
+	  d["model"] = src + d["model"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@.new
+	mv $@.new $@
+
+# every bench run of revision 2 in the open simulator, outside sign-off
+ECO1_BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(ECO1_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+$(ECO1)/bench/Vhamburg_acq_tb: $(ECO1_DESIGN)
+	mkdir -p $(ECO1)/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
+	  --top-module hamburg_acq_tb -Mdir $(ECO1)/bench/obj -o ../Vhamburg_acq_tb \
+	  $(ECO1_BENCH_SOURCES) $(addprefix $(ECO1_SRC)/,$(BENCH_MONITOR)) $(ECO1_SRC)/tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  > $(ECO1)/bench/build.log 2>&1 || (tail -30 $(ECO1)/bench/build.log; exit 1)
+
+eco1-bench: $(ECO1)/bench/Vhamburg_acq_tb
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; \
+	  if timeout 120 $(ECO1)/bench/Vhamburg_acq_tb $$args +period_ns=7.142 > $(ECO1)/bench/$$run.log 2>&1 \
+	     && [ "$$(grep -v "^- " $(ECO1)/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    pass=$$((pass+1)); echo "pass $$run"; \
+	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $(ECO1)/bench/$$run.log; fi; \
+	done; \
+	echo "eco1-bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+# synthesis of the revision 2 RTL, the reference for the patch and for sign-off's equivalence
+ECO1_SYNTH := $(ECO1)/synth/hamburg_acq.v
+ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))' 2>/dev/null)
+eco1-synth: $(ECO1_SYNTH)
+$(ECO1_SYNTH): $(ECO1_DESIGN) $(call content,$(FLOW_SDC) tools/synth.tcl)
+	mkdir -p $(ECO1)/synth
+	$(call SYNTHESIZE,hamburg_acq,$(ECO1_RTL),$(FLOW_SDC),$(ECO1)/synth) > $(ECO1)/synth/synth.log 2>&1 \
+	  || (tail -20 $(ECO1)/synth/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(ECO1)/synth/synth.log
+
+# the functional patch of release 1.2's final netlist
+ECO1_PATCH := $(ECO1)/patch.txt
+ECO1_LIBS := $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
+eco1-patch: $(ECO1_PATCH)
+$(ECO1_PATCH): $(ECO1_SYNTH) $(FINAL_DB) $(call content,flow/eco_netlist.py eco/eco1_outputs.txt)
+	$(PYTHON) flow/eco_netlist.py --liberty $(ECO1_LIBS) --base $(ECO_RESULTS)/6_final.v --target $(ECO1_SYNTH) \
+	  --outputs eco/eco1_outputs.txt --out $@.new > $(ECO1)/patch.log 2>&1 || (tail -20 $(ECO1)/patch.log; exit 1)
+	cat $(ECO1)/patch.log
+	mv $@.new $@
+
+# the ECO stage on release 1.2's final database, then the flow's final report of the changed design
+ECO1_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/hamburg_acq/eco1
+ECO1_DB := $(ECO1_RESULTS)/6_final.odb
+ECO1_REPORT := $(ECO1)/eco1_report.txt
+ECO1_CHAINS := $(ECO1)/chains.txt
+eco1: $(ECO1_DB)
+$(ECO1_DB): $(ECO1_PATCH) $(SCAN_CHAINS) $(call content,flow/eco1.tcl)
+	rm -rf $(ECO1_RESULTS); mkdir -p $(ECO1_RESULTS)
+	cp $(FINAL_DB) $(ECO1_RESULTS)/6_0_base.odb
+	for sdc in 6_0_base 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/$$sdc.sdc; done
+	ECO_PATCH=$(abspath $(ECO1_PATCH)) ECO_REPORT=$(abspath $(ECO1_REPORT)) BASE_CHAINS=$(abspath $(SCAN_CHAINS)) \
+	  $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1 > $(ECO1)/eco1.log 2>&1
+	test -s $(ECO1_RESULTS)/6_1_fill.odb || (tail -20 $(ECO1)/eco1.log; exit 1)
+	grep -E 'FLW-050[0-9]|Number of violations' $(ECO1)/eco1.log
+	grep -h 'scan chain [0-9]*:' $(ECO1)/eco1.log > $(ECO1_CHAINS)
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report >> $(ECO1)/eco1.log 2>&1 || (tail -20 $(ECO1)/eco1.log; exit 1)
+
+# the changed design as DEF and netlist, with its timing on the flow's own extraction
+ECO1_DEF := $(ECO1)/final.def
+ECO1_GDS := $(ECO1)/final.gds
+eco1-final: $(ECO1_DEF)
+$(ECO1_DEF): $(ECO1_DB) $(call content,flow/final_views.tcl)
+	mkdir -p $(ECO1)/reports
+	FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) FINAL_SDC=$(ECO1_RESULTS)/6_final.sdc FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
+	  STAGE_NAME=eco1 FLOW_BUILD=$(ECO1) $(ROUTER_SCRIPT) flow/final_views.tcl > $(ECO1)/final_views.log 2>&1 \
+	  || (tail -20 $(ECO1)/final_views.log; exit 1)
+	sed -n '3,/^$$/p' $(ECO1)/reports/eco1.txt; grep '^report_' $(ECO1)/reports/eco1.txt
+
+# layout stream with the macros' layouts merged
+eco1-gds: $(ECO1_GDS)
+$(ECO1_GDS): $(ECO1_DEF)
+	$(ORFS) FLOW_VARIANT=eco1 do-gds > $(ECO1)/gds.log 2>&1 || (tail -20 $(ECO1)/gds.log; exit 1)
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_GDS)
