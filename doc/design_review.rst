@@ -212,3 +212,117 @@ name.
        the seven slow-core episodes at seed 1; the mutants check catches 26
        of 30 and 17 of 20 (run r18).
      - ``handshake``; the mutants check
+
+ECO 1
+-----
+
+The plan of ECO 1 (*Hamburg-ACQ specification*, section *Revision 2 and ECO
+1*) was reviewed by a reviewer who had no part in it and got only the plan,
+whose section *Function* restates the change. The text of the change itself
+was missing from the brief. The plan above is the fixed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A lane writes its head entry 3 ns before the core edge that checks
+       it. The lap bit reaches ``u_align.overrun`` and ``overrun_lanes`` by
+       different gates, so the count can go up with ``lost_lanes`` at 0.
+       If ``lost_lanes`` took ``overrun_lanes`` alone, a bit could also be
+       set with no count.
+     - serious
+     - ``lost_lanes`` takes ``overrun_lanes`` only in a cycle in which
+       ``u_align.overrun`` is set and the count is below 0xFFFF, so no bit
+       is set without a count. The count without a bit lies in the window
+       that *Overrun* already leaves uncounted, and the specification now
+       states it. No test can aim at the window.
+     - sign-off ``equiv`` and ``rtl``; listed as open
+   * - E2
+     - A new cell legalized into fill sites under the Metal2 wires of an
+       untouched net has pins that the router can reach only by moving
+       that net.
+     - serious
+     - The router repairs such places by moving the neighbours' wires,
+       which sign-off counts in ``nets_rerouted``. The detailed route ends
+       with no violation and no antenna violation.
+     - sign-off ``drc``, ``lvs``, ``antenna``, ``routing``
+   * - E3
+     - The plan did not connect the new flip-flops' scan enable, did not
+       time the new scan path into the existing register, could load a
+       synchronizer's first stage and left the order of several insertions
+       ahead of one register open.
+     - serious
+     - The scan enable joins the nearest enable net below the fanout of 8.
+       Insertions are made one after the other on the chain as it stands.
+       First stages and registers fed by them are not used. A new scan path
+       between two clock leaves gets a delay cell where its hold slack is
+       below 0.15 ns.
+     - ``make eco1-scan-flush``; sign-off ``slack`` in ``shift``
+   * - E4
+     - Clock and reset nets chosen by distance alone could be a gated
+       branch or a lane reset.
+     - medium
+     - The nets are found by function with the same proof as the taps, so
+       only the domain's ungated tree and its own reset qualify.
+     - sign-off ``equiv`` and ``rtl`` (clocks and resets), ``gatesim``
+   * - E5
+     - A tapped net or a tie cell at 8 loads would reach 9.
+     - medium
+     - The ECO stage stops on any touched net above 8 sinks. The tie nets
+       and the enable, reset and clock nets are chosen below the limit.
+     - sign-off ``electrical``
+   * - E6
+     - A tapped net with a long new wire slows the paths of release 1.2,
+       whose cells cannot be repaired. The first pass of the ECO stage
+       showed it: lane 3's lap bit path to ``u_align.g_pointer[3]`` fell
+       from +0.24 to -0.25 ns against the 3.5 ns bound.
+     - serious
+     - A tapped net whose new load stands more than 30 µm from its driver
+       feeds that load through a buffer beside the driver. The same path
+       then read +0.20 ns.
+     - sign-off ``slack``; the goal of 20 ps against release 1.2
+   * - E7
+     - The plan timed the lap bits into ``overrun_lanes`` as ``core_clk``
+       paths, and named the crossing entries by register where the
+       constraints go by clock pair.
+     - medium
+     - The table now gives the lane crossing's 3.5 ns bound, and the text
+       says that the constraints go by clock pair and the crossing entry by
+       the holding register's bus.
+     - sign-off ``crossings``, ``exceptions``, ``slack``
+   * - E8
+     - Random simulation of the patch hits ``lost`` = 0xFFFF in about 6% of
+       runs of 4,096 values, so a wrong saturation term could pass it.
+     - medium
+     - The simulation is a first check only. Every tapped net is proved
+       over all values of its inputs, the copied cells are the
+       resynthesized netlist's own, and sign-off proves the final netlist
+       against the resynthesized netlist and the patched RTL. No bench run
+       reaches the saturated count.
+     - sign-off ``equiv`` and ``rtl``; listed as open
+   * - E9
+     - A core reset in the cycles after a status request rose clears the
+       request while the hclk side still copies it, and the core may load
+       the next transfer during that copy.
+     - medium
+     - Not a fault of revision 2, which adds four bits to the same
+       transfer. With ``hclk`` at its own period the last copy comes at
+       most 43 ns after the request, and the core's first load after a
+       minimum reset and its two-flop reset synchronizer comes at least
+       53 ns after it. With ``hclk`` below about 23 MHz, which the
+       clock-ratio statement allows while ``acquire`` is low, a copy can
+       meet that load. The handshake is frozen, so this stays open.
+     - listed as open
+   * - E10
+     - The tap table gave no net names and the order in which new cells
+       are placed was not defined.
+     - minor
+     - The run record names every tapped net, and the section *Layout*
+       gives the order: flip-flops, their clock leaves, gates, buffers.
+     - run record r20

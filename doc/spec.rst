@@ -1337,3 +1337,227 @@ register by register, to the RTL of release 1.0 (commit e949448), and
 Release 1.2 changes no RTL: it adds the clock-ratio episodes of the
 ``handshake`` run and the clock-ratio statements of *Clock-domain
 crossings*.
+
+Revision 2 and ECO 1
+--------------------
+
+Revision 2 tells which lanes the overrun events in ``LOST`` came from, so
+that a misbehaving lane clock or converter can be found on a board. It is
+built as ECO 1 on the routed database of release 1.2, whose RTL, testbench,
+model, constraints and flow stay as they are. The RTL and test changes are
+the patches in ``eco/``, which ``make`` applies to a copy under
+``build/eco1/src``.
+
+Function
+~~~~~~~~
+
+``LOST[19:16]`` holds one bit for each lane. Bit k is set when an overrun
+event that ``LOST[15:0]`` counts involves lane k, that is when in the core
+cycle of the event lane k meets either condition of the table in
+*Overrun*: its head holds a lap bit different from bit 3 of its read
+pointer (checked only while all four lanes are non-empty), or its
+synchronized occupancy is 9 or more. One event can set several bits, and
+an event that ``LOST[15:0]`` does not count, because the count stands at
+0xFFFF, sets none. The bits hold until a core reset. They reach the hclk
+side in the status transfer beside the count, and like every hclk copy
+they read 0 after ``hresetn`` until the first status transfer. ``ID`` reads
+0x48410002 in revision 2 and 0x48410001 in revision 1. Nothing else
+changes.
+
+Registers added
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 42
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+   * - ``u_align.overrun_lanes[3:0]``
+     - ``core_clk``
+     - core
+     - lanes of the condition, registered in the same cycle as
+       ``u_align.overrun``
+   * - ``u_core_regs.lost_lanes[3:0]``
+     - ``core_clk``
+     - core
+     - OR of ``overrun_lanes`` in each cycle in which ``lost`` counts
+   * - ``u_core_regs.sts_hold[205:202]``
+     - ``core_clk``
+     - none
+     - holding register of the status transfer, loaded with
+       ``lost_lanes`` at its start like bits 0 to 201
+   * - ``u_ahb_regs.lost_lanes[3:0]``
+     - ``hclk``
+     - hclk
+     - copy of ``sts_data[205:202]``, taken with the other status copies
+
+Patch
+~~~~~
+
+Release 1.2 has no spare cells, so ECO 1 adds cells to the base layers. The
+patch is computed by ``flow/eco_netlist.py`` from the netlist of the frozen
+layout and the resynthesized netlist of the patched RTL. Each new
+register's input is taken from the resynthesized netlist. A net of that
+cone whose function the frozen netlist already computes is tapped there,
+provided the two functions are proved equal over every value of their
+register and port inputs (16 inputs at most). Otherwise its cell is copied
+and its inputs are looked for in turn. The patch is simulated against the
+resynthesized netlist at every register input and output, on 4,096 random
+values and with the word address run through all 1,024 values during a
+read.
+
+The 43 gates and the 16 flip-flops tap these nets of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Function
+     - Nets
+     - Used by
+   * - each lane non-empty as the core sees it
+     - 5
+     - ``overrun_lanes``, through the AND of all four
+   * - each lane's head lap bit against its read pointer
+     - 4
+     - ``overrun_lanes``
+   * - each lane's synchronized occupancy of 9 or more
+     - 4
+     - ``overrun_lanes``
+   * - ``u_align.locked`` inverted
+     - 1
+     - ``overrun_lanes``
+   * - ``u_core_regs.lost`` not 0xFFFF, by groups of four bits
+     - 4
+     - ``u_core_regs.lost_lanes``
+   * - start of a status transfer (inverted)
+     - 2
+     - ``sts_hold[205:202]``
+   * - status copy in hclk (both polarities)
+     - 2
+     - ``u_ahb_regs.lost_lanes``
+   * - read data phase, word address 0, word address 7
+     - 3
+     - read data
+
+The read data of revision 1 is mended at its own nets, ahead of the output
+buffers of ``ahb_hrdata``, so that no frozen gate is left without a load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Output
+     - Cell
+     - Function
+   * - ``ahb_hrdata[0]``
+     - ``sg13g2_nor2b_1``
+     - revision 1 bit, cleared in a read of ``ID``
+   * - ``ahb_hrdata[1]``
+     - ``sg13g2_or2_1``
+     - revision 1 bit, set in a read of ``ID``
+   * - ``ahb_hrdata[19:16]``
+     - ``sg13g2_a21o_1``
+     - revision 1 bit (0 at ``LOST``), or ``lost_lanes`` in a read of
+       ``LOST``
+
+Two ``sg13g2_and2_1`` cells form the read of ``ID`` and of ``LOST`` from the
+tapped decodes. The planned count is 59 cells (16 flip-flops, 43 gates),
+with at most 59 more for the buffers and delay cells of the new paths. The
+patch needs no constant, and every tapped net stays within the fanout of 8,
+which the ECO stage checks on every net that it touches.
+
+Layout
+~~~~~~
+
+The ECO stage starts from the final routed and filled database of release
+1.2. Every cell of that database stays locked in place. The new
+flip-flops are ``sg13g2_sdfrbpq_1``, like every other register, and
+``sts_hold[205:202]`` take their reset pin from a tie cell of the other
+holding registers.
+
+Each flip-flop starts beside the register of release 1.2 whose name shares
+the longest start with its own (``u_core_regs.lost`` for
+``u_core_regs.lost_lanes``). Its clock pin then joins the leaf net of its
+own domain's tree that has fewer than eight sinks and a sink nearest to that
+register, and the flip-flop moves among that leaf's sinks. The leaves beside
+the register file and the status registers are full, so some of the new
+flip-flops stand up to 0.5 mm from the registers they join, and their data
+wires are longer instead of their clock wires. The trees keep their buffers.
+The reset and scan enable pins join the nearest net of the same function
+below the same fanout. The clock, reset and enable nets are found by
+function like the taps, so a flip-flop can only join its own domain's
+ungated tree and its own reset.
+
+Each gate starts at the mean position of the cells it connects to. After
+legalization, a tapped net whose new load stands more than 30 µm from the
+net's driver gives that load a ``sg13g2_buf_1`` beside the driver, so the
+paths of release 1.2 see one small input more and no long wire. All new
+cells are legalized into free sites with the base locked. The fill cells of
+release 1.2 return where no new cell stands, and new fill closes the holes
+beside the new cells.
+
+Each flip-flop enters the scan chain of its nearest register of the same
+clock domain, on its own clock leaf where there is one, just ahead of that
+register. Synchronizer first stages and the registers that they feed are
+not used. Where the new scan path between two leaves has less hold slack
+than the flow's margin of 0.15 ns at the fast corner on placement
+estimates, a ``sg13g2_dlygate4sd3_1`` goes ahead of the scan input. The
+chains keep their number and their single clock.
+
+Only the nets whose pins changed lose their wires. Incremental global
+routing and detailed routing then route them, and the router may also move
+the wires of neighbouring nets that the new cells crowd (sign-off counts
+them in ``nets_rerouted``). No start cell is moved, resized or removed.
+
+Timing
+~~~~~~
+
+The new paths and their budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Constraint
+   * - lane entries (lap bits) to ``overrun_lanes``
+     - lane crossing, 3.5 ns maximum delay from each lane clock to
+       ``core_clk``, as the existing path into ``u_align.overrun``
+   * - synchronized write pointers and read pointers to
+       ``overrun_lanes``
+     - ``core_clk``
+   * - ``overrun_lanes`` and ``lost`` to ``lost_lanes``, ``lost_lanes`` to
+       ``sts_hold``
+     - ``core_clk``
+   * - ``sts_hold[205:202]`` to ``u_ahb_regs.lost_lanes``
+     - status crossing, 3.5 ns maximum delay from ``core_clk`` to ``hclk``
+       with no hold check, as the constraints give for the clock pair
+   * - ``u_ahb_regs.lost_lanes`` and the decodes to ``ahb_hrdata``
+     - ``hclk``, the output budget of 6.4 ns
+   * - scan input of each new flip-flop
+     - ``shift``, 40 ns and 50 ps of hold uncertainty
+
+Widening the transfer adds four bits to the held word, which the hclk side
+takes under the same synchronized request as the other 202 bits. The
+constraints bound every path between the clocks by clock pair, so they
+need no change. The sign-off configuration's crossing entry names the
+holding register ``u_core_regs.sts_hold`` by bus, which takes in the new
+bits.
+
+The paths of release 1.2 keep their logic, but a tapped net gets one more
+load and a clock leaf one more sink, whose wire is routed with the leaf's
+others. Sign-off times every path of both modes at both corners, and the
+ECO's goal is each group's worst setup and hold slack within 20 ps of
+release 1.2.
+
+The lap bit reaches ``u_align.overrun`` and ``overrun_lanes`` by different
+gates. When a lane writes the head entry within about 3.5 ns of the core
+edge that checks it, the case that *Overrun* already leaves uncounted, the
+two registers can take different values. The count can then go up with no
+lane bit set. A lane bit never goes up without a count, because
+``lost_lanes`` takes ``overrun_lanes`` only in a cycle in which
+``u_align.overrun`` is set and the count is below 0xFFFF.
