@@ -83,7 +83,7 @@ rtl-equivalence-fault:
 	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_0),$(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data)
 
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function place equivalence early fpcheck fpcheck-fault
+CI_STEPS ?= function eco1-ci place equivalence early fpcheck fpcheck-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -134,7 +134,12 @@ SIGNOFF_OUT = build/signoff_full
 OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
-signoff: layout
+# release 1.2's layout and ECO 1 on it, each with its sign-off and the project's own checks; with -j2 the
+# sign-off of release 1.2 runs beside the ECO
+.PHONY: signoff-base
+signoff: signoff-base eco1-signoff
+
+signoff-base: layout
 	signoff run signoff/hamburg_acq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_OUT).log; \
 	  $(MAKE) --no-print-directory clock-check gray-check clock-groups \

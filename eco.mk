@@ -9,21 +9,32 @@ ECO1_COPIED := $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' 
 
 .PHONY: eco1-sources eco1-bench
 
+# The copy is made aside and only files whose content changed are replaced, so that a change of the
+# bench leaves the RTL's dates, and with them synthesis and the layout, as they were.
+ECO1_SRC_RTL := $(addprefix $(ECO1_SRC)/,$(FLOW_RTL))
 eco1-sources: $(ECO1_DESIGN)
 $(ECO1_DESIGN): $(call content,design.json $(ECO1_PATCHES) $(ECO1_COPIED))
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb model $(ECO1_SRC)/
-	cp -r tests/cases $(ECO1_SRC)/tests/
-	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	rm -rf $(ECO1)/src.new
+	mkdir -p $(ECO1)/src.new/tests $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1)/src.new/
+	cp -r tests/cases $(ECO1)/src.new/tests/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1)/src.new -p1 < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
 	  d = json.load(open("design.json")); src = sys.argv[1] + "/"; \
 	  d["files"] = [src + f for f in d["files"]]; \
 	  d["bench"]["files"] = [src + f for f in d["bench"]["files"]]; \
 	  d["bench"]["data"] = [src + f for f in d["bench"]["data"]]; \
 	  d["model"] = src + d["model"]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@.new
-	mv $@.new $@
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $(ECO1)/src.new/design.json
+	cd $(ECO1)/src.new && find . -type f | while read file; do \
+	  if ! cmp -s "$$file" "../src/$$file"; then mkdir -p "$$(dirname "../src/$$file")"; cp "$$file" "../src/$$file"; fi; \
+	done
+	cd $(ECO1)/src && find . -type f | while read file; do [ -e "../src.new/$$file" ] || rm "$$file"; done
+	rm -rf $(ECO1)/src.new
+	touch $@
+
+$(ECO1_SRC_RTL): $(ECO1_DESIGN)
+	@test -f $@
 
 # every bench run of revision 2 in the open simulator, outside sign-off
 ECO1_BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(ECO1_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
@@ -47,11 +58,10 @@ eco1-bench: $(ECO1)/bench/Vhamburg_acq_tb
 
 # synthesis of the revision 2 RTL, the reference for the patch and for sign-off's equivalence
 ECO1_SYNTH := $(ECO1)/synth/hamburg_acq.v
-ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))' 2>/dev/null)
 eco1-synth: $(ECO1_SYNTH)
-$(ECO1_SYNTH): $(ECO1_DESIGN) $(call content,$(FLOW_SDC) tools/synth.tcl)
+$(ECO1_SYNTH): $(ECO1_SRC_RTL) $(call content,$(FLOW_SDC) tools/synth.tcl)
 	mkdir -p $(ECO1)/synth
-	$(call SYNTHESIZE,hamburg_acq,$(ECO1_RTL),$(FLOW_SDC),$(ECO1)/synth) > $(ECO1)/synth/synth.log 2>&1 \
+	$(call SYNTHESIZE,hamburg_acq,$(ECO1_SRC_RTL),$(FLOW_SDC),$(ECO1)/synth) > $(ECO1)/synth/synth.log 2>&1 \
 	  || (tail -20 $(ECO1)/synth/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(ECO1)/synth/synth.log
 
@@ -99,3 +109,68 @@ eco1-gds: $(ECO1_GDS)
 $(ECO1_GDS): $(ECO1_DEF)
 	$(ORFS) FLOW_VARIANT=eco1 do-gds > $(ECO1)/gds.log 2>&1 || (tail -20 $(ECO1)/gds.log; exit 1)
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_GDS)
+
+# the checks of release 1.2's Makefile on the changed layout, its views in a folder of their own
+# The sub-makes get -o for the layout, which is settled here, because its names stand in for release 1.2's.
+ECO1_SIGNOFF_OUT = build/signoff_eco1
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_DB) -o $(ECO1_DEF) -o $(ECO1_GDS) -o $(ECO1_CHAINS) \
+  FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) FINAL_GDS=$(ECO1_GDS) HANDOFF=$(ECO1_HANDOFF) SIGNOFF=$(ECO1_SIGNOFF_OUT) \
+  SCAN_CHAINS=$(ECO1_CHAINS) SCAN_DIR=$(ECO1)/scan CHECK_DIR=$(ECO1)/checks CHECK_DEF=$(ECO1_DEF)
+.PHONY: eco1-synth eco1-patch eco1 eco1-final eco1-gds eco1-layout eco1-handoff eco1-equivalence-final eco1-scan-flush \
+  eco1-fpcheck-final eco1-timing-checks eco1-four-state eco1-signoff eco1-function eco1-picture
+
+eco1-layout: $(ECO1_GDS) $(ECO1_CHAINS)
+
+eco1-handoff: eco1-layout
+	$(ECO1_MAKE) handoff
+
+eco1-scan-flush: eco1-handoff
+	$(ECO1_MAKE) -o $(ECO1_HANDOFF)/hamburg_acq.v scan-flush
+
+eco1-fpcheck-final: eco1-layout
+	$(ECO1_MAKE) fpcheck-final
+
+# clock trees, their skew and insertion, and the Gray pointers on sign-off's extraction of the changed layout
+eco1-timing-checks: eco1-layout
+	$(ECO1_MAKE) clock-check gray-check clock-groups CHECK_SPEF_slow=$(ECO1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CHECK_SPEF_fast=$(ECO1_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# the hand-off netlist against the patched RTL, by way of its synthesized netlist
+eco1-equivalence-final: eco1-handoff
+	$(call EQUIVALENCE,$(ECO1_HANDOFF)/hamburg_acq.v,$(ECO1_SYNTH),$(ECO1)/equivalence_final,$(ECO1_SRC_RTL))
+
+# four-state runs of revision 2's bench
+eco1-four-state: $(ECO1_DESIGN)
+	mkdir -p $(ECO1)/four_state
+	$(PYTHON) -c 'import json; d=json.load(open("$(ECO1_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(ECO1)/four_state/files.f
+	printf '%s\n' $(addprefix $(ECO1_SRC)/,$(BENCH_MONITOR)) -DFUNCTIONAL $(SRAM_MODELS) $(ECO1_SRC)/tb/cells/sg13g2_slgcp_1.v \
+	  >> $(ECO1)/four_state/files.f
+	$(MAKE) --no-print-directory four-state XSIM_DIR=$(ECO1)/four_state -o $(ECO1)/four_state/files.f
+
+# sign-off's function checks on revision 2's RTL and bench
+eco1-function: $(ECO1_DESIGN)
+	signoff run signoff/hamburg_acq_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff_eco1_function
+
+# picture of the changed layout with the cells of ECO 1 marked in white, and a copy in 32 colours
+eco1-picture: $(ECO1_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(ECO1_DEF) IMAGE_FILE=$(ECO1)/eco1_layout.png IMAGE_WIDTH=480 \
+	  IMAGE_MARKS=$(ECO1)/eco1_marks.txt IMAGE_CELLS="$$(sed -n 's/^place \([^ ]*\) .*/\1/p' $(ECO1_REPORT) | tr -d '\\')" \
+	  openroad -exit -no_init flow/eco1_image.tcl > $(ECO1)/picture.log 2>&1
+	test -s $(ECO1)/eco1_marks.txt
+	convert $(ECO1)/eco1_layout.png -fill none -stroke white -strokewidth 2 \
+	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 4, $$2}' $(ECO1)/eco1_marks.txt)" -colors 32 $(ECO1)/eco1.png
+
+# the whole sign-off of ECO 1 and the project's own checks on it
+ECO1_OWN_CHECKS = eco1-handoff eco1-equivalence-final eco1-scan-flush eco1-fpcheck-final eco1-four-state
+eco1-signoff: eco1-layout
+	signoff run signoff/hamburg_acq_eco1.toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; tail -3 $(ECO1_SIGNOFF_OUT).log; \
+	  $(MAKE) --no-print-directory eco1-timing-checks || status=1; \
+	  for check in $(ECO1_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
+
+# continuous integration: sign-off's function checks on revision 2's sources
+eco1-ci: $(ECO1_DESIGN)
+	signoff run signoff/hamburg_acq_eco1.toml --only lock,design,bench --out build/signoff_eco1_ci

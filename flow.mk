@@ -14,11 +14,12 @@ PLACED_DEF := $(FLOW_BUILD)/placed.def
 
 # Stages are redone when the content of a source changes, not its date: each source file has a stamp
 # under build/stamps, holding its hash, which is rewritten only when the hash differs. A checkout, a copy
-# or an edit that leaves a file as it was redoes nothing.
+# or an edit that leaves a file as it was redoes nothing. Each writer takes a temporary name of its own, so
+# that makes running side by side can stamp the same file.
 STAMPS := build/stamps
 content = $(patsubst /%,$(STAMPS)/%.sha256,$(abspath $(1)))
 $(STAMPS)/%.sha256: FORCE
-	@mkdir -p $(dir $@); sha256sum < /$* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(dir $@); sha256sum < /$* > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 .PHONY: FORCE
 FORCE:
 

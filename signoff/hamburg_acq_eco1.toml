@@ -171,6 +171,55 @@ max = 118
 [[goal]]
 figure = "nets_rerouted"
 
+# each mode and corner's worst setup and hold slack at most 20 ps below release 1.2's (run r19)
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.0374
+
+[[goal]]
+figure = "setup_slack_func_typ_1p20V_25C_ns"
+min = 1.2668
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 1.9311
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.2815
+
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min = 0.1858
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.0825
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.1908
+
+[[goal]]
+figure = "setup_slack_shift_typ_1p20V_25C_ns"
+min = 1.4292
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 2.1122
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.1997
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min = 0.1015
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.039
+
 [[fault]]
 name = "lane_bit_dropped"
 build = "patch -s -d build/eco1/src -p1 < eco/faults/lane_bit_dropped.patch"
