@@ -92,6 +92,10 @@ $(ECO1_DB): $(ECO1_PATCH) $(SCAN_CHAINS) $(call content,flow/eco1.tcl)
 	grep -h 'scan chain [0-9]*:' $(ECO1)/eco1.log > $(ECO1_CHAINS)
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report >> $(ECO1)/eco1.log 2>&1 || (tail -20 $(ECO1)/eco1.log; exit 1)
 
+# chain lengths of the changed layout, from the ECO stage's lines
+$(ECO1_CHAINS): $(ECO1_DB)
+	@test -s $@
+
 # the changed design as DEF and netlist, with its timing on the flow's own extraction
 ECO1_DEF := $(ECO1)/final.def
 ECO1_GDS := $(ECO1)/final.gds
