@@ -249,11 +249,12 @@ class Patch:
         return target_value == base_value
 
     def choose(self, candidates):
-        # a logic output ahead of a buffer, then the net with the fewest loads
+        # the strongest driver, then the net with the fewest loads, so that the new load slows the
+        # frozen paths the least
         def rank(net):
             master = self.base.insts[self.base.driver[net][0]][0]
-            return (master.startswith('sg13g2_buf') or master.startswith('sg13g2_dlygate'),
-                    len(self.base.loads[net]), net)
+            drive = re.search(r'_(\d+)$', master)
+            return (-int(drive.group(1)) if drive else 0, len(self.base.loads[net]), net)
         return sorted(candidates, key=rank)[0]
 
     def map_net(self, net):
