@@ -276,8 +276,8 @@ Addresses are byte addresses of 32-bit words.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48410001
-     - constant
+     - 0x48410002
+     - constant, [15:0] the revision (0x48410001 in revision 1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -315,7 +315,9 @@ Addresses are byte addresses of 32-bit words.
      - 0
      - [15:0] overrun events since core reset, saturating. Each event is a
        loss of lane words while locked (*Hamburg-ACQ specification*,
-       section *Overrun*).
+       section *Overrun*). [19:16] lanes of those events, bit k set by an
+       event that involves lane k, held until core reset (revision 2, 0 in
+       revision 1).
    * - 0x020
      - ``WINDOWS``
      - RO
@@ -381,6 +383,28 @@ be chip 127, which does not exist. It reads 0 and ignores writes.
 ``FORGET`` values 1 to 12 are the useful range. ``DELTA`` is used only when
 the null-steering unit starts after a core reset, so a new value takes
 effect at the next core reset.
+
+Revisions
+---------
+
+Revision 2 (release 1.3) adds ``LOST[19:16]``. Revision 1 (releases 1.0 to
+1.2) reads 0 there, so software tells the two apart by ``ID[15:0]``, which
+reads 2 or 1, and may read ``LOST[19:16]`` only where it reads 2. Every
+other port and register behaves alike in both revisions.
+
+Bit k of ``LOST[19:16]`` is set by an overrun event that ``LOST[15:0]``
+counts when, in the core cycle of the event, lane k's head holds a lap bit
+different from bit 3 of its read pointer (while all four lanes are
+non-empty) or lane k's synchronized occupancy is 9 or more. One event can
+set several bits, and the lane whose gap caused the event is not always
+among them: the lanes that run ahead overflow. An event that the count does
+not take, because it stands at 0xFFFF, sets no bit. When a lane writes the
+head entry within the 3.5 ns window that *Hamburg-ACQ specification*,
+section *Overrun*, leaves uncounted, an event can be counted with no lane
+bit set. A core reset clears the bits with the count. They reach the hclk
+copy in the same status transfer as the count, so a read never shows a
+count without the bits of its events, apart from that window. After
+``hresetn`` they read 0 until the first status transfer, like the count.
 
 Settings and readback
 ---------------------

@@ -978,7 +978,9 @@ bits with the counts.
      - report event since the previous load
    * - 201
      - overrun event since the previous load
-   * - 255 to 202
+   * - 205 to 202
+     - lanes of the counted overrun events (revision 2, zero in revision 1)
+   * - 255 to 206
      - zero
 
 Neither transfer depends on the ratio of ``hclk`` to ``core_clk``. Each side
