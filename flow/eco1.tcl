@@ -425,35 +425,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Scan paths that the ECO made between two clock leaves get a delay cell ahead of the scan input where
-# their hold slack at the fast corner, on placement estimates, is below the flow's hold margin.
-estimate_parasitics -placement
-set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
-set delays {}
-foreach inst [lsort -unique $scan_links] {
-  set pin [get_pins "[$inst getName]/SCD"]
-  set path [find_timing_paths -to $pin -path_delay min -corner fast]
-  if {![llength $path]} continue
-  set slack [get_property [lindex $path 0] slack]
-  if {$slack >= $::env(HOLD_SLACK_MARGIN)} continue
-  set scan_in [$inst findITerm SCD]
-  set feed [$scan_in getNet]
-  set delay [odb::dbInst_create $block $delay_master "eco1_hold[expr {[llength $delays] + 1}]"]
-  set output [odb::dbNet_create $block "eco1_hold_net[expr {[llength $delays] + 1}]"]
-  [$delay findITerm A] connect $feed
-  [$delay findITerm X] connect $output
-  $scan_in disconnect
-  $scan_in connect $output
-  $delay setPlacementStatus PLACED
-  $delay setLocation {*}[$inst getLocation]
-  lappend delays $delay
-  lappend added $delay
-  lappend new_names [$delay getName]
-  touch $output
-  puts $report "hold [$delay getName] ahead of [$inst getName]/SCD, slack [format %.3f $slack] ns"
-}
-utl::info FLW 513 "ECO: [llength $delays] delay cells on new scan paths"
-
 # A base net whose new load stands far from its driver would slow the base's own paths, so the new
 # loads are taken from a buffer beside the driver.
 set buffer_master [$db findMaster sg13g2_buf_1]
@@ -502,9 +473,107 @@ dict for {name net} $new_nets {
 }
 global_connect
 utl::info FLW 512 "ECO: [llength $buffers] tap buffers"
+
+# The gates and flip-flops of the patch are of the smallest size, and its nets run up to 1.2 mm (from a
+# lane's buffer to the alignment, and from there to the register file). A new net that spans more than
+# 60 µm gets the next size of its driver, and beyond 400 µm, or where there is no next size, a buffer of
+# its own beside the driver (sg13g2_buf_8, or sg13g2_buf_4 up to 400 µm). A tap buffer that drives
+# such a net is made the larger one instead.
+proc ::span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {[ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]}
+}
+set drivers {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend drivers $iterm
+    }
+  }
+}
+foreach output $drivers {
+  set net [$output getNet]
+  set length [span $net]
+  if {$length <= 60} continue
+  set size [expr {$length > 400 ? 8 : 4}]
+  set inst [$output getInst]
+  if {$inst in $buffers} {
+    $inst swapMaster [$db findMaster sg13g2_buf_$size]
+    puts $report "long [$net getName] [format %.0f $length] um, [$inst getName] made sg13g2_buf_$size"
+    continue
+  }
+  set stronger [$db findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
+  if {$length <= 400 && $stronger ne "NULL" && [[$inst getMaster] getName] ne [$stronger getName]} {
+    $inst swapMaster $stronger
+    puts $report "long [$net getName] [format %.0f $length] um, [$inst getName] made [$stronger getName]"
+    continue
+  }
+  set index [expr {[llength $buffers] + 1}]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_$size] "eco1_drive$index"]
+  set inner [odb::dbNet_create $block "eco1_drive_net$index"]
+  $output disconnect
+  $output connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation {*}[$inst getLocation]
+  lappend buffers $buffer
+  lappend added $buffer
+  lappend new_names [$buffer getName]
+  touch $inner
+  puts $report "long [$net getName] [format %.0f $length] um, sg13g2_buf_$size [$buffer getName] after [$inst getName]"
+}
+global_connect
+utl::info FLW 514 "ECO: [llength $buffers] buffers in all"
+
+# Data and scan inputs that the ECO made or moved get a delay cell ahead of them where their hold slack
+# at the fast corner, on placement estimates, is below the flow's hold margin.
+estimate_parasitics -placement
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set delays {}
+set hold_pins {}
+foreach inst [lsort -unique $scan_links] {
+  lappend hold_pins [$inst findITerm SCD]
+}
+foreach flop $flops {
+  lappend hold_pins [$flop findITerm D]
+}
+foreach scan_in $hold_pins {
+  set inst [$scan_in getInst]
+  set pin [get_pins "[$inst getName]/[[$scan_in getMTerm] getName]"]
+  set path [find_timing_paths -to $pin -path_delay min -corner fast]
+  if {![llength $path]} continue
+  set slack [get_property [lindex $path 0] slack]
+  if {$slack >= $::env(HOLD_SLACK_MARGIN)} continue
+  set feed [$scan_in getNet]
+  set delay [odb::dbInst_create $block $delay_master "eco1_hold[expr {[llength $delays] + 1}]"]
+  set output [odb::dbNet_create $block "eco1_hold_net[expr {[llength $delays] + 1}]"]
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $output
+  $scan_in disconnect
+  $scan_in connect $output
+  $delay setPlacementStatus PLACED
+  $delay setLocation {*}[$inst getLocation]
+  lappend delays $delay
+  lappend added $delay
+  lappend new_names [$delay getName]
+  touch $output
+  puts $report "hold [$delay getName] ahead of [$inst getName]/[[$scan_in getMTerm] getName], slack [format %.3f $slack] ns"
+}
+utl::info FLW 513 "ECO: [llength $delays] delay cells ahead of new or moved inputs"
+
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $buffers && $inst ni $delays && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getName] ni $new_names && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
