@@ -284,8 +284,11 @@ was missing from the brief. The plan above is the fixed one.
        from +0.24 to -0.25 ns against the 3.5 ns bound.
      - serious
      - A tapped net whose new load stands more than 30 µm from its driver
-       feeds that load through a buffer beside the driver. The same path
-       then read +0.20 ns.
+       feeds that load through a buffer beside the driver, and a tap takes
+       the strongest of the nets that compute its function. Long new nets
+       get larger drivers or buffers of their own: without them, lane 0's
+       new chain missed the 3.5 ns bound by 1.71 ns at sign-off. The flow
+       then read +0.20 ns on the lane crossings.
      - sign-off ``slack``; the goal of 20 ps against release 1.2
    * - E7
      - The plan timed the lap bits into ``overrun_lanes`` as ``core_clk``

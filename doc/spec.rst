@@ -1494,20 +1494,28 @@ below the same fanout. The clock, reset and enable nets are found by
 function like the taps, so a flip-flop can only join its own domain's
 ungated tree and its own reset.
 
-Each gate starts at the mean position of the cells it connects to. After
+Each gate starts at the mean position of the drivers of its inputs, so the gates of a cone stand beside its sources and one long net, buffered, runs to the flip-flop. After
 legalization, a tapped net whose new load stands more than 30 µm from the
 net's driver gives that load a ``sg13g2_buf_1`` beside the driver, so the
-paths of release 1.2 see one small input more and no long wire. All new
-cells are legalized into free sites with the base locked. The fill cells of
+paths of release 1.2 see one small input more and no long wire. Where the
+frozen netlist computes a function more than once, the tap takes the
+strongest driver, then the net with the fewest loads. The patch's nets run
+up to 1.2 mm, from a lane's buffer to the alignment and from there to the
+register file, and its cells are of the smallest size. A new net that
+spans more than 60 µm therefore gets the next size of its driver, and
+beyond 400 µm, or where there is no next size, a buffer of its own beside
+the driver (``sg13g2_buf_8``, or ``sg13g2_buf_4`` up to 400 µm). A tap
+buffer that drives such a net is made the larger one. All new cells are
+legalized into free sites with the base locked. The fill cells of
 release 1.2 return where no new cell stands, and new fill closes the holes
 beside the new cells.
 
 Each flip-flop enters the scan chain of its nearest register of the same
 clock domain, on its own clock leaf where there is one, just ahead of that
 register. Synchronizer first stages and the registers that they feed are
-not used. Where the new scan path between two leaves has less hold slack
-than the flow's margin of 0.15 ns at the fast corner on placement
-estimates, a ``sg13g2_dlygate4sd3_1`` goes ahead of the scan input. The
+not used. Where a scan input that the ECO moved, or a new flip-flop's data
+input, has less hold slack than the flow's margin of 0.15 ns at the fast
+corner on placement estimates, a ``sg13g2_dlygate4sd3_1`` goes ahead of it. The
 chains keep their number and their single clock.
 
 Only the nets whose pins changed lose their wires. Incremental global

@@ -204,8 +204,10 @@ proc ::clock_leaf {net} {
   return 1
 }
 # start positions: each flip-flop beside the register of the base whose name shares the longest start
-# with its own (u_core_regs.lost for u_core_regs.lost_lanes), each gate at the mean of the cells it
-# connects to, repeated so that gates joined only to new cells settle between their neighbours
+# with its own (u_core_regs.lost for u_core_regs.lost_lanes), each gate at the mean of the drivers of its
+# inputs, repeated down the cone. The gates of a cone then stand beside its sources and one long net
+# runs to the flip-flop, which the lane crossings' 3.5 ns need; spread along the way, each small gate
+# drove a long wire.
 set registers {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [$inst getName] ni [lmap flop $flops {$flop getName}]} {
@@ -275,11 +277,10 @@ proc ::neighbour_positions {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[llength [$net getITerms]] > 40} continue
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || ![$peer isPlaced]} continue
+      if {$peer eq $inst || ![$other isOutputSignal] || ![$peer isPlaced]} continue
       lappend points [$peer getLocation]
     }
   }
