@@ -76,6 +76,41 @@ variation with recovery, removal and clock-gating checks on, which the
 files do not set. The ``set_driving_cell`` and ``set_load`` lines stand for
 the chip's drivers and loads and can be replaced by them.
 
+Revision 2
+----------
+
+Revision 2 (release 1.3, ECO 1) adds ``LOST[19:16]`` and reads 2 in
+``ID[15:0]`` (*Hamburg-ACQ interface*, section *Revisions*). It is release
+1.2's layout with 108 cells added in free sites and no cell of 1.2 moved,
+resized or removed, so the outline, the pins, their order and layers, the
+keep-out and the power grid are those of 1.2. ``make eco1-handoff`` writes
+its views into ``build/eco1/handoff``, in the same files and with the same
+checks as ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Revision 2 against release 1.2
+   * - LEF, pin order
+     - the same pins, edges, layers and order; the abstract differs only in
+       its header
+   * - Liberty
+     - the same pins and arcs. The clock-to-output arcs of
+       ``ahb_hrdata[0]``, ``[1]`` and ``[19:16]`` are longer, because their
+       read data passes one more gate (RELEASE_ARCS); the other arcs move
+       by the rerouted neighbours' wires (RELEASE_OTHERS)
+   * - GDS, netlist, SPEF
+     - of the changed layout; take all of them from one revision
+   * - SDC
+     - the same constraints, resolved on the changed layout
+
+A chip that takes revision 2 needs no change to its floorplan, its power
+grid or its constraints. Its timing must be run again with revision 2's
+Liberty or netlist and SPEF, and software reads ``ID`` before it reads
+``LOST[19:16]``.
+
 Clocks
 ------
 

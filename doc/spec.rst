@@ -1571,3 +1571,38 @@ two registers can take different values. The count can then go up with no
 lane bit set. A lane bit never goes up without a count, because
 ``lost_lanes`` takes ``overrun_lanes`` only in a cycle in which
 ``u_align.overrun`` is set and the count is below 0xFFFF.
+
+Verification of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of revision 2 is the patch ``eco/bench.patch``. The reference
+model gains a cycle model of the locked core's two overrun conditions,
+which gives the first event of a gap and the lanes that it involves. The
+lanes of an event are not always the gapped one: during its gap the gapped
+lane holds nothing, and the lanes that run ahead overflow. The generator
+writes ``bench_overrun_lanes.hex`` with five fixed arrangements and their
+lanes, worked out over 72 phases of ``core_clk`` and 0.3 ns of wander on
+each lane, and the range of lanes that a gap can involve at each timing.
+
+- ``overrun`` checks ``LOST[19:16]`` after each of its 160 gaps: the lanes
+  that the model requires are set, those that it rules out are clear, bits
+  once set stay set, and a gap that is not counted changes nothing. Five
+  arrangements follow: lanes 0 and 2 alone by the lap bit, lanes 1 and 3
+  alone by the occupancy, and lanes 1 and 3 in one event, with ``LOST``
+  read in every hclk cycle so that the count and its lanes must arrive in
+  the same read. The two-lane bits must hold over a relock and two windows,
+  read 0 in the address phases after ``hresetn`` alone and return with the
+  next status transfer, and read 0 after a core reset alone.
+- ``core_reset`` checks the lanes of its gap of 8 words, and the lane bits
+  at 0 after the minimum core reset.
+- ``registers`` and ``hclk_reset`` expect ``ID`` 0x48410002.
+
+The 12 runs take about 21 s together. The bench of revision 2 fails on the
+RTL of revision 1 (``overrun``, ``core_reset``, ``registers`` and
+``hclk_reset``), and on the planted fault ``eco/faults/lane_bit_dropped``,
+in which lane 2 never sets its bit (the ``overrun`` run), which sign-off's
+configuration of revision 2 plants as a fault of its own. No run reaches
+an event at a saturated count, which needs 65,535 events, and the model's
+lanes rest on zero-delay timing with a margin of 0.2 ns, so lanes whose
+involvement depends on the phase of ``core_clk`` are checked only as
+allowed.

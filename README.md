@@ -253,7 +253,13 @@ r17. Other targets:
 | `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL proved equal, register by register, to release 1.0's (commit e949448), and the same proof failing on a planted fault |
 | `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
+| `make eco1-bench` | every bench run of revision 2 in Verilator (the patched copy under `build/eco1/src`) |
+| `make eco1-patch` | the functional patch of release 1.2's final netlist from the resynthesized revision 2 (`flow/eco_netlist.py`) |
+| `make eco1-layout` | ECO 1 on release 1.2's final database (`flow/eco1.tcl`), its DEF, GDS and chain lengths |
+| `make eco1-handoff` | revision 2's hand-off views and their checks, in `build/eco1/handoff` |
+| `make eco1-picture` | the picture of the changed layout with ECO 1's cells marked (committed as `doc/images/eco1.png`) |
+| `make eco1-signoff` | revision 2's whole sign-off (`signoff/hamburg_acq_eco1.toml`) and the project's own checks on its layout |
+| `make signoff` | everything from a clean checkout to GDS for both revisions, both sign-offs and the own checks (`make -j2 signoff` runs release 1.2's sign-off beside the ECO) |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts, OpenROAD, Yosys,
@@ -262,6 +268,14 @@ with NumPy, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 `build/` holds every result and is not committed. Flow stages are redone
 when the content of one of their sources changes, not its date.
+
+Both revisions build from this tree. Release 1.2 (revision 1) is the RTL,
+bench, model, constraints and flow at the top of the tree, unchanged since
+commit fa343e9: `make layout` and `make signoff-base` build and sign it
+off. Revision 2 is the patches in `eco/`, which make applies to a copy under
+`build/eco1/src`, and ECO 1 on release 1.2's database: `make eco1-layout`
+and `make eco1-signoff`. Release 1.2 also stays buildable from its own
+commit.
 
 ## Repository
 
@@ -272,7 +286,8 @@ when the content of one of their sources changes, not its date.
 | `model/` | the bit-exact reference model in Python |
 | `tests/` | vectors and their generator (`tests/cases/`), the project's own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration and the floorplan, macro, pin, power, scan and report scripts |
+| `flow/` | ORFS configuration and the floorplan, macro, pin, power, scan, report and ECO scripts |
+| `eco/` | revision 2 as patches of the RTL, bench, model and test data, the outputs that the ECO mends, and the planted fault |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
