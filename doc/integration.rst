@@ -99,8 +99,11 @@ checks as ``make handoff``.
    * - Liberty
      - the same pins and arcs. The clock-to-output arcs of
        ``ahb_hrdata[0]``, ``[1]`` and ``[19:16]`` are longer, because their
-       read data passes one more gate (RELEASE_ARCS); the other arcs move
-       by the rerouted neighbours' wires (RELEASE_OTHERS)
+       read data passes one more gate: at the slow corner the largest table
+       value of ``ahb_hrdata[19]`` grows from 7.646 to 8.038 ns, of
+       ``[16]`` by 0.236 ns and of ``[0]`` by 0.142 ns. Other
+       ``ahb_hrdata`` arcs move by up to 0.07 ns with the rerouted
+       neighbours' wires (views of run r21)
    * - GDS, netlist, SPEF
      - of the changed layout; take all of them from one revision
    * - SDC

@@ -29,6 +29,8 @@ r14   182632c  a326c36 sign-off, release 1.1  +0.057   0         +0.059 0       
 r15   0fc1274  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r15_release_1_1.rst
 r17   b93d2a0  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r17_release_1_1.rst
 r19   fa343e9  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r19_release_1_2.rst
+r20   fb7044d+ eco/     ECO 1, slack checks    +0.057   0         +0.059 0        0     1.65   r20_eco1.rst
+r21   fb7044d  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        \-    1.65   r21_release_1_3.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -41,3 +43,7 @@ check alone with the clock-ratio episodes of ``handshake``: 26 of 30 and 17
 of 20, both bars met, with no layout. r19 is the release run of 1.2:
 SIGNOFF PASS from ``make signoff`` and from ``--release``, the layout of
 r17 byte for byte.
+
+r20 is ECO 1's stage run ten times on release 1.2's database, with its
+sign-off slack checks; r21 the clean-clone run of release 1.3, whose
+sign-off of revision 2 ended before its verdict (no DRC figure).

@@ -20,15 +20,21 @@ accumulator macros in two columns of four on the west, the null-steering
 unit's 64x64 and the correlator's 256x64 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
-**Status: signed off.** Release 1.2 (commit fa343e9, run r19, from a clean
-clone into an empty build folder) gives **SIGNOFF PASS** from `make signoff`
-(29 passed) and **SIGNOFF PASS** from `signoff run --release` (30 passed,
-the record check included), and every one of the project's own checks
-passes, planted faults included. The mutants check meets both bars: 26 of
-30 caught over all modules (bar 26) and 17 of 20 in control logic (bar 14),
-since the `handshake` run applies other ratios of `hclk` to `core_clk` (run
-r18). No pending row is left. Releases 1.0 and 1.1 are not signed off (see
-their sections).
+**Status: release 1.2 signed off; revision 2 (release 1.3) not signed
+off.** Release 1.2 (commit fa343e9, run r19) gives **SIGNOFF PASS** from
+`make signoff` (29 passed) and from `signoff run --release` (30 passed), and
+every one of the project's own checks passes; the clean clone of r21
+repeated its SIGNOFF PASS with the same figures. Revision 2 (`LOST[19:16]`,
+`ID` 0x48410002) is ECO 1 on release 1.2's routed database (commit fb7044d,
+runs r20 and r21). Its sign-off passed 22 checks in r21 (equiv, frozen,
+slack, gatesim and bench among them) but was ended by a lack of memory
+before `drc`, `lvs`, `power`, `goals` and `mutants` gave a verdict, and
+`--release` was not run. Three items stand open in `signoff/pending`: the
+core clock skew of the ECO layout, 0.839 ns against 0.6 ns (seven new
+flip-flops on a clock-gate branch), and the ECO's goals of shift-mode setup
+within 20 ps of release 1.2 (0.171 against 0.191 ns, and 0.4 ps short at
+the typical corner). Releases 1.0 and 1.1 are not signed off (see their
+sections).
 
 ## Targets and results
 
@@ -106,6 +112,42 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
   its setup slack reads better than sign-off's (r14: +0.13 ns in the flow,
   +0.057 ns at sign-off); the ECO stage repairs on sign-off's own
   extraction instead.
+
+## Release 1.3 (revision 2, ECO 1): not signed off
+
+Revision 2 adds the lanes of the counted overrun events in `LOST[19:16]`
+and reads 0x48410002 in `ID` (*Hamburg-ACQ interface*, section
+*Revisions*). It is built as ECO 1 (*Hamburg-ACQ specification*, section
+*Revision 2 and ECO 1*): the RTL, bench, model and test-data changes are the
+patches in `eco/`, applied to a copy; the patch of the frozen netlist comes
+from the resynthesized RTL (59 cells, 25 nets of the frozen netlist tapped,
+each proved over every value of its inputs); and `flow/eco1.tcl` places it
+into release 1.2's final database with every start cell locked. Its own
+sign-off configuration, `signoff/hamburg_acq_eco1.toml`, includes the same
+locked limits and holds the layout to release 1.2's with a `[frozen]`
+table. ![ECO 1's cells](doc/images/eco1.png) marks the added cells
+(run r20, stage 10).
+
+| ECO target | Goal | Measured (r20 stage 10, r21) |
+|---|---|---|
+| cells moved, removed, resized | 0 | 0, 0, 0 |
+| cells added | at most 118 (twice the planned 59) | 108 (16 flip-flops, 43 gates, 48 buffers, 1 delay cell) |
+| nets rerouted | recorded | 201 at stage 5; 178 nets touched at stage 10 |
+| setup, `func`, slow | release 1.2 less 20 ps (0.037) | +0.057 ns, unchanged |
+| hold, `func` and `shift`, fast | release 1.2 less 20 ps | +0.102 and +0.059 ns (release 1.2: +0.103, +0.059) |
+| setup, `shift`, slow | 0.191 ns | **+0.171 ns, missed** (lane 2's tapped lap-bit gate; pending) |
+| core clock skew, own, slow | 0.6 ns | **0.839 ns, missed** (pending) |
+| equivalence | proved | sign-off's `equiv` passes; `make eco1-equivalence-final` equivalent |
+| scan flush, own | every chain | 16 of 16 with the new lengths |
+| floorplan, keep-out, Gray report, hand-off models, own | as release 1.2 | pass |
+| bench of revision 2 | 12 runs, under 40 s, on RTL and netlists | 12 of 12, 21 s; gatesim passed; fails on revision 1's RTL and on the planted dropped lane bit |
+| coverage, mutants on revision 2 | 90%; 26 of 30, 14 of 20 | 99.4% lines, 98.7% branches; 26 of 30, 17 of 20 |
+
+Not done: a complete sign-off run of revision 2 from a clean clone (r21's
+was ended before `drc`, `lvs`, `power`, `ir`, `routing`, `goals`, `faults`
+and `mutants` finished), `--release` of both configurations, and the fix
+of the clock leaf choice. Release 1.2 builds unchanged from this tree
+(`make layout`, `make signoff-base`) and from its commit.
 
 ## Release 1.2
 
@@ -228,8 +270,10 @@ The test command, which CI runs, is
 It runs the sign-off command's function checks on the RTL and the bench
 (lock, design, bench, coverage, mutants), the flow through global placement,
 the equivalence check of that netlist against the RTL, the early sign-off of
-the placed design, and the project's floorplan and scan check with its
-planted fault. `.ci/run` took 4 minutes from a clean clone of commit
+the placed design, the project's floorplan and scan check with its
+planted fault, and sign-off's lock, design and bench checks of revision 2
+(`make eco1-ci`). From a clean clone of commit fb7044d with an empty HOME
+it passed in 35 min 55 s with 4 threads, beside two sign-off runs (r21). `.ci/run` took 4 minutes from a clean clone of commit
 f1ee24e with an empty HOME (8 threads), alone on the machine. From a clean
 clone of release 1.2 (commit fa343e9) with an empty HOME it passed in
 12 min 45 s, run beside the flow and sign-off of `make signoff` in r19
