@@ -8,9 +8,9 @@ FLOW_SDC := constraints/hamburg_acq_func.sdc
 FLOW_NETLIST := $(FLOW_BUILD)/synth/hamburg_acq.v
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/hamburg_acq/base
+# The stock flow's steps of one call follow each other, so it runs one job at a time under make -j.
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) $(ROUTER_FLOW_ARGS)
-# The stock flow's steps of one call follow each other, so it runs one job at a time under make -j.
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 
 # Stages are redone when the content of a source changes, not its date: each source file has a stamp
