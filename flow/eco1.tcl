@@ -196,12 +196,18 @@ proc ::driver_master {net} {
   }
   return ""
 }
+# a leaf of the tree: a buffer that drives only flip-flops' clock pins. A net that also or only feeds a
+# clock gate sits higher in the tree, and a flip-flop on it is clocked by as much as the gated branch's
+# insertion early (0.6 ns at the slow corner on one such net)
 proc ::clock_leaf {net} {
   if {![string match sg13g2_buf_* [driver_master $net]]} { return 0 }
+  set flops 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { return 0 }
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL"} { return 0 }
+    incr flops
   }
-  return 1
+  return [expr {$flops > 0}]
 }
 # start positions: each flip-flop beside the register of the base whose name shares the longest start
 # with its own (u_core_regs.lost for u_core_regs.lost_lanes), each gate at the mean of the drivers of its
@@ -430,6 +436,7 @@ foreach inst $locked {
 # loads are taken from a buffer beside the driver.
 set buffer_master [$db findMaster sg13g2_buf_1]
 set buffers {}
+set copies {}
 set new_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -446,6 +453,47 @@ dict for {name net} $new_nets {
   }
   if {$driver eq "" || $driver in $added} continue
   lassign [$driver getLocation] x y
+  # A tapped gate of the smallest size with two or more inputs (lanes 1 and 2's lap-bit xnor2_1 on
+  # release 1.2's lane crossings, among others) slows by tens of picoseconds under one more load. Its
+  # copy on the same inputs takes the new loads instead, so the base gate's output keeps its load and
+  # its inputs, driven by larger cells, take one gate input each.
+  set inputs {}
+  set room 1
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend inputs $iterm
+      if {[sinks [$iterm getNet]] >= 8} { set room 0 }
+    }
+  }
+  if {$room && [string match *_1 [[$driver getMaster] getName]] && [llength $inputs] >= 2 && [$driver findITerm CLK] eq "NULL"} {
+    set index [expr {[llength $copies] + 1}]
+    set copy [odb::dbInst_create $block [$driver getMaster] "eco1_copy$index"]
+    set output [odb::dbNet_create $block "eco1_copy_net$index"]
+    foreach iterm $inputs {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      touch [$iterm getNet]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+      }
+    }
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] ni $added} continue
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    $copy setPlacementStatus PLACED
+    $copy setLocation $x $y
+    lappend copies $copy
+    lappend added $copy
+    lappend new_names [$copy getName]
+    touch $output
+    puts $report "copy [$copy getName] of [$driver getName] ([[$driver getMaster] getName]) on [$net getName] for $moved loads"
+    continue
+  }
   set far {}
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
@@ -473,7 +521,7 @@ dict for {name net} $new_nets {
   puts $report "tap buffer [$buffer getName] on [$net getName] for [llength $far] loads"
 }
 global_connect
-utl::info FLW 512 "ECO: [llength $buffers] tap buffers"
+utl::info FLW 512 "ECO: [llength $buffers] tap buffers, [llength $copies] copies of tapped gates"
 
 # The gates and flip-flops of the patch are of the smallest size, and its nets run up to 1.2 mm (from a
 # lane's buffer to the alignment, and from there to the register file). A new net that spans more than
