@@ -83,7 +83,7 @@ rtl-equivalence-fault:
 	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_0),$(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data)
 
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function eco1-ci place equivalence early fpcheck fpcheck-fault
+CI_STEPS ?= function eco1-ci eco1-saturation eco1-saturation-fault place equivalence early fpcheck fpcheck-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

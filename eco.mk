@@ -166,8 +166,32 @@ eco1-picture: $(ECO1_DEF)
 	convert $(ECO1)/eco1_layout.png -fill none -stroke white -strokewidth 2 \
 	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 4, $$2}' $(ECO1)/eco1_marks.txt)" -colors 32 $(ECO1)/eco1.png
 
+# revision 2's core register block alone at a saturated LOST count (tests/eco1_saturation_tb.sv), which
+# the top-level bench cannot reach, and the same bench failing on a copy whose lane bits ignore the
+# saturation
+ECO1_SATURATION = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module eco1_saturation_tb -Mdir $(2)/obj -o ../Vsaturation tests/eco1_saturation_tb.sv $(1) \
+  $(ECO1_SRC)/rtl/sync_bit.sv > $(2)/build.log 2>&1 && timeout 60 $(2)/Vsaturation > $(2)/run.log 2>&1 \
+  && [ "$$(grep -v '^- ' $(2)/run.log | tail -1)" = "SATURATION PASS" ]
+.PHONY: eco1-saturation eco1-saturation-fault
+eco1-saturation: $(ECO1_DESIGN)
+	@$(call ECO1_SATURATION,$(ECO1_SRC)/rtl/core_regs.sv,$(ECO1)/saturation/good) \
+	  || (tail -5 $(ECO1)/saturation/good/build.log $(ECO1)/saturation/good/run.log; exit 1)
+	@cat $(ECO1)/saturation/good/run.log
+
+eco1-saturation-fault: $(ECO1_DESIGN)
+	@mkdir -p $(ECO1)/saturation/fault
+	@sed '/lost_lanes <= .0;/,/lost_lanes <= lost_lanes/ s/ && lost != 16.hFFFF//' $(ECO1_SRC)/rtl/core_regs.sv \
+	  > $(ECO1)/saturation/fault/core_regs.sv
+	@if cmp -s $(ECO1_SRC)/rtl/core_regs.sv $(ECO1)/saturation/fault/core_regs.sv; then \
+	  echo "eco1-saturation-fault: the planted fault did not apply"; exit 1; fi
+	@if $(call ECO1_SATURATION,$(ECO1)/saturation/fault/core_regs.sv,$(ECO1)/saturation/fault); then \
+	  echo "eco1-saturation passed a copy whose lane bits ignore the saturated count"; exit 1; fi
+	@grep -m1 -i error $(ECO1)/saturation/fault/run.log
+
 # the whole sign-off of ECO 1 and the project's own checks on it
-ECO1_OWN_CHECKS = eco1-handoff eco1-equivalence-final eco1-scan-flush eco1-fpcheck-final eco1-four-state
+ECO1_OWN_CHECKS = eco1-handoff eco1-equivalence-final eco1-scan-flush eco1-fpcheck-final eco1-four-state \
+  eco1-saturation eco1-saturation-fault
 eco1-signoff: eco1-layout
 	signoff run signoff/hamburg_acq_eco1.toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(ECO1_SIGNOFF_OUT).log; \

@@ -1485,19 +1485,32 @@ Each flip-flop starts beside the register of release 1.2 whose name shares
 the longest start with its own (``u_core_regs.lost`` for
 ``u_core_regs.lost_lanes``). Its clock pin then joins the leaf net of its
 own domain's tree that has fewer than eight sinks and a sink nearest to that
-register, and the flip-flop moves among that leaf's sinks. The leaves beside
-the register file and the status registers are full, so some of the new
-flip-flops stand up to 0.5 mm from the registers they join, and their data
-wires are longer instead of their clock wires. The trees keep their buffers.
+register, and the flip-flop moves among that leaf's sinks. A leaf is a net
+driven by a clock buffer whose sinks are all flip-flops' clock pins: a net
+that feeds a clock gate stands higher in the tree, and a flip-flop on it
+would be clocked early by the gated branch's insertion (0.6 ns at the slow
+corner). The leaves beside the register file and the status registers are
+full, so some of the new flip-flops stand up to 0.6 mm from the registers
+they join, and their data wires are longer instead of their clock wires. The trees keep their buffers.
 The reset and scan enable pins join the nearest net of the same function
 below the same fanout. The clock, reset and enable nets are found by
 function like the taps, so a flip-flop can only join its own domain's
 ungated tree and its own reset.
 
-Each gate starts at the mean position of the drivers of its inputs, so the gates of a cone stand beside its sources and one long net, buffered, runs to the flip-flop. After
-legalization, a tapped net whose new load stands more than 30 µm from the
-net's driver gives that load a ``sg13g2_buf_1`` beside the driver, so the
-paths of release 1.2 see one small input more and no long wire. Where the
+Each gate starts at the mean position of the drivers of its inputs, so
+the gates of a cone stand beside its sources and one long net, buffered,
+runs to the flip-flop. After
+legalization, a tapped net whose driver is a gate of the smallest size with
+two or more inputs (the lap-bit ``sg13g2_xnor2_1`` of lanes 1 and 2, the
+occupancy ``sg13g2_o21ai_1`` gates, the ``lost`` decodes and others) is not
+loaded at all: a copy of that gate on the same input nets, beside it, takes
+the new loads, so the base gate keeps its load and its inputs, driven by
+larger cells, take one gate input each. One more load on lane 2's
+``xnor2_1`` had slowed release 1.2's lane 2 crossing by 40 ps. A copy is
+made only where each input net stays below the fanout of 8. Any other
+tapped net whose new load stands more than 30 µm from the net's driver
+gives that load a ``sg13g2_buf_1`` beside the driver, so the paths of
+release 1.2 see one small input more and no long wire. Where the
 frozen netlist computes a function more than once, the tap takes the
 strongest driver, then the net with the fewest loads. The patch's nets run
 up to 1.2 mm, from a lane's buffer to the alignment and from there to the
@@ -1558,11 +1571,11 @@ need no change. The sign-off configuration's crossing entry names the
 holding register ``u_core_regs.sts_hold`` by bus, which takes in the new
 bits.
 
-The paths of release 1.2 keep their logic, but a tapped net gets one more
-load and a clock leaf one more sink, whose wire is routed with the leaf's
-others. Sign-off times every path of both modes at both corners, and the
-ECO's goal is each group's worst setup and hold slack within 20 ps of
-release 1.2.
+The paths of release 1.2 keep their logic, but a tapped net, or the
+inputs of a copied gate, get one more load, and a clock leaf one more sink,
+whose wire is routed with the leaf's others. Sign-off times every path of
+both modes at both corners, and the ECO's goal is each group's worst setup
+and hold slack within 20 ps of release 1.2.
 
 The lap bit reaches ``u_align.overrun`` and ``overrun_lanes`` by different
 gates. When a lane writes the head entry within about 3.5 ns of the core
@@ -1606,3 +1619,11 @@ an event at a saturated count, which needs 65,535 events, and the model's
 lanes rest on zero-delay timing with a margin of 0.2 ns, so lanes whose
 involvement depends on the phase of ``core_clk`` are checked only as
 allowed.
+
+The unit bench ``tests/eco1_saturation_tb.sv`` (``make eco1-saturation``)
+drives the core register block alone: a counted event sets its lanes, the
+last counted event at 0xFFFE sets its lanes, five events and one of all
+lanes at 0xFFFF set none, and a core reset alone clears count and lanes.
+It reads both from the status word that the block hands to the hclk side.
+``make eco1-saturation-fault`` runs it on a copy whose lane bits ignore the
+saturated count, and it fails there (uncounted events at lane 3).
