@@ -166,6 +166,17 @@ eco1-picture: $(ECO1_DEF)
 	convert $(ECO1)/eco1_layout.png -fill none -stroke white -strokewidth 2 \
 	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 4, $$2}' $(ECO1)/eco1_marks.txt)" -colors 32 $(ECO1)/eco1.png
 
+# the 300-symbol run of release 1.2's make file (random lane phases and skews up to 3 words) on revision 2
+ECO1_LONG_LOG = $(ECO1)/bench/long_seed$(LONG_SEED).log
+.PHONY: eco1-long-sim
+eco1-long-sim: $(ECO1)/bench/Vhamburg_acq_tb
+	timeout 900 $(ECO1)/bench/Vhamburg_acq_tb +test=phases +symbols=300 +seed=$(LONG_SEED) +figures +period_ns=7.142 \
+	  > $(ECO1_LONG_LOG) 2>&1
+	grep '^FIGURE' $(ECO1_LONG_LOG)
+	tail -3 $(ECO1_LONG_LOG)
+	grep -q '^FIGURE alignments' $(ECO1_LONG_LOG)
+	[ "$$(grep -v "^- " $(ECO1_LONG_LOG) | tail -1)" = "BENCH PASS" ]
+
 # revision 2's core register block alone at a saturated LOST count (tests/eco1_saturation_tb.sv), which
 # the top-level bench cannot reach, and the same bench failing on a copy whose lane bits ignore the
 # saturation
@@ -191,7 +202,7 @@ eco1-saturation-fault: $(ECO1_DESIGN)
 
 # the whole sign-off of ECO 1 and the project's own checks on it
 ECO1_OWN_CHECKS = eco1-handoff eco1-equivalence-final eco1-scan-flush eco1-fpcheck-final eco1-four-state \
-  eco1-saturation eco1-saturation-fault
+  eco1-saturation eco1-saturation-fault eco1-long-sim
 eco1-signoff: eco1-layout
 	signoff run signoff/hamburg_acq_eco1.toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(ECO1_SIGNOFF_OUT).log; \
