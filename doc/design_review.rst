@@ -329,3 +329,51 @@ was missing from the brief. The plan above is the fixed one.
      - The run record names every tapped net, and the section *Layout*
        gives the order: flip-flops, their clock leaves, gates, buffers.
      - run record r20
+
+Faults of ECO 1 found on its layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were not findings of the review: the project's own clock check and
+sign-off's slack reports showed them on the layout of the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The stage took a net whose only sink was the code register's clock
+       gate for a clock leaf with room, and hung seven new flip-flops on
+       it. They were clocked 0.6 ns before the other core registers at the
+       slow corner: core skew 0.839 ns against 0.6 ns (run r21).
+     - serious
+     - A leaf is now a net driven by a clock buffer whose sinks are all
+       flip-flops' clock pins (*Hamburg-ACQ specification*, section
+       *Revision 2 and ECO 1*, *Layout*). Core skew 0.251 / 0.122 ns, as
+       release 1.2 (run r22).
+     - ``make eco1-timing-checks``
+   * - L2
+     - Each tap loads a net of release 1.2. On lane 2's lap-bit
+       ``sg13g2_xnor2_1`` one more input slowed release 1.2's own lane
+       crossing by 40 ps: ``shift`` setup +0.171 ns against the ECO's goal
+       of 0.191 ns (runs r20, r21).
+     - medium
+     - A tapped gate of the smallest size with two or more inputs is
+       copied onto its own input nets, and the copy takes the new loads.
+       ``shift`` setup +0.198 ns (run r22), with 15 copies and 114 cells
+       in all against the bound of 118.
+     - sign-off's ``goals``
+   * - L3
+     - The read of ``ahb_hrdata[19]`` (and ``[18:16]``, ``[1:0]``) passes one
+       gate more than in release 1.2, so the hclk path group's worst setup
+       slack is 0.340 ns lower at the slow corner.
+     - minor
+     - None within the ECO: the read bits are mended after release 1.2's
+       read mux, whose cells may not change, and one gate in series costs
+       at least about 0.2 ns at the slow corner. The output budget holds
+       with 0.93 ns. Listed in ``signoff/pending`` as a missed ECO target.
+     - sign-off's ``slack``; run record r22

@@ -81,7 +81,7 @@ Revision 2
 
 Revision 2 (release 1.3, ECO 1) adds ``LOST[19:16]`` and reads 2 in
 ``ID[15:0]`` (*Hamburg-ACQ interface*, section *Revisions*). It is release
-1.2's layout with 108 cells added in free sites and no cell of 1.2 moved,
+1.2's layout with 114 cells added in free sites and no cell of 1.2 moved,
 resized or removed, so the outline, the pins, their order and layers, the
 keep-out and the power grid are those of 1.2. ``make eco1-handoff`` writes
 its views into ``build/eco1/handoff``, in the same files and with the same
@@ -100,10 +100,13 @@ checks as ``make handoff``.
      - the same pins and arcs. The clock-to-output arcs of
        ``ahb_hrdata[0]``, ``[1]`` and ``[19:16]`` are longer, because their
        read data passes one more gate: at the slow corner the largest table
-       value of ``ahb_hrdata[19]`` grows from 7.646 to 8.038 ns, of
-       ``[16]`` by 0.236 ns and of ``[0]`` by 0.142 ns. Other
-       ``ahb_hrdata`` arcs move by up to 0.07 ns with the rerouted
-       neighbours' wires (views of run r21)
+       value of ``ahb_hrdata[19]`` grows from 7.646 to 8.020 ns, of
+       ``[18]`` by 0.334 ns, ``[17]`` by 0.262 ns, ``[16]`` by 0.209 ns and
+       ``[1:0]`` by 0.10 and 0.09 ns (at the fast corner ``[19]`` from
+       3.009 to 3.162 ns). The other ``ahb_hrdata`` arcs move by up to
+       0.08 ns; the ECO adds loads to the word address decode (taps, and
+       copies of its gates), which is the likely cause, not traced path by
+       path (views of run r22)
    * - GDS, netlist, SPEF
      - of the changed layout; take all of them from one revision
    * - SDC

@@ -31,6 +31,7 @@ r17   b93d2a0  a326c36 release, clean clone   +0.057   0         +0.059 0       
 r19   fa343e9  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r19_release_1_2.rst
 r20   fb7044d+ eco/     ECO 1, slack checks    +0.057   0         +0.059 0        0     1.65   r20_eco1.rst
 r21   fb7044d  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        \-    1.65   r21_release_1_3.rst
+r22   522ddad  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        0     1.65   r22_release_1_3.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -47,3 +48,8 @@ r17 byte for byte.
 r20 is ECO 1's stage run ten times on release 1.2's database, with its
 sign-off slack checks; r21 the clean-clone run of release 1.3, whose
 sign-off of revision 2 ended before its verdict (no DRC figure).
+
+r22 is stage 11 of ECO 1 (flip-flops only on leaves of flip-flops, copies
+of the small tapped gates) with its whole sign-off in the working build,
+and the clean-clone run of release 1.3 with ``--release`` for both
+configurations.

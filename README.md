@@ -20,20 +20,23 @@ accumulator macros in two columns of four on the west, the null-steering
 unit's 64x64 and the correlator's 256x64 along the north edge with their pins down, lanes on the south edge west of
 the 180 µm keep-out in the south-east corner.
 
-**Status: release 1.2 signed off; revision 2 (release 1.3) not signed
-off.** Release 1.2 (commit fa343e9, run r19) gives **SIGNOFF PASS** from
-`make signoff` (29 passed) and from `signoff run --release` (30 passed), and
-every one of the project's own checks passes; the clean clone of r21
-repeated its SIGNOFF PASS with the same figures. Revision 2 (`LOST[19:16]`,
-`ID` 0x48410002) is ECO 1 on release 1.2's routed database (commit fb7044d,
-runs r20 and r21). Its sign-off passed 22 checks in r21 (equiv, frozen,
-slack, gatesim and bench among them) but was ended by a lack of memory
-before `drc`, `lvs`, `power`, `goals` and `mutants` gave a verdict, and
-`--release` was not run. Three items stand open in `signoff/pending`: the
-core clock skew of the ECO layout, 0.839 ns against 0.6 ns (seven new
-flip-flops on a clock-gate branch), and the ECO's goals of shift-mode setup
-within 20 ps of release 1.2 (0.171 against 0.191 ns, and 0.4 ps short at
-the typical corner). Releases 1.0 and 1.1 are not signed off (see their
+**Status: release 1.2 and release 1.3 (revision 2) signed off by the
+sign-off command; one ECO target of revision 2 missed.** Release 1.2
+(commit fa343e9, run r19) gives **SIGNOFF PASS** from `make signoff` (29
+passed) and from `signoff run --release`, and every one of the project's
+own checks passes; the clean clone of r22 repeated it with the same
+figures. Revision 2 (`LOST[19:16]`, `ID` 0x48410002) is ECO 1 on release
+1.2's routed database. From a clean clone of commit 522ddad, `make signoff
+SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for release 1.2 (29 passed);
+its sign-off of revision 2 was ended by a lack of memory while `--release`
+ran beside it, and `make eco1-signoff SIGNOFF_FLAGS=--record`, run again
+alone in that clone, gave **SIGNOFF PASS** (31 passed). `--release` gave
+**SIGNOFF PASS** for both configurations (30 and 32 passed; run r22), and
+the project's own checks pass on both layouts. One of the ECO's own
+targets is missed and stands in `signoff/pending`: the hclk path group's worst setup slack is 0.340 ns
+below release 1.2's (0.932 against 1.272 ns at the slow corner), because
+the mended read bit `ahb_hrdata[19]` passes one more gate; every other
+group is within 18 ps. Releases 1.0 and 1.1 are not signed off (see their
 sections).
 
 ## Targets and results
@@ -45,35 +48,51 @@ for byte, and the same 16 recorded figures. "own" marks the project's own
 scripts, run by `make signoff` on sign-off's extraction, the rest are
 `signoff`'s.
 
-| Target | Specification | Measured |
-|---|---|---|
-| core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.057 ns worst slack (`func`), +0.211 ns (`shift`) |
-| lane clocks, hclk | 124.8 MHz, 70 MHz | met (slack check, 36 of 36 items); lane crossings met within their 3.5 ns bound (worst `shift` path +0.211 ns) |
-| hold, fast and slow corners | 50 ps uncertainty | +0.059 ns worst slack (`shift`, a lane input), +0.103 ns in `func` |
-| skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns |
-| insertion delay, own | core 3.0, lanes 2.7 ns | core 1.988, lanes 0.528 ns at most |
-| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) |
-| crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) |
-| utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm |
-| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r19) |
-| static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) |
-| DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) |
-| window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles |
-| lost samples, bench workload | 0 | 0 |
-| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r19); seeds 11 and 23 in runs/r12 on release 1.0 |
-| size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells |
-| correlator lag units | 24 | 24 |
-| power, workload at the typical corner | no limit | 158.2 mW |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches |
-| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists |
-| equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault |
-| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r19): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails |
-| hand-off models, own | within 20 ps of flat timing | within 7.5 ps (slow) and 2 ps (fast), run r19 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, runs r18 and r19; four survivors over all modules with no bench run that reaches them (runs/r16, r18) |
-| settings and status transfers at other clock ratios | any ratio, `hclk` up to 70 MHz, `core_clk` up to 140 MHz and slower only with acquisition off | `handshake`: `hclk`:`core_clk` at 70:26, 70:10 and 17.5:140 MHz, nine episodes against the model (runs r18, r19); other ratios rest on the handshake's design, not on a run |
+| Target | Specification | Release 1.2 | Revision 2, run r22 |
+|---|---|---|---|
+| core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.057 ns worst slack (`func`), +0.211 ns (`shift`) | +0.057 ns (`func`), +0.198 ns (`shift`) |
+| lane clocks, hclk | 124.8 MHz, 70 MHz | met (slack check, 36 of 36 items); lane crossings met within their 3.5 ns bound (worst `shift` path +0.211 ns) | met (36 of 36); worst lane crossing +0.198 ns; hclk group +0.932 ns, 0.340 ns below 1.2 (`ahb_hrdata[19]` read, pending) |
+| hold, fast and slow corners | 50 ps uncertainty | +0.059 ns worst slack (`shift`, a lane input), +0.103 ns in `func` | +0.059 ns (`shift`), +0.103 ns (`func`) |
+| skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns |
+| insertion delay, own | core 3.0, lanes 2.7 ns | core 1.988, lanes 0.528 ns at most | core 1.988, lanes 0.528 ns at most |
+| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) | spread 0.565 ns, delay 0.896 ns at most |
+| crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) | met (constrained, crossings; the status transfer 4 bits wider) |
+| utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm | 53.0%, the outline of 1.2 (sign-off's `[frozen]` check) |
+| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r19) | none (`make eco1-fpcheck-final`) |
+| static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) | 0.09% (1.13 mV) |
+| DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) | clean (same decks) |
+| window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles | 1,950 cycles |
+| lost samples, bench workload | 0 | 0 | 0 |
+| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r19); seeds 11 and 23 in runs/r12 on release 1.0 | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make eco1-long-sim`, working build, run r22) |
+| size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells | the layout holds 1.2's cells and 114 more (108,211 placed against 108,097), 11,464 registers, 1.65 mm² of cells; the resynthesized reference has 87,218 logic cells, 91,987 synthesized |
+| correlator lag units | 24 | 24 | 24 |
+| power, workload at the typical corner | no limit | 158.2 mW | 158.4 mW |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | 99.4% of lines, 98.7% of branches |
+| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists | sign-off's rtl and equiv checks pass; `make eco1-equivalence-final` equivalent in both jobs |
+| equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault | not applicable (revision 2 changes function) |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r19): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails | 16 of 16 flushed (`make eco1-scan-flush`): 857, 853 x 2, 861, 853 x 6, 846 on core_clk, 314 on each lane clock, 820 on hclk |
+| hand-off models, own | within 20 ps of flat timing | within 7.5 ps (slow) and 2 ps (fast), run r19 | within 0.02 ns (slow and fast), `make eco1-handoff` |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, runs r18 and r19; four survivors over all modules with no bench run that reaches them (runs/r16, r18) | 26 of 30, 17 of 20 (no mutant drawn in the added logic) |
+| settings and status transfers at other clock ratios | any ratio, `hclk` up to 70 MHz, `core_clk` up to 140 MHz and slower only with acquisition off | `handshake`: `hclk`:`core_clk` at 70:26, 70:10 and 17.5:140 MHz, nine episodes against the model (runs r18, r19); other ratios rest on the handshake's design, not on a run | the same `handshake` episodes, passed |
 
 ## Open items and known weaknesses
 
+- Revision 2: the hclk path group's worst setup slack is 0.340 ns below
+  release 1.2's (the ECO's target is 20 ps), on the mended read of
+  `ahb_hrdata[19]`; listed in `signoff/pending` (see *Release 1.3*).
+- Revision 2: when a lane writes the head entry within about 3.5 ns of the
+  core edge that checks it, an event can be counted in `LOST[15:0]` with no
+  lane bit set (*Hamburg-ACQ specification*, section *Revision 2 and ECO
+  1*; design review E1). No bench run places a write in that window.
+- Revision 2: no run of the top-level bench reaches a saturated count
+  (65,535 events); the unit bench `make eco1-saturation` drives the core
+  register block alone to it (uncounted events set no lane bit) and fails
+  on a planted fault. Sign-off's bench and mutants check do not see it.
+- Revision 2: with `hclk` below about 23 MHz, a status copy can meet the
+  first load after a core reset; inherited from release 1.2 (design review
+  E9).
+- Revision 2: the unit bench `tb/unit/regs_tb.sv` still expects revision
+  1's `ID` and is not run by make; the ECO's bench patch does not change it.
 - `signoff` mutants check: four survivors over all modules remain, with no
   bench run that reaches them (runs/r16, r18): 2, the solve's wait moved to
   an earlier step, which delays the weights by 9 cycles within their
@@ -113,41 +132,65 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
   +0.057 ns at sign-off); the ECO stage repairs on sign-off's own
   extraction instead.
 
-## Release 1.3 (revision 2, ECO 1): not signed off
+## Release 1.3 (revision 2, ECO 1)
 
 Revision 2 adds the lanes of the counted overrun events in `LOST[19:16]`
 and reads 0x48410002 in `ID` (*Hamburg-ACQ interface*, section
 *Revisions*). It is built as ECO 1 (*Hamburg-ACQ specification*, section
-*Revision 2 and ECO 1*): the RTL, bench, model and test-data changes are the
-patches in `eco/`, applied to a copy; the patch of the frozen netlist comes
-from the resynthesized RTL (59 cells, 25 nets of the frozen netlist tapped,
-each proved over every value of its inputs); and `flow/eco1.tcl` places it
-into release 1.2's final database with every start cell locked. Its own
-sign-off configuration, `signoff/hamburg_acq_eco1.toml`, includes the same
-locked limits and holds the layout to release 1.2's with a `[frozen]`
-table. ![ECO 1's cells](doc/images/eco1.png) marks the added cells
-(run r20, stage 10).
+*Revision 2 and ECO 1*). Release 1.2 has no spare cells, so the ECO adds
+cells to the base layers. The RTL, bench, model and test-data changes are
+the patches in `eco/`, applied to a copy; the patch of the frozen netlist
+comes from the resynthesized RTL (59 cells, 25 nets of the frozen netlist
+tapped, each proved over every value of its inputs); and `flow/eco1.tcl`
+places it into release 1.2's final database with every start cell locked.
+Its own sign-off configuration, `signoff/hamburg_acq_eco1.toml`, includes
+the same locked limits and holds the layout to release 1.2's with a
+`[frozen]` table. ![ECO 1's cells](doc/images/eco1.png) marks the added
+cells (run r22, commit 522ddad).
 
-| ECO target | Goal | Measured (r20 stage 10, r21) |
+Release 1.3 is commit 522ddad for everything that builds; later commits
+add its recorded figures (`runs/signoff.csv`), the pending row and
+documents, and two own checks of revision 2 (`make eco1-saturation`,
+`make eco1-long-sim`, run in the working build, not in the clone). From a
+clean clone of 522ddad into an empty folder with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` built release 1.2 and ECO 1 on it and
+gave **SIGNOFF PASS** for release 1.2 (29 passed); its sign-off of revision
+2 was ended by the kernel for lack of memory after 21 passed checks, while
+`--release` of revision 2 ran beside it, and `make eco1-signoff
+SIGNOFF_FLAGS=--record` run again alone in the same clone gave **SIGNOFF
+PASS** (31 passed). Every one of the project's own checks passed on both
+layouts. `signoff run --release` on that build gave **SIGNOFF PASS** for
+both configurations (30 and 32 passed; runs/r22). The ECO's final DEF and
+hand-off views are byte for byte those of the working build, whose whole
+sign-off of revision 2 also passed (31 passed). What is signed off: revision 2's RTL,
+its layout and hand-off views as that build makes them, against every check
+of the sign-off command with the release bars, including the `[frozen]`
+check against release 1.2's final layout and the ECO's goals.
+
+| ECO target | Goal | Measured (run r22) |
 |---|---|---|
 | cells moved, removed, resized | 0 | 0, 0, 0 |
-| cells added | at most 118 (twice the planned 59) | 108 (16 flip-flops, 43 gates, 48 buffers, 1 delay cell) |
-| nets rerouted | recorded | 201 at stage 5; 178 nets touched at stage 10 |
-| setup, `func`, slow | release 1.2 less 20 ps (0.037) | +0.057 ns, unchanged |
-| hold, `func` and `shift`, fast | release 1.2 less 20 ps | +0.102 and +0.059 ns (release 1.2: +0.103, +0.059) |
-| setup, `shift`, slow | 0.191 ns | **+0.171 ns, missed** (lane 2's tapped lap-bit gate; pending) |
-| core clock skew, own, slow | 0.6 ns | **0.839 ns, missed** (pending) |
-| equivalence | proved | sign-off's `equiv` passes; `make eco1-equivalence-final` equivalent |
+| cells added | at most 118 (twice the planned 59) | 114: 16 flip-flops, 43 gates, 15 copies of tapped gates, 17 tap buffers, 23 drive buffers |
+| nets rerouted | recorded | 261 (sign-off's `frozen`); 231 nets touched by the ECO stage |
+| worst setup and hold slack of each mode and corner (sign-off's goals) | release 1.2 less 20 ps | met at all 12: setup `func` +0.057 ns (1.2: +0.057), `shift` +0.198 ns (1.2: +0.211); hold +0.103 and +0.059 ns (1.2: the same) |
+| worst slack of each path group | release 1.2 less 20 ps | **missed by the hclk setup group**: +0.932 ns against +1.272 ns at the slow corner (pending); every other group within 18 ps |
+| core clock skew, own, slow / fast | 0.6 ns | 0.251 / 0.122 ns, as release 1.2 |
+| equivalence | proved | sign-off's `equiv` and `rtl` pass; `make eco1-equivalence-final` equivalent |
 | scan flush, own | every chain | 16 of 16 with the new lengths |
 | floorplan, keep-out, Gray report, hand-off models, own | as release 1.2 | pass |
-| bench of revision 2 | 12 runs, under 40 s, on RTL and netlists | 12 of 12, 21 s; gatesim passed; fails on revision 1's RTL and on the planted dropped lane bit |
+| bench of revision 2 | 12 runs, under 40 s, on RTL and netlists | 12 of 12 (sign-off's `bench`, 22.6 s), `gatesim` passed; fails on revision 1's RTL and on the planted dropped lane bit (`faults`) |
 | coverage, mutants on revision 2 | 90%; 26 of 30, 14 of 20 | 99.4% lines, 98.7% branches; 26 of 30, 17 of 20 |
 
-Not done: a complete sign-off run of revision 2 from a clean clone (r21's
-was ended before `drc`, `lvs`, `power`, `ir`, `routing`, `goals`, `faults`
-and `mutants` finished), `--release` of both configurations, and the fix
-of the clock leaf choice. Release 1.2 builds unchanged from this tree
-(`make layout`, `make signoff-base`) and from its commit.
+The hclk group's miss: revision 2 mends the read bits after release 1.2's
+read mux, so the read of `ahb_hrdata[19]` from the word address passes the
+new `sg13g2_a21o_2` and a tap buffer, 0.48 ns together; one gate in series
+costs at least about 0.2 ns at the slow corner, so no placement of the mend
+comes within 20 ps. The output budget of 6.4 ns holds with 0.93 ns. The
+Liberty arcs of the read data grow with it (*Hamburg-ACQ integration
+notes*, section *Revision 2*).
+
+Release 1.2 builds unchanged from this tree (`make layout`, `make
+signoff-base`) and from its commit.
 
 ## Release 1.2
 
@@ -271,9 +314,16 @@ It runs the sign-off command's function checks on the RTL and the bench
 (lock, design, bench, coverage, mutants), the flow through global placement,
 the equivalence check of that netlist against the RTL, the early sign-off of
 the placed design, the project's floorplan and scan check with its
-planted fault, and sign-off's lock, design and bench checks of revision 2
-(`make eco1-ci`). From a clean clone of commit fb7044d with an empty HOME
-it passed in 35 min 55 s with 4 threads, beside two sign-off runs (r21). `.ci/run` took 4 minutes from a clean clone of commit
+planted fault, sign-off's lock, design and bench checks of revision 2
+(`make eco1-ci`), and revision 2's register block at a saturated `LOST`
+count with its planted fault (`make eco1-saturation eco1-saturation-fault`,
+about 30 s each). From a clean clone of commit b21f699 with an empty HOME
+it passed 9 of 9 steps in 20 min 59 s with 4 threads, beside a sign-off
+run (r22; function 546 s, eco1-ci 260 s, eco1-saturation 24 s, its fault
+30 s, place 126 s, equivalence 34 s, early 148 s, floorplan check 22 s, its
+planted fault 68 s); at commit 522ddad, before the two saturation steps,
+it passed 7 of 7 in 21 min 35 s beside two sign-off runs, and in 35 min
+55 s at commit fb7044d in a larger crowd (r21). `.ci/run` took 4 minutes from a clean clone of commit
 f1ee24e with an empty HOME (8 threads), alone on the machine. From a clean
 clone of release 1.2 (commit fa343e9) with an empty HOME it passed in
 12 min 45 s, run beside the flow and sign-off of `make signoff` in r19
@@ -301,9 +351,11 @@ r17. Other targets:
 | `make eco1-patch` | the functional patch of release 1.2's final netlist from the resynthesized revision 2 (`flow/eco_netlist.py`) |
 | `make eco1-layout` | ECO 1 on release 1.2's final database (`flow/eco1.tcl`), its DEF, GDS and chain lengths |
 | `make eco1-handoff` | revision 2's hand-off views and their checks, in `build/eco1/handoff` |
+| `make eco1-saturation`, `make eco1-saturation-fault` | revision 2's core register block alone at a saturated `LOST` count (`tests/eco1_saturation_tb.sv`): uncounted events set no lane bit; and the same bench failing on a copy whose lane bits ignore the saturation |
+| `make eco1-long-sim` | the 300-symbol run on revision 2 |
 | `make eco1-picture` | the picture of the changed layout with ECO 1's cells marked (committed as `doc/images/eco1.png`) |
 | `make eco1-signoff` | revision 2's whole sign-off (`signoff/hamburg_acq_eco1.toml`) and the project's own checks on its layout |
-| `make signoff` | everything from a clean checkout to GDS for both revisions, both sign-offs and the own checks (`make -j2 signoff` runs release 1.2's sign-off beside the ECO) |
+| `make signoff` | everything from a clean checkout to GDS for both revisions, both sign-offs and the own checks, one after the other (`make -j2 signoff` runs release 1.2's sign-off beside the ECO's, which needs about 20 GB more memory) |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts, OpenROAD, Yosys,
