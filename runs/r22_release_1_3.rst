@@ -157,8 +157,11 @@ on the killed sign-off.
 same clone, from 06:35: its sign-off ended at 07:27 with **SIGNOFF PASS
 hamburg_acq_eco1: 31 passed; not applicable: rebuilt, levels, record**, and
 the 16 figures that it recorded are digit for digit those of the working
-build's run. Its own checks of revision 2 were still running when this
-record was first written; the make run before had passed all of them.
+build's run. Its own checks of revision 2 then passed again, and make
+exited 0 at 07:49 (74 min 18 s): clock check (core skew 0.251 / 0.122 ns),
+Gray report, hand-off views and their checks (abstract, models within
+0.02 ns, constraints), final equivalence in both jobs, scan flush 16 of 16
+with the new lengths, floorplan check and four-state 12 of 12.
 
 ``signoff run signoff/hamburg_acq_eco1.toml --release`` in the clone (05:29
 to 06:35), with the working build's 16 recorded figures of revision 2
