@@ -5,8 +5,9 @@
 # since eqcheck reads word cells on the golden side alone; the x of the lowered shifts' unused rows
 # is set to 0, which the golden under golden_x: free must then match whatever its x holds.
 # The SRAM macros are boxes of the libraries on both sides.
-# argv: folder, base commit, patch for this tree's RTL or '-', sources, libraries, threads, budget (s)
-lassign $argv folder base patch sources libraries threads budget
+# argv: folder, base commit, the patch that the base commit holds for its RTL or '-', patches for this
+# tree's RTL or '-', sources, libraries, threads, budget (s)
+lassign $argv folder base base_patch patches sources libraries threads budget
 set folder [file normalize $folder]
 set top hamburg_acq
 set clocks {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk}
@@ -15,15 +16,23 @@ set library_list "\[[join [lmap lib $libraries { format '%s' $lib }] {, }]\]"
 file delete -force $folder
 file mkdir $folder/in $folder/base
 
-# the release's RTL, as its commit holds it
+# the release's RTL, as its commit holds it, with the commit's own patch of it (an ECO's)
 exec sh -c "git archive $base rtl | tar -x -C $folder/base" 2>@stderr
-set base_sources [lmap file $sources { string cat $folder/base/ $file }]
+if {$base_patch ne "-"} {
+  exec sh -c "git show $base:$base_patch | patch -s -d $folder/base -p1" 2>@stderr
+}
+set base_sources {}
+foreach file $sources {
+  if {[file exists $folder/base/$file]} { lappend base_sources $folder/base/$file }
+}
 
-# a planted fault: this tree's RTL with a patch, which the job must find unequal
-if {$patch ne "-"} {
+# this tree's RTL with patches, such as a planted fault that the job must find unequal
+if {$patches ne "-"} {
   file mkdir $folder/revised
   file copy rtl $folder/revised/rtl
-  exec patch -s -d $folder/revised -p1 < $patch 2>@stderr
+  foreach patch $patches {
+    exec patch -s -d $folder/revised -p1 < $patch 2>@stderr
+  }
   set sources [lmap file $sources { string cat $folder/revised/ $file }]
 }
 

@@ -34,13 +34,15 @@ EQUIVALENCE = tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) "$(4)" "$(SLOW_STDCELL_
   cd ../placement && eqcheck --config job.yaml
 
 # equivalence of two RTL trees: eqcheck on a job from tools/rtl_equivalence.tcl, the RTL of commit
-# $(2) against this tree's; $(1) folder, $(3) patch for this tree's RTL or -, $(4) sources
-RTL_EQUIVALENCE = tclsh tools/rtl_equivalence.tcl $(1) $(2) $(3) "$(4)" "$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" \
+# $(2) with the patch $(5) that the commit holds (or -) against this tree's; $(1) folder, $(3) patches
+# for this tree's RTL or -, $(4) sources
+RTL_EQUIVALENCE = tclsh tools/rtl_equivalence.tcl $(1) $(2) $(or $(5),-) "$(3)" "$(4)" "$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" \
   $(EQUIVALENCE_THREADS) $(EQUIVALENCE_BUDGET_S) && cd "$$(realpath $(1))" && eqcheck --config job.yaml
 
 # the same job on a planted fault: it must end in exit 1 (not equivalent) or 2 (a difference found,
-# no trace), with the verdict naming the golden's register whose Q is $(5); never 0 or a refused input
-RTL_EQUIVALENCE_FAULT = ( $(call RTL_EQUIVALENCE,$(1),$(2),$(3),$(4)) ) > $(1).log 2>&1; status=$$?; \
+# no trace), with the verdict naming the golden's register whose Q is $(5); never 0 or a refused input;
+# $(6) the commit's own patch, as $(5) above
+RTL_EQUIVALENCE_FAULT = ( $(call RTL_EQUIVALENCE,$(1),$(2),$(3),$(4),$(6)) ) > $(1).log 2>&1; status=$$?; \
   register=$$(awk '/^  \) _[0-9]+_ \($$/ {name=$$2} /\.Q\(\\$(subst .,\.,$(5)) \)/ {print name}' $(1)/in/golden.v); \
   grep 'Verdict:' $(1).log; echo "exit $$status, register $$register"; \
   [ $$status -eq 1 -o $$status -eq 2 ] && [ -n "$$register" ] && \
