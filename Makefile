@@ -6,7 +6,6 @@ PYTHON ?= python3
 all: place
 
 include flow.mk
-include eco.mk
 
 # sign-off's function checks on the RTL and the bench
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -21,16 +20,18 @@ vectors:
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 # the buffer and gate monitors reach into the design, so sign-off's bench builds without them
 BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv
+# simulation models of the library cells that the RTL instantiates
+BENCH_CELLS := $(sort $(wildcard tb/cells/*.v))
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-build/bench/Vhamburg_acq_tb: $(BENCH_SOURCES) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v
+build/bench/Vhamburg_acq_tb: $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS)
 	mkdir -p build/bench
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
 	  --top-module hamburg_acq_tb -Mdir build/bench/obj -o ../Vhamburg_acq_tb \
-	  $(BENCH_SOURCES) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench/build.log 2>&1 \
+	  $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS) $(SRAM_MODELS) > build/bench/build.log 2>&1 \
 	  || (tail -30 build/bench/build.log; exit 1)
 
 bench: build/bench/Vhamburg_acq_tb
@@ -49,13 +50,13 @@ bench: build/bench/Vhamburg_acq_tb
 MONITOR_FAULTS = nsu_gate_never_idle:arithmetic.clock.of.the.null-steering.unit.runs \
                  lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane
 monitor-faults: $(foreach f,$(MONITOR_FAULTS),build/monitor_fault/$(firstword $(subst :, ,$(f))).checked)
-build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v
+build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS)
 	rm -rf build/monitor_fault/$* && mkdir -p build/monitor_fault/$*
 	cp -r rtl build/monitor_fault/$*/
 	patch -s -d build/monitor_fault/$* -p1 < tests/cases/$*.patch
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
 	  --top-module hamburg_acq_tb -Mdir build/monitor_fault/$*/obj -o ../Vbench \
-	  $(patsubst rtl/%,build/monitor_fault/$*/rtl/%,$(BENCH_SOURCES)) $(BENCH_MONITOR) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  $(patsubst rtl/%,build/monitor_fault/$*/rtl/%,$(BENCH_SOURCES)) $(BENCH_MONITOR) $(BENCH_CELLS) $(SRAM_MODELS) \
 	  > build/monitor_fault/$*/build.log 2>&1 || (tail -30 build/monitor_fault/$*/build.log; exit 1)
 	! timeout 120 build/monitor_fault/$*/Vbench +test=workload +period_ns=7.142 > build/monitor_fault/$*/workload.log 2>&1 \
 	  || ! grep -q '^BENCH PASS' build/monitor_fault/$*/workload.log
@@ -72,18 +73,55 @@ long-sim: build/bench/Vhamburg_acq_tb
 	grep -q '^FIGURE alignments' $(LONG_LOG)
 	[ "$$(grep -v "^- " $(LONG_LOG) | tail -1)" = "BENCH PASS" ]
 
-# the RTL of this tree proved equal to the RTL of release 1.0 (commit e949448), register by register
-RELEASE_1_0 ?= e949448
+# The RTL of this tree proved equal to revision 2 of release 1.3 (commit 522ddad, whose ECO patch
+# holds that RTL), register by register.
+RELEASE_1_3 ?= 522ddad
+RELEASE_1_3_RTL_PATCH := eco/rtl.patch
 rtl-equivalence:
-	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_0),-,$(FLOW_RTL))
+	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_3),-,$(FLOW_RTL),$(RELEASE_1_3_RTL_PATCH))
 
 # the same job must find a planted fault: output fields written with their halves swapped, so
 # that the beamformer's output register differs
 rtl-equivalence-fault:
-	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_0),$(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data)
+	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_3),$(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data,$(RELEASE_1_3_RTL_PATCH))
+
+# The top-level bench cannot reach a saturated LOST count, so the core register block is run alone
+# there (tests/saturation_tb.sv), and the same bench must fail on a copy whose lane bits ignore the
+# saturation.
+SATURATION = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module saturation_tb -Mdir $(2)/obj -o ../Vsaturation tests/saturation_tb.sv $(1) rtl/sync_bit.sv \
+  > $(2)/build.log 2>&1 && timeout 60 $(2)/Vsaturation > $(2)/run.log 2>&1 \
+  && [ "$$(grep -v '^- ' $(2)/run.log | tail -1)" = "SATURATION PASS" ]
+.PHONY: saturation saturation-fault
+saturation:
+	@$(call SATURATION,rtl/core_regs.sv,build/saturation/good) \
+	  || (tail -5 build/saturation/good/build.log build/saturation/good/run.log; exit 1)
+	@cat build/saturation/good/run.log
+
+saturation-fault:
+	@mkdir -p build/saturation/fault
+	@sed '/lost_lanes <= .0;/,/lost_lanes <= lost_lanes/ s/ && lost != 16.hFFFF//' rtl/core_regs.sv \
+	  > build/saturation/fault/core_regs.sv
+	@if cmp -s rtl/core_regs.sv build/saturation/fault/core_regs.sv; then \
+	  echo "saturation-fault: the planted fault did not apply"; exit 1; fi
+	@if $(call SATURATION,build/saturation/fault/core_regs.sv,build/saturation/fault); then \
+	  echo "saturation passed a copy whose lane bits ignore the saturated count"; exit 1; fi
+	@grep -m1 -i error build/saturation/fault/run.log
+
+# Unit bench of the register blocks, both clock domains and the transfers between them. It is not among
+# the own checks: its test of both resets together fails, as it did at release 1.2 (README, open items).
+REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
+.PHONY: unit-regs
+unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
+	mkdir -p build/unit_regs
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb -Mdir build/unit_regs/obj \
+	  -o ../Vregs_tb $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv > build/unit_regs/build.log 2>&1 \
+	  || (tail -20 build/unit_regs/build.log; exit 1)
+	timeout 600 build/unit_regs/Vregs_tb > build/unit_regs/run.log 2>&1 || (tail -10 build/unit_regs/run.log; exit 1)
+	grep -E '^PASS regs_tb' build/unit_regs/run.log
 
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function eco1-ci eco1-saturation eco1-saturation-fault place equivalence early fpcheck fpcheck-fault
+CI_STEPS ?= function saturation saturation-fault place equivalence early fpcheck fpcheck-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -105,7 +143,7 @@ XSIM_DIR = build/four_state
 $(XSIM_DIR)/files.f: design.json Makefile
 	mkdir -p $(XSIM_DIR)
 	$(PYTHON) -c 'import json; d=json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
-	printf '%s\n' $(BENCH_MONITOR) -DFUNCTIONAL $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v >> $@
+	printf '%s\n' $(BENCH_MONITOR) -DFUNCTIONAL $(SRAM_MODELS) $(BENCH_CELLS) >> $@
 
 four-state: $(XSIM_DIR)/files.f
 	@pass=0; fail=0; \
@@ -131,15 +169,10 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
-# release 1.2's layout and ECO 1 on it, each with its sign-off and the project's own checks; with -j2 the
-# sign-off of release 1.2 runs beside the ECO
-.PHONY: signoff-base
-signoff: signoff-base eco1-signoff
-
-signoff-base: layout
+signoff: layout
 	signoff run signoff/hamburg_acq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_OUT).log; \
 	  $(MAKE) --no-print-directory clock-check gray-check clock-groups \

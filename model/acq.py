@@ -99,3 +99,60 @@ def gap_losses(skew_ns, gap_words, latency_ns, words=48, gap_after=16):
     latest = [(word + (gap_words if word > gap_after else 0)) * LANE_PERIOD_NS + skew_ns for word in range(words)]
     pops = [time + latency_ns for time in latest]
     return lost_writes(earliest, pops)
+
+
+@dataclass
+class OverrunEvent:
+    time: float
+    popped: int
+    count_bound: float
+    lap_bound: float | None
+    lanes: list
+
+
+def lane_writes(delays_ns, gapped, gap_words, words=40, gap_after=16):
+    # word n of lane k is written at n lane periods plus the lane's delay, and the gapped lane
+    # writes nothing for gap_words after word gap_after
+    return [[(word + (gap_words if lane == gapped and word > gap_after else 0)) * LANE_PERIOD_NS + delay
+             for word in range(words)] for lane, delay in enumerate(delays_ns)]
+
+
+def overrun_event(write_times, core_phase_ns, depth=BUFFER_DEPTH):
+    # the locked core at each core edge: a lane's synchronized count holds the words written
+    # before the edge two cycles earlier, its head entry the words written before this edge, and
+    # the lanes pop together when none is empty. Returns the first overrun event, or None
+    lanes = range(len(write_times))
+    last = max(times[-1] for times in write_times)
+    edges = [core_phase_ns + CORE_PERIOD_NS * index for index in range(-3, int(last / CORE_PERIOD_NS) + 3)]
+    seen = [0] * len(write_times)
+    written = [0] * len(write_times)
+    popped = 0
+    for index in range(2, len(edges)):
+        for lane in lanes:
+            times = write_times[lane]
+            while seen[lane] < len(times) and times[seen[lane]] < edges[index - 2]:
+                seen[lane] += 1
+            while written[lane] < len(times) and times[written[lane]] < edges[index]:
+                written[lane] += 1
+        ready = all((seen[lane] - popped) % 16 != 0 for lane in lanes)
+        involved = []
+        for lane in lanes:
+            beyond = (seen[lane] - popped) % 16 > depth
+            # the head entry holds the last word written to its slot, a later lap when that is
+            # word popped + 8 or later
+            head = popped + depth * ((written[lane] - 1 - popped) // depth)
+            later_lap = ready and (head >> 3) % 2 != (popped >> 3) % 2
+            if beyond or later_lap:
+                involved.append(lane)
+        if involved:
+            return OverrunEvent(edges[index], popped, edges[index - 2], edges[index] if ready else None, involved)
+        if ready:
+            popped += 1
+    return None
+
+
+def involved_reach(event, depth=BUFFER_DEPTH):
+    # a lane that runs on without gaps, word n at n lane periods plus its delay, is involved in
+    # the event when its delay is below this; the bound is relative to word 0 of the earliest lane
+    bound = event.lap_bound if event.lap_bound is not None else event.count_bound
+    return bound - (event.popped + depth) * LANE_PERIOD_NS

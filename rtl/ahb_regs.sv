@@ -23,7 +23,7 @@ module ahb_regs (
   output logic         sts_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4841_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4841_0002;
 
   // word addresses
   localparam logic [9:0] ADDR_ID        = 10'h000;
@@ -210,6 +210,7 @@ module ahb_regs (
   logic         weights_valid;
   logic [127:0] weights;
   logic [15:0]  lost;
+  logic [3:0]   lost_lanes;
   logic [15:0]  windows;
   logic [31:0]  report;
   logic [4:0]   queue_peak;
@@ -242,6 +243,7 @@ module ahb_regs (
       weights_valid <= 1'b0;
       weights       <= '0;
       lost          <= '0;
+      lost_lanes    <= '0;
       windows       <= '0;
       report        <= '0;
       queue_peak    <= '0;
@@ -251,6 +253,7 @@ module ahb_regs (
       weights_valid <= sts_data[2];
       weights       <= sts_data[130:3];
       lost          <= sts_data[146:131];
+      lost_lanes    <= sts_data[205:202];
       windows       <= sts_data[162:147];
       report        <= sts_data[194:163];
       queue_peak    <= sts_data[199:195];
@@ -290,7 +293,7 @@ module ahb_regs (
       ADDR_DELTA:     read_value = {16'd0, delta};
       ADDR_SHIFT:     read_value = {27'd0, shift};
       ADDR_STATUS:    read_value = {22'd0, overrun, detect, 5'd0, weights_valid, configured, locked};
-      ADDR_LOST:      read_value = {16'd0, lost};
+      ADDR_LOST:      read_value = {12'd0, lost_lanes, lost};
       ADDR_WINDOWS:   read_value = {16'd0, windows};
       ADDR_REPORT:    read_value = report;
       ADDR_QUEUE:     read_value = {27'd0, queue_peak};

@@ -18,6 +18,7 @@ module core_regs (
   input  logic [127:0] weights,
   input  logic         weights_valid,
   input  logic         overrun,
+  input  logic [3:0]   overrun_lanes,
   input  logic         window_end,
   input  logic [31:0]  report,
   input  logic         report_valid,
@@ -91,6 +92,17 @@ module core_regs (
     end
   end
 
+  // lanes of the counted events
+  logic [3:0] lost_lanes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_lanes <= '0;
+    end else if (overrun && lost != 16'hFFFF) begin
+      lost_lanes <= lost_lanes | overrun_lanes;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows <= '0;
@@ -122,7 +134,7 @@ module core_regs (
   logic         sts_running;
   logic         sts_loaded;
   logic         sts_start;
-  logic [201:0] sts_hold;
+  logic [205:0] sts_hold;
 
   sync_bit u_sts_ack_sync (
     .clk      (clk),
@@ -162,7 +174,7 @@ module core_regs (
 
   always_ff @(posedge clk) begin
     if (sts_start) begin
-      sts_hold <= {overrun_event, detect_event, queue_peak, last_report, windows, lost, last_weights, weights_exist,
+      sts_hold <= {lost_lanes, overrun_event, detect_event, queue_peak, last_report, windows, lost, last_weights, weights_exist,
                    configured, locked};
     end
   end
@@ -181,6 +193,6 @@ module core_regs (
     end
   end
 
-  assign sts_data = {54'd0, sts_hold};
+  assign sts_data = {50'd0, sts_hold};
 
 endmodule

@@ -144,6 +144,7 @@ module hamburg_acq (
   logic         abandon;
   logic         locked;
   logic         overrun;
+  logic [3:0]   overrun_lanes;
   logic         nsu_ready;
 
   assign acquire = configured & nsu_ready & cfg_enable & phy_enable;
@@ -163,7 +164,8 @@ module hamburg_acq (
     .symbol_index    (symbol_index),
     .abandon         (abandon),
     .locked          (locked),
-    .overrun         (overrun)
+    .overrun         (overrun),
+    .overrun_lanes   (overrun_lanes)
   );
 
   // accumulator
@@ -279,6 +281,7 @@ module hamburg_acq (
     .weights       (weights),
     .weights_valid (weights_valid),
     .overrun       (overrun),
+    .overrun_lanes (overrun_lanes),
     .window_end    (window_end),
     .report        (phy_report),
     .report_valid  (phy_report_valid),

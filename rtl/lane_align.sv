@@ -16,7 +16,8 @@ module lane_align #(
   output logic [3:0]   symbol_index,
   output logic         abandon,
   output logic         locked,
-  output logic         overrun
+  output logic         overrun,
+  output logic [3:0]   overrun_lanes
 );
 
   localparam int DEPTH = 8;
@@ -103,6 +104,7 @@ module lane_align #(
   logic all_ready;
   logic pattern_error;
   logic overrun_now;
+  logic [3:0] overrun_lanes_now;
   logic lock_lost;
   logic word_pop;
 
@@ -113,6 +115,7 @@ module lane_align #(
   // lap, or when even its lagging synchronized pointer is more than the depth ahead,
   // which also catches a lane that has run two laps ahead
   assign overrun_now = locked & ((all_ready & (|overwritten)) | (|beyond_depth));
+  assign overrun_lanes_now = {4{locked}} & (({4{all_ready}} & overwritten) | beyond_depth);
   assign lock_lost = locked & (restart | ~acquire | (|lane_reset) | overrun_now | pattern_error);
   assign word_pop = lock_start | (locked & ~lock_lost & all_ready);
 
@@ -143,11 +146,13 @@ module lane_align #(
       word_valid <= 1'b0;
       abandon <= 1'b0;
       overrun <= 1'b0;
+      overrun_lanes <= 4'd0;
     end else begin
       locked <= lock_start | (locked & ~lock_lost);
       word_valid <= word_pop;
       abandon <= lock_lost & window_open;
       overrun <= overrun_now;
+      overrun_lanes <= overrun_lanes_now;
       if (lock_lost) begin
         window_open <= 1'b0;
       end else if (word_pop) begin

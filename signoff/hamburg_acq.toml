@@ -126,3 +126,7 @@ reason = "the AHB-Lite slave has no wait states and always answers OKAY, as the 
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every register is one 32-bit word, so the byte address and the transfer size are not decoded, and sequential and non-sequential transfers are served alike"
+
+[[fault]]
+patch = "tests/cases/lane_bit_dropped.patch"
+fails = "bench"

@@ -5,7 +5,7 @@ module regs_tb;
   localparam realtime HRESET_MIN  = 57.2;
   localparam realtime CORE_RESET_MIN = 32.1;
 
-  localparam logic [31:0]  ID_VALUE = 32'h4841_0001;
+  localparam logic [31:0]  ID_VALUE = 32'h4841_0002;
   localparam logic [294:0] DEFAULTS = {5'd12, 16'h0100, 4'd8, 15'h0400, 254'd0, 1'b0};
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
@@ -45,6 +45,7 @@ module regs_tb;
   logic [127:0] weights = '0;
   logic         weights_valid = 1'b0;
   logic         overrun = 1'b0;
+  logic [3:0]   overrun_lanes = '0;
   logic         window_end = 1'b0;
   logic [31:0]  report = '0;
   logic         report_valid = 1'b0;
@@ -125,6 +126,7 @@ module regs_tb;
     .weights       (weights),
     .weights_valid (weights_valid),
     .overrun       (overrun),
+    .overrun_lanes (overrun_lanes),
     .window_end    (window_end),
     .report        (report),
     .report_valid  (report_valid),
@@ -198,6 +200,7 @@ module regs_tb;
 
   // status reference
   logic [15:0]  expect_lost;
+  logic [3:0]   expect_lost_lanes;
   logic [15:0]  expect_windows;
   logic [31:0]  expect_report;
   logic [127:0] expect_weights;
@@ -206,6 +209,7 @@ module regs_tb;
   always @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       expect_lost          = '0;
+      expect_lost_lanes    = '0;
       expect_windows       = '0;
       expect_report        = '0;
       expect_weights       = '0;
@@ -213,6 +217,7 @@ module regs_tb;
     end else begin
       if (overrun && expect_lost != 16'hFFFF) begin
         expect_lost = expect_lost + 16'd1;
+        expect_lost_lanes = expect_lost_lanes | overrun_lanes;
       end
       if (window_end) begin
         expect_windows = expect_windows + 16'd1;
@@ -235,6 +240,7 @@ module regs_tb;
       @(negedge core_clk);
       if (traffic) begin
         overrun      = ($urandom_range(0, 39) == 0);
+        overrun_lanes = overrun ? 4'($urandom_range(1, 15)) : 4'd0;
         window_end   = ($urandom_range(0, 29) == 0);
         report_valid = ($urandom_range(0, 19) == 0);
         report       = report_valid ? $urandom : report;
@@ -254,6 +260,7 @@ module regs_tb;
     traffic = 1'b0;
     @(negedge core_clk);
     overrun       = 1'b0;
+    overrun_lanes = '0;
     window_end    = 1'b0;
     report_valid  = 1'b0;
     weights_valid = 1'b0;
@@ -499,7 +506,7 @@ module regs_tb;
     repeat (30) @(negedge hclk);
     status_expected = {22'd0, overrun_expected, detect_expected, 5'd0, expect_weights_exist, configured, locked};
     check_read(ADDR_STATUS, status_expected, "STATUS");
-    check_read(ADDR_LOST, {16'd0, expect_lost}, "LOST");
+    check_read(ADDR_LOST, {12'd0, expect_lost_lanes, expect_lost}, "LOST");
     check_read(ADDR_WINDOWS, {16'd0, expect_windows}, "WINDOWS");
     check_read(ADDR_REPORT, expect_report, "REPORT");
     check_read(ADDR_QUEUE, {27'd0, queue_peak}, "QUEUE");
@@ -516,7 +523,7 @@ module regs_tb;
     case (word)
       10'h000: return ID_VALUE;
       10'h006: return {29'd0, expect_weights_exist, configured, locked};
-      10'h007: return {16'd0, expect_lost};
+      10'h007: return {12'd0, expect_lost_lanes, expect_lost};
       10'h008: return {16'd0, expect_windows};
       10'h009: return expect_report;
       10'h00A: return {27'd0, queue_peak};
@@ -674,10 +681,12 @@ module regs_tb;
           report_valid = 1'b1;
           report = $urandom;
           overrun = 1'b1;
+          overrun_lanes = 4'b0001;
         end
         @(negedge core_clk);
         report_valid = 1'b0;
         overrun = 1'b0;
+        overrun_lanes = '0;
       end
       begin
         @(negedge hclk);
@@ -698,9 +707,11 @@ module regs_tb;
     $display("test counter limits");
     @(negedge core_clk);
     overrun = 1'b1;
+    overrun_lanes = 4'b0100;
     window_end = 1'b1;
     repeat (65540) @(negedge core_clk);
     overrun = 1'b0;
+    overrun_lanes = '0;
     window_end = 1'b0;
     check_status(1'b0, 1'b1);
     if (expect_lost !== 16'hFFFF) begin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import cmath
+import itertools
 import math
 import random
 import sys
@@ -8,7 +9,9 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1]))
 
-from model.acq import CORE_PERIOD_NS, Settings, gap_losses, run_windows, sample  # noqa: E402
+from model.acq import (  # noqa: E402
+    CORE_PERIOD_NS, LANE_PERIOD_NS, Settings, gap_losses, involved_reach, lane_writes, overrun_event, run_windows,
+    sample)
 from model.beamform import beamform  # noqa: E402
 from model.correlate import correlate, correlation, pack_code  # noqa: E402
 from model import nsu  # noqa: E402
@@ -41,6 +44,19 @@ POP_LATENCY_NS = (2 * CORE_PERIOD_NS, 22.4)
 KEPT = 0
 LOST = 1
 EITHER = 2
+
+# lanes of an overrun event: arrangements whose every event involves known lanes (gapped lane,
+# gap, delay of each lane in ps), and the lead table for gaps on the latest lane
+LANE_ARRANGEMENTS = [
+    (1, 8, [5000, 0, 25000, 28000]),  # lane 0 alone, later lap at the pop
+    (3, 6, [9000, 0, 12000, 24000]),  # lane 1 alone, beyond the depth
+    (3, 8, [26000, 23000, 8000, 0]),  # lane 2 alone, later lap
+    (0, 6, [30000, 10000, 14000, 0]),  # lane 3 alone, beyond the depth
+    (2, 8, [26000, 4000, 0, 11000]),  # lanes 1 and 3, later laps at one pop
+]
+LEAD_PS = range(-34000, 22001, 200)
+CORE_PHASES = 72
+NO_EVENT = 0xFFFFFFFF
 
 # event kinds, shared with the testbench
 LANE_RESET = 1
@@ -209,6 +225,55 @@ def overrun_lines():
     for skew_ps in OVERRUN_SKEWS_PS:
         lines.append(f"{skew_ps:08x}")
         lines += [f"{gap_class(skew_ps, gap):08x}" for gap in range(1, OVERRUN_GAPS + 1)]
+    return lines
+
+
+def event_lanes(gapped, gap, delays_ps):
+    # lanes involved in every event and in any, over the core clock phase and each lane's wander
+    # against lane 0; every case must count an event
+    certain = {0, 1, 2, 3}
+    possible = set()
+    for phase in range(CORE_PHASES):
+        for wander in itertools.product((-LANE_WANDER_NS, 0, LANE_WANDER_NS), repeat=3):
+            delays = [delays_ps[0] / 1000] + [delay / 1000 + step for delay, step in zip(delays_ps[1:], wander)]
+            event = overrun_event(lane_writes(delays, gapped, gap), phase * CORE_PERIOD_NS / CORE_PHASES)
+            assert event is not None
+            certain &= set(event.lanes)
+            possible |= set(event.lanes)
+    return sum(1 << lane for lane in certain), sum(1 << lane for lane in possible)
+
+
+def lead_reach(lead_ps):
+    # a gap on the latest lane, its length and skew chosen so that the earliest lane's first lost
+    # word comes lead_ps after the gapped lane's first word after the gap; a lane that trails the
+    # earliest by less than the reach is involved. The reach depends on the lead alone
+    lead = lead_ps / 1000
+    words = max(0, math.ceil(lead / LANE_PERIOD_NS))
+    reaches = []
+    for phase in range(CORE_PHASES):
+        writes = lane_writes([0.0, words * LANE_PERIOD_NS - lead], 1, 8 - words)
+        event = overrun_event(writes, phase * CORE_PERIOD_NS / CORE_PHASES)
+        if event is not None:
+            assert event.lanes == [0]
+            reaches.append(involved_reach(event))
+    return reaches
+
+
+def lane_lines():
+    lines = [f"{len(LANE_ARRANGEMENTS):08x}", f"{len(LEAD_PS):08x}", f"{LEAD_PS[0] & 0xFFFFFFFF:08x}",
+             f"{LEAD_PS.step:08x}"]
+    for gapped, gap, delays_ps in LANE_ARRANGEMENTS:
+        certain, possible = event_lanes(gapped, gap, delays_ps)
+        assert certain == possible and not certain & (1 << gapped)
+        print(f"lanes of an event, gap of {gap} on lane {gapped}, delays {delays_ps} ps: {certain:04b}")
+        lines.append(f"{(possible << 12) | (certain << 8) | (gap << 4) | gapped:08x}")
+        lines += [f"{delay:08x}" for delay in delays_ps]
+    for lead_ps in LEAD_PS:
+        reaches = lead_reach(lead_ps)
+        if reaches:
+            lines += [f"{math.floor(min(reaches) * 1000):08x}", f"{math.ceil(max(reaches) * 1000):08x}"]
+        else:
+            lines += [f"{NO_EVENT:08x}", f"{NO_EVENT:08x}"]
     return lines
 
 
@@ -420,6 +485,7 @@ def main():
     write_expect("bench_lane_reset.hex", lane_events, lane_reset)
     write_expect("bench_gray.hex", gray_events, gray)
     write_lines("bench_overrun.hex", overrun_lines())
+    write_lines("bench_overrun_lanes.hex", lane_lines())
     write_expect("bench_reset_min.hex", reset_min_events, reset_min)
     write_codes("bench_codes.hex", code_events, codes)
     print(f"threshold {threshold}, peaks {min(peaks)}..{max(peaks)}")

@@ -1,14 +1,8 @@
-// Unit bench of revision 2's core register block at a saturated LOST count
-// (Hamburg-ACQ specification, section Revision 2 and ECO 1, Function): an
-// overrun event that LOST[15:0] counts sets the bits of its lanes in
-// LOST[19:16]; an event that it does not count, because the count stands at
-// 0xFFFF, sets none; the bits hold until a core reset. The top-level bench
-// cannot reach the saturated count (65,535 events) within its time, so this
-// bench drives core_regs alone and reads the count and the lane bits from the
-// status word that the block hands to the hclk side. It prints
-// "SATURATION PASS" and exits 0, or stops at the first difference with $error.
+// The top-level bench cannot reach a saturated LOST count (65,535 events) in its time, so this
+// bench drives core_regs alone: an event that the count takes sets its lanes' bits in LOST[19:16],
+// one that it does not take sets none, and a core reset clears both.
 `timescale 1ns/1ps
-module eco1_saturation_tb;
+module saturation_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         overrun = 1'b0;

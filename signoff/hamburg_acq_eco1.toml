@@ -1,226 +1,0 @@
-include = "signoff/hamburg_acq.limits.toml"
-design = "build/eco1/src/design.json"
-name = "hamburg_acq_eco1"
-
-# revision 2: the patched copy of the RTL and bench, and the layout of ECO 1 on release 1.2's database
-[vars]
-flow = "build/eco1"
-
-[files]
-synth = "$flow/synth/hamburg_acq.v"
-def = "$flow/final.def"
-gds = "$flow/final.gds"
-
-# the kit's extra rules run on one core for hours at this size; a release run also leaves them out
-[decks]
-extra_rules = false
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hamburg_acq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hamburg_acq_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 2.0]
-load_ff = 20
-
-[[timing.port]]
-name = "lane_word*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "phy_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "ahb_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*clk*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "*rst*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "hresetn"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_en"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "test_mode"
-driver = "sg13g2_buf_4"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n", "lane_rst_n*", "hresetn"]
-reason = "asynchronous reset ports, released through a two-flop reset synchronizer in each domain they clear"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_lane*.u_lane_rx.write_gray"]
-reason = "lane write pointers in Gray code, into the core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.sts_ack", "u_core_regs.cfg_ack", "u_core_regs.cfg_need", "u_core_regs.sts_req"]
-reason = "level request and acknowledge of the settings and status transfers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["g_lane*.u_lane_rx.entry"]
-reason = "buffer entries, read only below the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.cfg_data", "u_core_regs.sts_hold"]
-reason = "holding registers, stable while the request is up and copied once the synchronized request arrives"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are added after synthesis, in the layout"
-
-[[allow]]
-what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the AHB-Lite slave has no wait states and always answers OKAY, as the interface specifies"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
-reason = "every register is one 32-bit word, so the byte address and the transfer size are not decoded, and sequential and non-sequential transfers are served alike"
-
-# ECO 1 keeps release 1.2's layout: every start cell stays in place, and only cells are added
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_ahb_regs.lost_lanes[0]$_DFFE_PP0P_",
-  "u_ahb_regs.lost_lanes[1]$_DFFE_PP0P_",
-  "u_ahb_regs.lost_lanes[2]$_DFFE_PP0P_",
-  "u_ahb_regs.lost_lanes[3]$_DFFE_PP0P_",
-  "u_align.overrun_lanes[0]$_DFF_PP0_",
-  "u_align.overrun_lanes[1]$_DFF_PP0_",
-  "u_align.overrun_lanes[2]$_DFF_PP0_",
-  "u_align.overrun_lanes[3]$_DFF_PP0_",
-  "u_core_regs.lost_lanes[0]$_DFF_PP0_",
-  "u_core_regs.lost_lanes[1]$_DFF_PP0_",
-  "u_core_regs.lost_lanes[2]$_DFF_PP0_",
-  "u_core_regs.lost_lanes[3]$_DFF_PP0_",
-  "u_core_regs.sts_hold[202]$_DFFE_PP_",
-  "u_core_regs.sts_hold[203]$_DFFE_PP_",
-  "u_core_regs.sts_hold[204]$_DFFE_PP_",
-  "u_core_regs.sts_hold[205]$_DFFE_PP_",
-]
-reason = "the 16 flip-flops of revision 2 join the clock trees as new sinks; fill cells are not counted"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 118
-
-[[goal]]
-figure = "nets_rerouted"
-
-# each mode and corner's worst setup and hold slack at most 20 ps below release 1.2's (run r19)
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.0374
-
-[[goal]]
-figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.2668
-
-[[goal]]
-figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 1.9311
-
-[[goal]]
-figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.2815
-
-[[goal]]
-figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.1858
-
-[[goal]]
-figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.0825
-
-[[goal]]
-figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 0.1908
-
-[[goal]]
-figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 1.4292
-
-[[goal]]
-figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 2.1122
-
-[[goal]]
-figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.1997
-
-[[goal]]
-figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.1015
-
-[[goal]]
-figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.039
-
-[[fault]]
-name = "lane_bit_dropped"
-build = "patch -s -d build/eco1/src -p1 < eco/faults/lane_bit_dropped.patch"
-fails = "bench"
