@@ -73,17 +73,18 @@ long-sim: build/bench/Vhamburg_acq_tb
 	grep -q '^FIGURE alignments' $(LONG_LOG)
 	[ "$$(grep -v "^- " $(LONG_LOG) | tail -1)" = "BENCH PASS" ]
 
-# The RTL of this tree proved equal to revision 2 of release 1.3 (commit 522ddad, whose ECO patch
-# holds that RTL), register by register.
+# The RTL of this tree, with its revision bits set to 2, proved equal to revision 2 of release 1.3
+# (commit 522ddad, whose ECO patch holds that RTL), register by register.
 RELEASE_1_3 ?= 522ddad
 RELEASE_1_3_RTL_PATCH := eco/rtl.patch
 rtl-equivalence:
-	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_3),-,$(FLOW_RTL),$(RELEASE_1_3_RTL_PATCH))
+	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_3),$(CURDIR)/tests/cases/revision_2.patch,$(FLOW_RTL),$(RELEASE_1_3_RTL_PATCH))
 
 # the same job must find a planted fault: output fields written with their halves swapped, so
 # that the beamformer's output register differs
 rtl-equivalence-fault:
-	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_3),$(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data,$(RELEASE_1_3_RTL_PATCH))
+	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_fault,$(RELEASE_1_3),$(CURDIR)/tests/cases/revision_2.patch \
+	  $(CURDIR)/tests/cases/swap_output_halves.patch,$(FLOW_RTL),u_beamformer.out_data,$(RELEASE_1_3_RTL_PATCH))
 
 # The top-level bench cannot reach a saturated LOST count, so the core register block is run alone
 # there (tests/saturation_tb.sv), and the same bench must fail on a copy whose lane bits ignore the

@@ -21,6 +21,7 @@
     "rtl/peak_detector.sv",
     "rtl/correlator.sv",
     "rtl/core_regs.sv",
+    "rtl/revision_ties.sv",
     "rtl/ahb_regs.sv",
     "rtl/hamburg_acq.sv"
   ],

@@ -276,8 +276,8 @@ Addresses are byte addresses of 32-bit words.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48410002
-     - constant, [15:0] the revision (0x48410001 in revision 1)
+     - 0x48410003
+     - constant, [15:0] the revision (1, 2 or 3, see Revisions)
    * - 0x004
      - ``CTRL``
      - RW
@@ -387,10 +387,29 @@ effect at the next core reset.
 Revisions
 ---------
 
-Revision 2 (release 1.3) adds ``LOST[19:16]``. Revision 1 (releases 1.0 to
-1.2) reads 0 there, so software tells the two apart by ``ID[15:0]``, which
-reads 2 or 1, and may read ``LOST[19:16]`` only where it reads 2. Every
-other port and register behaves alike in both revisions.
+Software tells the revisions apart by ``ID[15:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - ``ID``
+     - Releases
+     - Registers
+   * - 0x48410001
+     - 1.0 to 1.2
+     - revision 1, ``LOST[19:16]`` reads 0
+   * - 0x48410002
+     - 1.3
+     - revision 2, adds ``LOST[19:16]``
+   * - 0x48410003
+     - 2.0
+     - the registers of revision 2, laid out anew with spare cells
+
+``LOST[19:16]`` may be read wherever ``ID[15:0]`` is 2 or more. Every other
+port and register behaves alike in all three revisions. ``ID[3:0]`` comes
+from tie cells in the layout, so that a later revision can change it in
+metal alone.
 
 Bit k of ``LOST[19:16]`` is set by an overrun event that ``LOST[15:0]``
 counts when, in the core cycle of the event, lane k's head holds a lap bit

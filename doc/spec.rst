@@ -1340,15 +1340,14 @@ Release 1.2 changes no RTL: it adds the clock-ratio episodes of the
 ``handshake`` run and the clock-ratio statements of *Clock-domain
 crossings*.
 
-Revision 2 and ECO 1
---------------------
+Revision 2
+----------
 
 Revision 2 tells which lanes the overrun events in ``LOST`` came from, so
-that a misbehaving lane clock or converter can be found on a board. It is
-built as ECO 1 on the routed database of release 1.2, whose RTL, testbench,
-model, constraints and flow stay as they are. The RTL and test changes are
-the patches in ``eco/``, which ``make`` applies to a copy under
-``build/eco1/src``.
+that a misbehaving lane clock or converter can be found on a board. Release
+1.3 (commit 522ddad) built it as ECO 1 on the routed database of release
+1.2, with the RTL and test changes as patches and 114 cells added to the
+base layers. Release 2.0 holds it in the RTL and lays it out anew.
 
 Function
 ~~~~~~~~
@@ -1362,8 +1361,7 @@ synchronized occupancy is 9 or more. One event can set several bits, and
 an event that ``LOST[15:0]`` does not count, because the count stands at
 0xFFFF, sets none. The bits hold until a core reset. They reach the hclk
 side in the status transfer beside the count, and like every hclk copy
-they read 0 after ``hresetn`` until the first status transfer. ``ID`` reads
-0x48410002 in revision 2 and 0x48410001 in revision 1. Nothing else
+they read 0 after ``hresetn`` until the first status transfer. Nothing else
 changes.
 
 Registers added
@@ -1395,146 +1393,6 @@ Registers added
      - ``hclk``
      - hclk
      - copy of ``sts_data[205:202]``, taken with the other status copies
-
-Patch
-~~~~~
-
-Release 1.2 has no spare cells, so ECO 1 adds cells to the base layers. The
-patch is computed by ``flow/eco_netlist.py`` from the netlist of the frozen
-layout and the resynthesized netlist of the patched RTL. Each new
-register's input is taken from the resynthesized netlist. A net of that
-cone whose function the frozen netlist already computes is tapped there,
-provided the two functions are proved equal over every value of their
-register and port inputs (16 inputs at most). Otherwise its cell is copied
-and its inputs are looked for in turn. The patch is simulated against the
-resynthesized netlist at every register input and output, on 4,096 random
-values and with the word address run through all 1,024 values during a
-read.
-
-The 43 gates and the 16 flip-flops tap these nets of release 1.2:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Function
-     - Nets
-     - Used by
-   * - each lane non-empty as the core sees it
-     - 5
-     - ``overrun_lanes``, through the AND of all four
-   * - each lane's head lap bit against its read pointer
-     - 4
-     - ``overrun_lanes``
-   * - each lane's synchronized occupancy of 9 or more
-     - 4
-     - ``overrun_lanes``
-   * - ``u_align.locked`` inverted
-     - 1
-     - ``overrun_lanes``
-   * - ``u_core_regs.lost`` not 0xFFFF, by groups of four bits
-     - 4
-     - ``u_core_regs.lost_lanes``
-   * - start of a status transfer (inverted)
-     - 2
-     - ``sts_hold[205:202]``
-   * - status copy in hclk (both polarities)
-     - 2
-     - ``u_ahb_regs.lost_lanes``
-   * - read data phase, word address 0, word address 7
-     - 3
-     - read data
-
-The read data of revision 1 is mended at its own nets, ahead of the output
-buffers of ``ahb_hrdata``, so that no frozen gate is left without a load:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - Output
-     - Cell
-     - Function
-   * - ``ahb_hrdata[0]``
-     - ``sg13g2_nor2b_1``
-     - revision 1 bit, cleared in a read of ``ID``
-   * - ``ahb_hrdata[1]``
-     - ``sg13g2_or2_1``
-     - revision 1 bit, set in a read of ``ID``
-   * - ``ahb_hrdata[19:16]``
-     - ``sg13g2_a21o_1``
-     - revision 1 bit (0 at ``LOST``), or ``lost_lanes`` in a read of
-       ``LOST``
-
-Two ``sg13g2_and2_1`` cells form the read of ``ID`` and of ``LOST`` from the
-tapped decodes. The planned count is 59 cells (16 flip-flops, 43 gates),
-with at most 59 more for the buffers and delay cells of the new paths. The
-patch needs no constant, and every tapped net stays within the fanout of 8,
-which the ECO stage checks on every net that it touches.
-
-Layout
-~~~~~~
-
-The ECO stage starts from the final routed and filled database of release
-1.2. Every cell of that database stays locked in place. The new
-flip-flops are ``sg13g2_sdfrbpq_1``, like every other register, and
-``sts_hold[205:202]`` take their reset pin from a tie cell of the other
-holding registers.
-
-Each flip-flop starts beside the register of release 1.2 whose name shares
-the longest start with its own (``u_core_regs.lost`` for
-``u_core_regs.lost_lanes``). Its clock pin then joins the leaf net of its
-own domain's tree that has fewer than eight sinks and a sink nearest to that
-register, and the flip-flop moves among that leaf's sinks. A leaf is a net
-driven by a clock buffer whose sinks are all flip-flops' clock pins: a net
-that feeds a clock gate stands higher in the tree, and a flip-flop on it
-would be clocked early by the gated branch's insertion (0.6 ns at the slow
-corner). The leaves beside the register file and the status registers are
-full, so some of the new flip-flops stand up to 0.6 mm from the registers
-they join, and their data wires are longer instead of their clock wires. The trees keep their buffers.
-The reset and scan enable pins join the nearest net of the same function
-below the same fanout. The clock, reset and enable nets are found by
-function like the taps, so a flip-flop can only join its own domain's
-ungated tree and its own reset.
-
-Each gate starts at the mean position of the drivers of its inputs, so
-the gates of a cone stand beside its sources and one long net, buffered,
-runs to the flip-flop. After
-legalization, a tapped net whose driver is a gate of the smallest size with
-two or more inputs (the lap-bit ``sg13g2_xnor2_1`` of lanes 1 and 2, the
-occupancy ``sg13g2_o21ai_1`` gates, the ``lost`` decodes and others) is not
-loaded at all: a copy of that gate on the same input nets, beside it, takes
-the new loads, so the base gate keeps its load and its inputs, driven by
-larger cells, take one gate input each. One more load on lane 2's
-``xnor2_1`` had slowed release 1.2's lane 2 crossing by 40 ps. A copy is
-made only where each input net stays below the fanout of 8. Any other
-tapped net whose new load stands more than 30 µm from the net's driver
-gives that load a ``sg13g2_buf_1`` beside the driver, so the paths of
-release 1.2 see one small input more and no long wire. Where the
-frozen netlist computes a function more than once, the tap takes the
-strongest driver, then the net with the fewest loads. The patch's nets run
-up to 1.2 mm, from a lane's buffer to the alignment and from there to the
-register file, and its cells are of the smallest size. A new net that
-spans more than 60 µm therefore gets the next size of its driver, and
-beyond 400 µm, or where there is no next size, a buffer of its own beside
-the driver (``sg13g2_buf_8``, or ``sg13g2_buf_4`` up to 400 µm). A tap
-buffer that drives such a net is made the larger one. All new cells are
-legalized into free sites with the base locked. The fill cells of
-release 1.2 return where no new cell stands, and new fill closes the holes
-beside the new cells.
-
-Each flip-flop enters the scan chain of its nearest register of the same
-clock domain, on its own clock leaf where there is one, just ahead of that
-register. Synchronizer first stages and the registers that they feed are
-not used. Where a scan input that the ECO moved, or a new flip-flop's data
-input, has less hold slack than the flow's margin of 0.15 ns at the fast
-corner on placement estimates, a ``sg13g2_dlygate4sd3_1`` goes ahead of it. The
-chains keep their number and their single clock.
-
-Only the nets whose pins changed lose their wires. Incremental global
-routing and detailed routing then route them, and the router may also move
-the wires of neighbouring nets that the new cells crowd (sign-off counts
-them in ``nets_rerouted``). No start cell is moved, resized or removed.
 
 Timing
 ~~~~~~
@@ -1571,12 +1429,6 @@ need no change. The sign-off configuration's crossing entry names the
 holding register ``u_core_regs.sts_hold`` by bus, which takes in the new
 bits.
 
-The paths of release 1.2 keep their logic, but a tapped net, or the
-inputs of a copied gate, get one more load, and a clock leaf one more sink,
-whose wire is routed with the leaf's others. Sign-off times every path of
-both modes at both corners, and the ECO's goal is each group's worst setup
-and hold slack within 20 ps of release 1.2.
-
 The lap bit reaches ``u_align.overrun`` and ``overrun_lanes`` by different
 gates. When a lane writes the head entry within about 3.5 ns of the core
 edge that checks it, the case that *Overrun* already leaves uncounted, the
@@ -1588,7 +1440,7 @@ lane bit set. A lane bit never goes up without a count, because
 Verification of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of revision 2 is the patch ``eco/bench.patch``. The reference
+The reference
 model gains a cycle model of the locked core's two overrun conditions,
 which gives the first event of a gap and the lanes that it involves. The
 lanes of an event are not always the gapped one: during its gap the gapped
@@ -1608,22 +1460,64 @@ each lane, and the range of lanes that a gap can involve at each timing.
   next status transfer, and read 0 after a core reset alone.
 - ``core_reset`` checks the lanes of its gap of 8 words, and the lane bits
   at 0 after the minimum core reset.
-- ``registers`` and ``hclk_reset`` expect ``ID`` 0x48410002.
+- ``registers`` and ``hclk_reset`` expect ``ID`` of the tree's revision.
 
 The 12 runs take about 21 s together. The bench of revision 2 fails on the
 RTL of revision 1 (``overrun``, ``core_reset``, ``registers`` and
-``hclk_reset``), and on the planted fault ``eco/faults/lane_bit_dropped``,
-in which lane 2 never sets its bit (the ``overrun`` run), which sign-off's
-configuration of revision 2 plants as a fault of its own. No run reaches
+``hclk_reset``), and on the planted fault ``tests/cases/lane_bit_dropped.patch``,
+in which lane 2 never sets its bit (the ``overrun`` run), which the sign-off
+configuration plants as a fault of its own. No run reaches
 an event at a saturated count, which needs 65,535 events, and the model's
 lanes rest on zero-delay timing with a margin of 0.2 ns, so lanes whose
 involvement depends on the phase of ``core_clk`` are checked only as
 allowed.
 
-The unit bench ``tests/eco1_saturation_tb.sv`` (``make eco1-saturation``)
+The unit bench ``tests/saturation_tb.sv`` (``make saturation``)
 drives the core register block alone: a counted event sets its lanes, the
 last counted event at 0xFFFE sets its lanes, five events and one of all
 lanes at 0xFFFF set none, and a core reset alone clears count and lanes.
 It reads both from the status word that the block hands to the hclk side.
-``make eco1-saturation-fault`` runs it on a copy whose lane bits ignore the
+``make saturation-fault`` runs it on a copy whose lane bits ignore the
 saturated count, and it fails there (uncounted events at lane 3).
+
+Revision 3 and the revision bits
+--------------------------------
+
+Revision 3 has the registers of revision 2. ``ID`` reads 0x48410003, and
+its bits 3 to 0 come from tie cells, so that a later revision can be set by
+a change of metal and vias alone. Each bit has a tie-high and a tie-low
+cell in ``u_ahb_regs.u_revision`` (``rtl/revision_ties.sv``), and its net
+runs from the one that its value selects to the read mux. The other cell's
+output is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bit
+     - Cell in use (value 3)
+     - Cell left open
+   * - 0
+     - ``u_ahb_regs.u_revision.g_bit[0].u_high`` (``sg13g2_tiehi``)
+     - ``u_ahb_regs.u_revision.g_bit[0].u_low`` (``sg13g2_tielo``)
+   * - 1
+     - ``u_ahb_regs.u_revision.g_bit[1].u_high``
+     - ``u_ahb_regs.u_revision.g_bit[1].u_low``
+   * - 2
+     - ``u_ahb_regs.u_revision.g_bit[2].u_low``
+     - ``u_ahb_regs.u_revision.g_bit[2].u_high``
+   * - 3
+     - ``u_ahb_regs.u_revision.g_bit[3].u_low``
+     - ``u_ahb_regs.u_revision.g_bit[3].u_high``
+
+The cells carry the ``keep`` attribute, so synthesis keeps both cells of a
+bit and does not fold the constant into the read mux. In the layout they
+are set dont-touch before floorplanning (``flow/revision_keep.tcl``),
+because the tie fanout repair would otherwise replace each tie cell by a
+new one beside its load, and the cell left open would be lost. After
+global placement each bit's open cell is put beside the one in use
+(``flow/revision_pairs.tcl``), and detailed placement makes both legal.
+A change of a bit then moves the bit's net from one cell's ``L_HI`` or
+``L_LO`` pin to the other's: the net's wires on Metal1 to Metal3 beside the
+pair and the vias to the pins. The rest of the net, the cells and every
+other layer's shapes stay. ``ID[15:4]`` are constants of the read mux.

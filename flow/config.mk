@@ -25,6 +25,7 @@ export NUM_CORES = 8
 export DIE_AREA = 0 0 2430.24 2029.86
 export CORE_AREA = 10.08 11.34 2420.16 2018.52
 export KEEPOUT_AREA = 2250.24 0 2430.24 180
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/revision_keep.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
@@ -39,6 +40,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/revision_pairs.tcl
 
 # clock trees, one for each clock port
 # The library's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most. The tree builder

@@ -23,7 +23,11 @@ module ahb_regs (
   output logic         sts_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4841_0002;
+  // the revision's low bits come from tie cells, so that metal alone can change them
+  localparam logic [27:0] ID_HIGH = 28'h4841_000;
+  logic [3:0] revision;
+
+  revision_ties u_revision (.revision(revision));
 
   // word addresses
   localparam logic [9:0] ADDR_ID        = 10'h000;
@@ -286,7 +290,7 @@ module ahb_regs (
 
   always_comb begin
     case (data_word)
-      ADDR_ID:        read_value = ID_VALUE;
+      ADDR_ID:        read_value = {ID_HIGH, revision};
       ADDR_CTRL:      read_value = {31'd0, enable};
       ADDR_THRESHOLD: read_value = {17'd0, threshold};
       ADDR_FORGET:    read_value = {28'd0, forget};

@@ -5,7 +5,7 @@ module regs_tb;
   localparam realtime HRESET_MIN  = 57.2;
   localparam realtime CORE_RESET_MIN = 32.1;
 
-  localparam logic [31:0]  ID_VALUE = 32'h4841_0002;
+  localparam logic [31:0]  ID_VALUE = 32'h4841_0003;
   localparam logic [294:0] DEFAULTS = {5'd12, 16'h0100, 4'd8, 15'h0400, 254'd0, 1'b0};
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
