@@ -6,6 +6,7 @@ PYTHON ?= python3
 all: place
 
 include flow.mk
+include revision.mk
 
 # sign-off's function checks on the RTL and the bench
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -122,7 +123,7 @@ unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	grep -E '^PASS regs_tb' build/unit_regs/run.log
 
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function saturation saturation-fault place equivalence early fpcheck fpcheck-fault
+CI_STEPS ?= function saturation saturation-fault place equivalence early fpcheck fpcheck-fault pins pins-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -170,7 +171,7 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final timing-checks-fault four-state four-state-fault long-sim
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout

@@ -173,6 +173,26 @@ fpcheck: $(PLACED_DEF)
 fpcheck-final: $(FINAL_DEF)
 	FPCHECK_FROZEN=1 FPCHECK_DEF=$(FINAL_DEF) $(FPCHECK) tests/fpcheck.tcl
 
+# ports, pin shapes, layers, places and the die of release 1.2, which the chip's floorplan holds
+PIN_START := tests/cases/pins_release_1_2.txt
+.PHONY: pins pins-final pins-fault
+pins: $(PLACED_DEF)
+	python3 tests/pins.py compare $(PLACED_DEF) $(PIN_START)
+
+pins-final: $(FINAL_DEF)
+	python3 tests/pins.py compare $(FINAL_DEF) $(PIN_START)
+
+# the same check must fail on a copy with one pin moved by a track
+pins-fault: $(PLACED_DEF)
+	mkdir -p $(FLOW_BUILD)/faults
+	awk '/^    - ahb_hrdata\[0\] / {pin = 1} pin && match($$0, /\( [0-9]+ [0-9]+ \) [NSEW]/) { \
+	  split(substr($$0, RSTART + 2, RLENGTH - 6), xy, " "); \
+	  $$0 = substr($$0, 1, RSTART - 1) "( " xy[1] " " xy[2] + 420 " )" substr($$0, RSTART + RLENGTH - 2); pin = 0} {print}' \
+	  $(PLACED_DEF) > $(FLOW_BUILD)/faults/pin_moved.def
+	! cmp -s $(PLACED_DEF) $(FLOW_BUILD)/faults/pin_moved.def
+	! python3 tests/pins.py compare $(FLOW_BUILD)/faults/pin_moved.def $(PIN_START) > $(FLOW_BUILD)/faults/pin_moved.log
+	grep -m2 FAIL $(FLOW_BUILD)/faults/pin_moved.log
+
 # the same check must fail on each planted fault
 FAULTS := cell metal lanes
 fpcheck-fault: $(PLACED_DEF)
