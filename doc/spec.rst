@@ -1102,6 +1102,255 @@ The south edge west of the keep-out is about 2,240 µm long and carries the
 the west edge, PHY controller pins on the east edge, and ``core_clk``, the
 core reset and the test pins on the north edge.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the layout carries spare cells, so that a later fix can be
+made in the metal layers alone. The spares are created and placed by the
+flow's spare stage (``flow/spares.tcl``) right after the power grid, before
+any logic is placed, and they stay fixed through every later stage. They are
+grouped, and each group holds its own tie cells. Every input of a spare is
+tied within its group, and no output is connected.
+
+.. list-table:: Gate group (``g00`` onwards)
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Cell
+     - Count
+     - Area, µm²
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+     - ``CLK``, ``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high
+   * - ``sg13g2_sdfrbpq_2``
+     - 1
+     - 65.32
+     - as above
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 7.26 each
+     - low
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 1 each
+     - 5.44, 7.26
+     - low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 9.07 each
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - low
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+     - low
+   * - ``sg13g2_tielo``
+     - 4
+     - 7.26 each
+     - drives the 26 low inputs, 7, 7, 6 and 6
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.26
+     - drives the 2 ``RESET_B`` inputs
+   * - group
+     - 16 cells
+     - 257.65
+     -
+
+.. list-table:: Flip-flop group (``lane0`` to ``lane3``, ``ahb0``)
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Cell
+     - Count
+     - Area, µm²
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 63.50 each
+     - ``CLK``, ``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high
+   * - ``sg13g2_sdfrbpq_2``
+     - 1
+     - 65.32
+     - as above
+   * - ``sg13g2_tielo``
+     - 2
+     - 7.26 each
+     - drives the 12 low inputs, 6 and 6
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.26
+     - drives the 3 ``RESET_B`` inputs
+   * - group
+     - 6 cells
+     - 214.10
+     -
+
+The flip-flops are the two scan flip-flops that the design uses. There are
+no plain flip-flops, since every register is a scan flip-flop. A tie cell
+drives at most 8 pins, the library's fanout limit, which sign-off enforces.
+Tie loads are spread evenly over the group's tie cells. The cells of a
+group stand side by side in two adjacent rows, at most 40 µm long.
+
+Names
+^^^^^
+
+An instance is named ``spare_<group>_<cell>``, such as
+``spare_g07_nand2_1``, with ``_<n>`` added where a group holds more than one
+of a cell (``spare_lane0_sdfrbpq_1_0``). Tie cells are
+``spare_<group>_tielo<n>`` and ``spare_<group>_tiehi<n>``, and their nets
+``spare_<group>_tie_lo<n>`` and ``spare_<group>_tie_hi<n>``. Sign-off tells
+spares apart by the pattern ``spare*``, and no other cell or net of the
+design may start with it.
+
+Grid
+^^^^
+
+Every point of the standard-cell area, which is the area of the rows, lies
+within 150 µm of a gate group. The distance is the straight-line distance
+from the point to the group's outline, the box around its cells. The gate
+groups stand on a staggered grid whose points are at most 170 µm from every
+point between them, which allows for the group's half width of about 20
+µm. The core holds 9 rows of points, 229.6 µm apart and starting 85 µm
+above the core's south edge, and 9 or 10 points a row, 267.8 µm apart, with
+alternate rows shifted by half a pitch. A point that falls on a macro or
+its halo (4.8 µm beside and 7.56 µm above and below a macro, where the rows
+are cut) is left out. Each remaining point takes the nearest free place in
+the rows for its group. Where the points left out leave part of the rows out
+of reach, more groups are added one at a time, each at the place that
+brings the most of that part into reach. These are mostly in the channels
+between the accumulator macros and under the north macros.
+
+No spare stands in the keep-out or in a macro halo. Every spare sits on the
+site grid in its row's orientation, is fixed, and keeps its master, place
+and connections to the end of the flow.
+
+Flip-flop groups of the lane clocks and of ``hclk`` stand at the median
+position of the registers they are meant for, taken from release 1.2's
+placement because the spares are placed before the design. The figures are
+from ``make place`` at release 1.2's RTL, with register origins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 25 30
+
+   * - Group
+     - Registers
+     - Region, µm
+     - Group centre, µm
+   * - ``lane0``
+     - 318 of ``g_lane[0].u_lane_rx``
+     - 219 to 621, 11 to 129
+     - 414, 68
+   * - ``lane1``
+     - 318 of ``g_lane[1].u_lane_rx``
+     - 796 to 1,195, 11 to 136
+     - 1,022, 64
+   * - ``lane2``
+     - 318 of ``g_lane[2].u_lane_rx``
+     - 1,378 to 1,689, 11 to 170
+     - 1,553, 79
+   * - ``lane3``
+     - 318 of ``g_lane[3].u_lane_rx``
+     - 1,685 to 1,990, 15 to 284
+     - 1,798, 170
+   * - ``ahb0``
+     - 814 of ``u_ahb_regs``
+     - 1,016 to 1,782, 1,308 to 1,841
+     - 1,481, 1,667
+
+A lane's registers must be clocked by its own lane clock, whose tree is
+small and close to the lane's pins, so a fix there needs a flip-flop within
+reach of that tree. The AHB registers lie north of the middle of the core,
+away from the west edge that carries their pins.
+
+Count and area
+^^^^^^^^^^^^^^
+
+The count follows from the grid. The figures are those of the placed design
+of the run in which the spare stage was introduced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - gate groups
+     - 84 (71 on the grid, 13 added)
+   * - flip-flop groups
+     - 5
+   * - spare cells
+     - 1,374 (183 flip-flops, 756 gates, 435 tie cells)
+   * - spare area
+     - 22,713 µm², 1.4% of the other standard cells (1.602 mm² placed)
+   * - utilization after placement, without and with spares
+     - 52.0% and 52.5%
+   * - farthest row point from a gate group
+     - 149.5 µm
+
+The planned share was about 1% of the standard-cell area. The 150 µm reach
+with a whole gate group in every place takes 1.4%, and adds about half a
+point to the utilization of 53%, which the frozen outline takes.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+The clock, data and scan inputs of every spare flip-flop are tied low and
+its reset input high. The spare flip-flops hang on no clock tree and sit on
+no scan chain. The reasons are these:
+
+- They draw no clock power and add no sinks, so the trees, their skew and
+  the scan chains of release 2.0 are those of the logic alone.
+- A fix that uses a spare flip-flop routes one clock leaf to it from the
+  nearest leaf buffer of its domain. If the flip-flop must be scanned, it is
+  spliced into its domain's chain, in metal as well.
+- The spares and their tie nets cannot be tested and lie outside the
+  chains' fault coverage.
+
+The scan stitching skips every instance named ``spare_*``, so the chains keep
+their lengths (853 in ten core chains, 846 in one, 314 in each lane chain
+and 816 in the ``hclk`` chain). The clock tree builder finds no spare, since
+a tied clock pin is reached by no clock. Spare flip-flops are not set
+``dont_touch``, because the tree builder stops on a ``dont_touch``
+flip-flop (ODB-0370). Spare gates, tie cells and tie nets are set
+``dont_touch``, so that no repair resizes, moves or removes them. The
+placed design's checks accept the spare flip-flops' clock pins as the only
+unclocked register pins.
+
+Checks
+^^^^^^
+
+``make fpcheck`` runs the spare check (``tests/spares.tcl``) after the
+floorplan check on the placed design and keeps every spare's master, place
+and orientation. ``make fpcheck-final`` runs it on the final design and
+requires the same spares in the same places. It checks that:
+
+- every group is complete, with the tie cells its inputs need,
+- the five flip-flop groups exist and the spares take at most 1.5% of the
+  other standard cells' area,
+- every spare is fixed, on its row's site grid and orientation, and outside
+  the keep-out and the macro halos,
+- every input is tied to a tie cell of its own group, ``RESET_B`` high and
+  the rest low, no output is connected, and no tie net has more than 8 loads
+  or leaves its group,
+- every row, sampled every 10 µm and at its ends, lies within 150 µm of a
+  gate group's outline.
+
+``make fpcheck-fault`` must see it fail on a copy with gate group ``g30``
+removed and on a copy with one spare gate freed and moved against a macro.
+``make spares-picture`` draws the design 1,600 pixels wide, and
+``make spares-picture-marked`` draws the same picture with the gate groups
+outlined in white and the flip-flop groups in yellow.
+
 Power and layers
 ----------------
 
