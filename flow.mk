@@ -37,7 +37,7 @@ $(FLOW_NETLIST): $(call content,$(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl)
 
 # floorplan, macros, pins, rows, power grid and scan flops
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
-FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl spares.tcl tracks.tcl)
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(call content,$(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
 	$(ORFS) $(ORFS_RESULTS)/2_floorplan.odb
 

@@ -29,6 +29,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
 # scan
 export SCAN_CHAINS_CORE = 11

@@ -41,7 +41,14 @@ report_design_area > $reports/area.txt
 check_setup -verbose > $reports/check_setup.txt
 
 # an unconstrained endpoint, an illegal cell or macro, or an unconnected supply fails the run
-if {[file size $reports/check_setup.txt] > 0} {
+# Spare flip-flops have their clock pins tied, so these alone may stand unclocked.
+set setup_report [open $reports/check_setup.txt]
+set findings [lmap line [split [read $setup_report] \n] {
+  if {$line eq "" || [regexp {^\s+spare_\S+/CLK$} $line] || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} continue
+  set line
+}]
+close $setup_report
+if {[llength $findings] > 0} {
   puts "ERROR: check_setup reports unconstrained or unclocked paths, see check_setup.txt"
   exit 1
 }

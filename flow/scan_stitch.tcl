@@ -34,10 +34,10 @@ proc ::port_net {bterm} {
   return $net
 }
 
-# flops by domain
+# flops by domain; spare flip-flops have their clock and scan pins tied and stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set domain [clock_port [[$inst findITerm CLK] getNet]]
   if {$domain ni $chain_domains} {
     utl::error FLW 121 "[$inst getName] is clocked from '$domain', which has no chain"

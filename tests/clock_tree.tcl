@@ -46,8 +46,10 @@ set reached {}
 foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
   dict set reached [get_full_name $pin] 1
 }
+# Spare flip-flops have their clock pins tied low and are left out.
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} continue
   if {![dict exists $reached [get_full_name $pin]]} {
     puts [format "%-6s %-10s no clock arrival at %s" $corner - [get_full_name $pin]]
     incr unclocked

@@ -16,6 +16,8 @@ def read_netlist(text):
     scan_inputs = {}
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
+        if name.startswith("spare_"):
+            continue
         pins = {pin: net.strip() for pin, net in PIN.findall(body + ")")}
         if FLOP.match(cell):
             drivers[pins["Q"]] = ("flop", name.strip(), pins["SCD"], match.start(3), body)
