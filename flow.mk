@@ -164,17 +164,29 @@ equivalence: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/hamburg_acq.toml --early $(PLACED_DEF) --out build/signoff_early
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed design, then its spare groups, whose places the final check
+# compares against
 FPCHECK = FPCHECK_LEFS="$(ALL_LEFS)" FPCHECK_CONFIG=flow/config.mk openroad -exit -no_init
+SPARES_CHECK = SPARES_LEFS="$(ALL_LEFS)" SPARES_CONFIG=flow/config.mk SPARES_ROWS=flow/rows.tcl openroad -exit -no_init tests/spares.tcl
+SPARE_PLACES := $(FLOW_BUILD)/reports/spare_places.txt
 fpcheck: $(PLACED_DEF)
 	FPCHECK_DEF=$(PLACED_DEF) $(FPCHECK) tests/fpcheck.tcl
+	SPARES_DEF=$(PLACED_DEF) SPARES_PLACES_OUT=$(SPARE_PLACES) $(SPARES_CHECK)
 
-# the routed design on the frozen outline, utilization as sign-off counts it
-fpcheck-final: $(FINAL_DEF)
+$(SPARE_PLACES): $(PLACED_DEF) $(call content,tests/spares.tcl)
+	mkdir -p $(dir $@)
+	SPARES_DEF=$(PLACED_DEF) SPARES_PLACES_OUT=$@.new $(SPARES_CHECK) > $(FLOW_BUILD)/reports/spares_placed.log 2>&1 \
+	  || (grep -E '^FAIL|^spares:' $(FLOW_BUILD)/reports/spares_placed.log; exit 1)
+	mv $@.new $@
+
+# the routed design on the frozen outline, utilization as sign-off counts it, and its spares in their places
+fpcheck-final: $(FINAL_DEF) $(SPARE_PLACES)
 	FPCHECK_FROZEN=1 FPCHECK_DEF=$(FINAL_DEF) $(FPCHECK) tests/fpcheck.tcl
+	SPARES_DEF=$(FINAL_DEF) SPARES_PLACES_IN=$(SPARE_PLACES) $(SPARES_CHECK)
 
-# the same check must fail on each planted fault
+# the same checks must fail on each planted fault
 FAULTS := cell metal lanes
+SPARE_FAULTS := spare_group spare_moved
 fpcheck-fault: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)/faults
 	for fault in $(FAULTS); do \
@@ -182,6 +194,14 @@ fpcheck-fault: $(PLACED_DEF)
 	    > $(FLOW_BUILD)/faults/$$fault.log 2>&1 || exit 1; \
 	  if FPCHECK_DEF=$(FLOW_BUILD)/faults/$$fault.def $(FPCHECK) tests/fpcheck.tcl > $(FLOW_BUILD)/faults/$$fault.check 2>&1; then \
 	    echo "fpcheck passed a design with the fault '$$fault'"; exit 1; \
+	  fi; \
+	  echo "fault $$fault:"; grep FAIL $(FLOW_BUILD)/faults/$$fault.check; \
+	done
+	for fault in $(SPARE_FAULTS); do \
+	  FAULT=$$fault FAULT_IN=$(PLACED_DEF) FAULT_OUT=$(FLOW_BUILD)/faults/$$fault.def $(FPCHECK) tests/cases/plant_fault.tcl \
+	    > $(FLOW_BUILD)/faults/$$fault.log 2>&1 || exit 1; \
+	  if SPARES_DEF=$(FLOW_BUILD)/faults/$$fault.def $(SPARES_CHECK) > $(FLOW_BUILD)/faults/$$fault.check 2>&1; then \
+	    echo "the spares check passed a design with the fault '$$fault'"; exit 1; \
 	  fi; \
 	  echo "fault $$fault:"; grep FAIL $(FLOW_BUILD)/faults/$$fault.check; \
 	done

@@ -317,7 +317,7 @@ for {set chain 0} {$chain < [llength $domains]} {incr chain} {
 set flops 0
 set unchained 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   incr flops
   if {![dict exists $chained [$inst getName]]} { incr unchained }
 }

@@ -1,4 +1,4 @@
-# a copy of a placed design with one fault planted: cell, metal or lanes
+# a copy of a placed design with one fault planted: cell, metal, lanes, spare_group or spare_moved
 foreach lef $::env(FPCHECK_LEFS) {
   read_lef $lef
 }
@@ -40,6 +40,24 @@ switch $fault {
     odb::dbBox_destroy $second_box
     odb::dbBox_create $first {*}$second_shape
     odb::dbBox_create $second {*}$first_shape
+  }
+  spare_group {
+    # the spare gate group g30 removed with its tie nets
+    foreach inst [$block getInsts] {
+      if {[string match spare_g30_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    foreach net [$block getNets] {
+      if {[string match spare_g30_* [$net getName]]} { odb::dbNet_destroy $net }
+    }
+  }
+  spare_moved {
+    # a spare gate freed and moved against a macro's edge
+    set spare [$block findInst spare_g10_nand2_1]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} break
+    }
+    $spare setPlacementStatus PLACED
+    $spare setLocation [expr {[[$inst getBBox] xMax] + [ord::microns_to_dbu 0.96]}] [[$inst getBBox] yMin]
   }
   default {
     error "unknown fault $fault"
