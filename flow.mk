@@ -25,6 +25,7 @@ $(STAMPS)/%.sha256: FORCE
 FORCE:
 
 .PHONY: synth floorplan place placed-timing cts global-route route routed eco final gds layout equivalence early fpcheck fpcheck-fault \
+  spares-picture spares-picture-marked \
   clock-check gray-check clock-groups timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
 
 # synthesis
@@ -260,6 +261,24 @@ timing-checks-fault: $(FINAL_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(ROUTED_DIR) $(ECO_PARASITICS) $(FINAL_DEF) $(FINAL_GDS)
+
+# pictures at 1,600 pixels of the placed design, or of the one named by SPARES_IMAGE_DEF, plain and with
+# the spare groups outlined (gate groups white, flip-flop groups yellow)
+SPARES_IMAGE_DEF ?= $(PLACED_DEF)
+SPARES_IMAGE := $(FLOW_BUILD)/spares_layout.png
+spares-picture: $(SPARES_IMAGE_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(SPARES_IMAGE_DEF) IMAGE_FILE=$(SPARES_IMAGE) IMAGE_WIDTH=1600 \
+	  IMAGE_MARKS=$(FLOW_BUILD)/spares_marks.txt openroad -exit -no_init flow/spares_image.tcl > $(FLOW_BUILD)/spares_image.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/spares_image.log; exit 1)
+	test -s $(FLOW_BUILD)/spares_marks.txt
+	identify $(SPARES_IMAGE)
+
+spares-picture-marked: spares-picture
+	convert $(SPARES_IMAGE) -fill none -strokewidth 2 \
+	  -stroke white -draw "$$(awk '$$1 == "gate" {printf "rectangle %d,%d %d,%d ", $$2 - 3, $$3 - 3, $$4 + 3, $$5 + 3}' $(FLOW_BUILD)/spares_marks.txt)" \
+	  -stroke yellow -draw "$$(awk '$$1 == "flop" {printf "rectangle %d,%d %d,%d ", $$2 - 3, $$3 - 3, $$4 + 3, $$5 + 3}' $(FLOW_BUILD)/spares_marks.txt)" \
+	  $(FLOW_BUILD)/spares_marked.png
+	identify $(FLOW_BUILD)/spares_marked.png
 
 # picture of the routed design, and a copy in 32 colours for doc/images/layout.png
 final-picture: $(FINAL_DEF)
