@@ -1275,8 +1275,10 @@ away from the west edge that carries their pins.
 Count and area
 ^^^^^^^^^^^^^^
 
-The count follows from the grid. The figures are those of the placed design
-of the run in which the spare stage was introduced.
+The count follows from the grid. The utilization, counted as in the
+floorplan above, must stay within half a point of 53% with the spares in.
+The figures are those of the first run with spares (``make layout`` with 4
+threads), and the figures without spares are that run's less the spares.
 
 .. list-table::
    :header-rows: 1
@@ -1291,15 +1293,23 @@ of the run in which the spare stage was introduced.
    * - spare cells
      - 1,374 (183 flip-flops, 756 gates, 435 tie cells)
    * - spare area
-     - 22,713 µm², 1.4% of the other standard cells (1.602 mm² placed)
+     - 22,713 µm², 1.4% of the other standard cells (1.602 mm² placed,
+       1.664 mm² final)
    * - utilization after placement, without and with spares
      - 52.0% and 52.5%
+   * - utilization of the final design, without and with spares
+     - 53.3% and 53.8%
    * - farthest row point from a gate group
      - 149.5 µm
 
-The planned share was about 1% of the standard-cell area. The 150 µm reach
-with a whole gate group in every place takes 1.4%, and adds about half a
-point to the utilization of 53%, which the frozen outline takes.
+The 150 µm reach with a whole gate group in every place takes 1.4% of the
+standard-cell area, against the planned 1%, and the final design misses the
+utilization limit by 0.3 points. The spares themselves take 0.47 points.
+The rest comes from timing repair at global routing, which in that run
+inserted 1,544 buffers and sized 4,823 cells up, where the same flow without
+spares, run to global routing beside it, inserted none and ended at 53.0%
+as release 1.2 did. Meeting both the reach and the limit needs fewer or
+smaller groups with a longer reach, or less repair, and is open.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^

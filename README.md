@@ -336,13 +336,15 @@ r17. Other targets:
 | `make bench` | every bench run in Verilator, outside sign-off |
 | `make long-sim` | the 300-symbol run with random lane phases and skews |
 | `make vectors` | the bench vectors from the reference model |
-| `make place` | synthesis, floorplan, macros, pins, power grid, scan, global placement |
+| `make place` | synthesis, floorplan, macros, pins, power grid, spare cells, scan, global placement |
+| `make fpcheck`, `make fpcheck-final`, `make fpcheck-fault` | floorplan, scan and spare cell checks of the placed and the final design, and the same checks failing on planted faults |
 | `make placed-timing` | timing repair on the placed design and its slow-corner report |
 | `make routed` | clock trees, global and detailed routing, fill, and the routed design's DEF with its report |
 | `make eco` | sign-off's extraction of the routed design, then the timing ECO on it (`flow/eco.tcl`) |
 | `make layout` | the whole flow to the final DEF and GDS, the ECO included |
 | `make clock-check`, `make gray-check`, `make clock-groups` | clock trees, Gray pointer buses and the core clock's arrivals by group of sinks, at both corners |
 | `make final-picture` | the picture of the routed design (`build/flow/layout.png`, committed as `doc/images/layout.png`) |
+| `make spares-picture`, `make spares-picture-marked` | the placed design 1,600 pixels wide (`build/flow/spares_layout.png`), and the same with the spare groups outlined (`build/flow/spares_marked.png`); `SPARES_IMAGE_DEF=build/flow/final.def` draws the final design |
 | `make four-state` | every bench run in the four-state simulator, SRAMs starting unknown |
 | `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL proved equal, register by register, to release 1.0's (commit e949448), and the same proof failing on a planted fault |
 | `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
