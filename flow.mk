@@ -25,6 +25,7 @@ $(STAMPS)/%.sha256: FORCE
 FORCE:
 
 .PHONY: synth floorplan place placed-timing cts global-route route routed eco final gds layout equivalence early fpcheck fpcheck-fault \
+  spares-picture spares-picture-marked \
   clock-check gray-check clock-groups timing-checks-fault fpcheck-final scan-flush scan-flush-fault handoff equivalence-final final-picture flow-clean
 
 # synthesis
@@ -37,7 +38,7 @@ $(FLOW_NETLIST): $(call content,$(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl)
 
 # floorplan, macros, pins, rows, power grid and scan flops
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
-FLOORPLAN_SCRIPTS := $(addprefix flow/,revision_keep.tcl floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,revision_keep.tcl floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl spares.tcl tracks.tcl)
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(call content,$(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
 	$(ORFS) $(ORFS_RESULTS)/2_floorplan.odb
 
@@ -164,14 +165,25 @@ equivalence: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/hamburg_acq.toml --early $(PLACED_DEF) --out build/signoff_early
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed design, then its spare groups, whose places the final check
+# compares against
 FPCHECK = FPCHECK_LEFS="$(ALL_LEFS)" FPCHECK_CONFIG=flow/config.mk openroad -exit -no_init
+SPARES_CHECK = SPARES_LEFS="$(ALL_LEFS)" SPARES_CONFIG=flow/config.mk SPARES_ROWS=flow/rows.tcl openroad -exit -no_init tests/spares.tcl
+SPARE_PLACES := $(FLOW_BUILD)/reports/spare_places.txt
 fpcheck: $(PLACED_DEF)
 	FPCHECK_DEF=$(PLACED_DEF) $(FPCHECK) tests/fpcheck.tcl
+	SPARES_DEF=$(PLACED_DEF) SPARES_PLACES_OUT=$(SPARE_PLACES) $(SPARES_CHECK)
 
-# the routed design on the frozen outline, utilization as sign-off counts it
-fpcheck-final: $(FINAL_DEF)
+$(SPARE_PLACES): $(PLACED_DEF) $(call content,tests/spares.tcl)
+	mkdir -p $(dir $@)
+	SPARES_DEF=$(PLACED_DEF) SPARES_PLACES_OUT=$@.new $(SPARES_CHECK) > $(FLOW_BUILD)/reports/spares_placed.log 2>&1 \
+	  || (grep -E '^FAIL|^spares:' $(FLOW_BUILD)/reports/spares_placed.log; exit 1)
+	mv $@.new $@
+
+# the routed design on the frozen outline, utilization as sign-off counts it, and its spares in their places
+fpcheck-final: $(FINAL_DEF) $(SPARE_PLACES)
 	FPCHECK_FROZEN=1 FPCHECK_DEF=$(FINAL_DEF) $(FPCHECK) tests/fpcheck.tcl
+	SPARES_DEF=$(FINAL_DEF) SPARES_PLACES_IN=$(SPARE_PLACES) $(SPARES_CHECK)
 
 # ports, pin shapes, layers, places and the die of release 1.2, which the chip's floorplan holds
 PIN_START := tests/cases/pins_release_1_2.txt
@@ -193,8 +205,9 @@ pins-fault: $(PLACED_DEF)
 	! python3 tests/pins.py compare $(FLOW_BUILD)/faults/pin_moved.def $(PIN_START) > $(FLOW_BUILD)/faults/pin_moved.log
 	grep -m2 FAIL $(FLOW_BUILD)/faults/pin_moved.log
 
-# the same check must fail on each planted fault
+# the same checks must fail on each planted fault
 FAULTS := cell metal lanes
+SPARE_FAULTS := spare_group spare_moved
 fpcheck-fault: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)/faults
 	for fault in $(FAULTS); do \
@@ -202,6 +215,14 @@ fpcheck-fault: $(PLACED_DEF)
 	    > $(FLOW_BUILD)/faults/$$fault.log 2>&1 || exit 1; \
 	  if FPCHECK_DEF=$(FLOW_BUILD)/faults/$$fault.def $(FPCHECK) tests/fpcheck.tcl > $(FLOW_BUILD)/faults/$$fault.check 2>&1; then \
 	    echo "fpcheck passed a design with the fault '$$fault'"; exit 1; \
+	  fi; \
+	  echo "fault $$fault:"; grep FAIL $(FLOW_BUILD)/faults/$$fault.check; \
+	done
+	for fault in $(SPARE_FAULTS); do \
+	  FAULT=$$fault FAULT_IN=$(PLACED_DEF) FAULT_OUT=$(FLOW_BUILD)/faults/$$fault.def $(FPCHECK) tests/cases/plant_fault.tcl \
+	    > $(FLOW_BUILD)/faults/$$fault.log 2>&1 || exit 1; \
+	  if SPARES_DEF=$(FLOW_BUILD)/faults/$$fault.def $(SPARES_CHECK) > $(FLOW_BUILD)/faults/$$fault.check 2>&1; then \
+	    echo "the spares check passed a design with the fault '$$fault'"; exit 1; \
 	  fi; \
 	  echo "fault $$fault:"; grep FAIL $(FLOW_BUILD)/faults/$$fault.check; \
 	done
@@ -260,6 +281,24 @@ timing-checks-fault: $(FINAL_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(ROUTED_DIR) $(ECO_PARASITICS) $(FINAL_DEF) $(FINAL_GDS)
+
+# pictures at 1,600 pixels of the placed design, or of the one named by SPARES_IMAGE_DEF, plain and with
+# the spare groups outlined (gate groups white, flip-flop groups yellow)
+SPARES_IMAGE_DEF ?= $(PLACED_DEF)
+SPARES_IMAGE := $(FLOW_BUILD)/spares_layout.png
+spares-picture: $(SPARES_IMAGE_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ALL_LEFS)" IMAGE_DEF=$(SPARES_IMAGE_DEF) IMAGE_FILE=$(SPARES_IMAGE) IMAGE_WIDTH=1600 \
+	  IMAGE_MARKS=$(FLOW_BUILD)/spares_marks.txt openroad -exit -no_init flow/spares_image.tcl > $(FLOW_BUILD)/spares_image.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/spares_image.log; exit 1)
+	test -s $(FLOW_BUILD)/spares_marks.txt
+	identify $(SPARES_IMAGE)
+
+spares-picture-marked: spares-picture
+	convert $(SPARES_IMAGE) -fill none -strokewidth 2 \
+	  -stroke white -draw "$$(awk '$$1 == "gate" {printf "rectangle %d,%d %d,%d ", $$2 - 3, $$3 - 3, $$4 + 3, $$5 + 3}' $(FLOW_BUILD)/spares_marks.txt)" \
+	  -stroke yellow -draw "$$(awk '$$1 == "flop" {printf "rectangle %d,%d %d,%d ", $$2 - 3, $$3 - 3, $$4 + 3, $$5 + 3}' $(FLOW_BUILD)/spares_marks.txt)" \
+	  $(FLOW_BUILD)/spares_marked.png
+	identify $(FLOW_BUILD)/spares_marked.png
 
 # picture of the routed design, and a copy in 32 colours for doc/images/layout.png
 final-picture: $(FINAL_DEF)
