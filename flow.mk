@@ -37,13 +37,13 @@ $(FLOW_NETLIST): $(call content,$(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl)
 
 # floorplan, macros, pins, rows, power grid and scan flops
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
-FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,corner_rc.tcl floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(call content,$(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
 	$(ORFS) $(ORFS_RESULTS)/2_floorplan.odb
 
 # global placement, scan stitching, buffering and legal placement, then the placed design as DEF with its timing
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb $(call content,flow/scan_stitch.tcl flow/placed_reports.tcl flow/slack_groups.tcl)
+$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb $(call content,flow/scan_stitch.tcl flow/port_buffers.tcl flow/placed_reports.tcl flow/slack_groups.tcl)
 	$(ORFS) $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
 	mkdir -p $(FLOW_BUILD)/reports
 	PLACED_DB=$(ORFS_RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) REPORT_DIR=$(FLOW_BUILD)/reports \

@@ -30,6 +30,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# wire and via estimates of each corner, as sign-off extracts them
+# The stock flow reads them from LAYER_PARASITICS_FILE. Its SET_RC_TCL is documented, but no step sources it.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/corner_rc.tcl
+
 # scan
 export SCAN_CHAINS_CORE = 11
 
