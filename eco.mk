@@ -96,21 +96,27 @@ $(ECO1_DB): $(ECO1_PATCH) $(SCAN_CHAINS) $(call content,flow/eco1.tcl)
 $(ECO1_CHAINS): $(ECO1_DB)
 	@test -s $@
 
-# the changed design as DEF and netlist, with its timing on the flow's own extraction
+# the changed design as DEF, and its timing on sign-off's extraction of it
 ECO1_DEF := $(ECO1)/final.def
 ECO1_GDS := $(ECO1)/final.gds
-eco1-final: $(ECO1_DEF)
-$(ECO1_DEF): $(ECO1_DB) $(call content,flow/final_views.tcl)
-	mkdir -p $(ECO1)/reports
-	FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) FINAL_SDC=$(ECO1_RESULTS)/6_final.sdc FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef \
-	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
-	  STAGE_NAME=eco1 FLOW_BUILD=$(ECO1) $(ROUTER_SCRIPT) flow/final_views.tcl > $(ECO1)/final_views.log 2>&1 \
-	  || (tail -20 $(ECO1)/final_views.log; exit 1)
-	sed -n '3,/^$$/p' $(ECO1)/reports/eco1.txt; grep '^report_' $(ECO1)/reports/eco1.txt
+ECO1_PARASITICS := $(ECO1)/final_parasitics
+eco1-final: $(ECO1)/reports/eco1.txt
+$(ECO1_DEF): $(ECO1_DB) $(call content,flow/final_def.tcl)
+	FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) $(ROUTER_SCRIPT) flow/final_def.tcl > $(ECO1)/final_def.log 2>&1 \
+	  || (tail -20 $(ECO1)/final_def.log; exit 1)
+
+$(ECO1_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(ECO1_DEF)
+	signoff run signoff/hamburg_acq_eco1.toml --only parasitics -j $(TOOL_THREADS) --out $(ECO1_PARASITICS) \
+	  > $(ECO1)/final_parasitics.log 2>&1 || (tail -20 $(ECO1)/final_parasitics.log; exit 1)
+	grep -q '^PASS  parasitics' $(ECO1)/final_parasitics.log
+
+$(ECO1)/reports/eco1.txt: $(ECO1_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+  $(call content,flow/final_views.tcl flow/stage_report.tcl flow/slack_groups.tcl)
+	@$(call STAGE_REPORT,eco1,$(ECO1_DEF),$(ECO1_PARASITICS),$(ECO1))
 
 # layout stream with the macros' layouts merged
 eco1-gds: $(ECO1_GDS)
-$(ECO1_GDS): $(ECO1_DEF)
+$(ECO1_GDS): $(ECO1_DEF) $(ECO1)/reports/eco1.txt
 	$(ORFS) FLOW_VARIANT=eco1 do-gds > $(ECO1)/gds.log 2>&1 || (tail -20 $(ECO1)/gds.log; exit 1)
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_GDS)
 

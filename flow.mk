@@ -96,21 +96,16 @@ $(ROUTE_DB): $(GRT_DB)
 	  || (tail -20 $(FLOW_BUILD)/route.log; exit 1)
 	grep -E 'DRT-0199|Number of violations' $(FLOW_BUILD)/route.log | tail -2
 
-# routed database before the ECO, with the flow's final report, and its DEF for sign-off's extraction
+# routed database before the ECO, and its DEF for sign-off's extraction
 ROUTED_DB := $(ORFS_RESULTS)/6_final.odb
 ROUTED_DIR := $(FLOW_BUILD)/routed
 ROUTED_DEF := $(ROUTED_DIR)/final.def
-routed: $(ROUTED_DEF)
-$(ROUTED_DEF): $(ROUTE_DB) $(call content,flow/final_views.tcl flow/stage_report.tcl)
+$(ROUTED_DEF): $(ROUTE_DB) $(call content,flow/final_def.tcl)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(FLOW_BUILD)/final.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	mkdir -p $(ROUTED_DIR)
-	STAGE_NAME=routed FINAL_DB=$(ROUTED_DB) FINAL_DEF=$(ROUTED_DEF) FINAL_SDC=$(ORFS_RESULTS)/6_final.sdc \
-	  FINAL_SPEF=$(ORFS_RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" \
-	  FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
-	  $(ROUTER_SCRIPT) flow/final_views.tcl > $(FLOW_BUILD)/routed_views.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/routed_views.log; exit 1)
-	sed -n '3,/^$$/p' $(STAGE_REPORTS)/routed.txt; grep '^report_' $(STAGE_REPORTS)/routed.txt
+	FINAL_DB=$(ROUTED_DB) FINAL_DEF=$(ROUTED_DEF) $(ROUTER_SCRIPT) flow/final_def.tcl > $(FLOW_BUILD)/routed_def.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/routed_def.log; exit 1)
 
 # sign-off's extraction of the routed design at each corner, which the ECO repairs on
 ECO_PARASITICS := $(FLOW_BUILD)/eco_parasitics
@@ -122,6 +117,33 @@ $(ECO_SPEF_slow): $(ROUTED_DEF)
 	grep -q '^PASS  parasitics' $(FLOW_BUILD)/eco_parasitics.log
 	test -s $(ECO_SPEF_fast)
 
+# The stage reports time each mode at each corner on sign-off's own extraction of the stage's DEF, one
+# session each, in OpenROAD, whose timer sign-off runs (see tools/README.rst on the port delays' reference
+# registers). $(1) stage, $(2) DEF, $(3) folder of sign-off's parasitics run, $(4) build folder
+REPORT_MODES := func shift
+REPORT_CORNERS := slow fast
+STAGE_REPORT = mkdir -p $(4)/reports; status=0; \
+  for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+    if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow)"; name=$(SIGNOFF_CORNER_slow); \
+    else libs="$(CORNER_LIBS_fast)"; name=$(SIGNOFF_CORNER_fast); fi; \
+    STAGE_NAME=$(1) REPORT_MODE=$$mode REPORT_ROLE=$$corner REPORT_CORNER=$$name REPORT_LIBS="$$libs" \
+      REPORT_LEFS="$(ALL_LEFS)" REPORT_DEF=$(2) REPORT_SPEF=$(abspath $(3))/parasitics/$$name.spef \
+      PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(4) openroad -exit -no_init -no_splash -threads 1 flow/final_views.tcl \
+      > $(4)/reports/$(1)_$${mode}_$$corner.log 2>&1 & \
+  done; done; \
+  for job in $$(jobs -p); do wait $$job || status=1; done; \
+  for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+    report=$(4)/reports/$(1)_$${mode}_$$corner; \
+    if [ $$status -ne 0 ] || ! grep -q '^worst setup' $$report.txt; then tail -20 $$report.log; exit 1; fi; \
+    echo "$$mode $$corner $$(grep -h '^worst setup' $$report.txt)"; \
+  done; done | tee $(4)/reports/$(1).txt; exit $${PIPESTATUS[0]}
+
+# the routed design's report
+ROUTED_REPORT := $(STAGE_REPORTS)/routed.txt
+routed: $(ROUTED_REPORT)
+$(ROUTED_REPORT): $(ECO_SPEF_slow) $(call content,flow/final_views.tcl flow/stage_report.tcl flow/slack_groups.tcl)
+	@$(call STAGE_REPORT,routed,$(ROUTED_DEF),$(ECO_PARASITICS),$(FLOW_BUILD))
+
 # timing ECO on the routed design (flow/eco.tcl), then the final report of the changed design
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/hamburg_acq/eco
 # The repair works on sign-off's own extraction, so it keeps in hand only what the rerouted wires may cost.
@@ -129,7 +151,7 @@ ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
 FINAL_DB := $(ECO_RESULTS)/6_final.odb
 eco: $(FINAL_DB)
-$(FINAL_DB): $(ECO_SPEF_slow) $(call content,flow/eco.tcl flow/stage_report.tcl)
+$(FINAL_DB): $(ECO_SPEF_slow) $(ROUTED_REPORT) $(call content,flow/eco.tcl flow/stage_report.tcl)
 	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS)
 	cp $(ROUTED_DB) $(ECO_RESULTS)/6_0_routed.odb
 	for sdc in 6_0_routed 6_1_fill 6_final; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
@@ -139,18 +161,27 @@ $(FINAL_DB): $(ECO_SPEF_slow) $(call content,flow/eco.tcl flow/stage_report.tcl)
 	grep -E 'FLW-0405|Number of violations' $(FLOW_BUILD)/eco.log | tail -2
 	$(ORFS) FLOW_VARIANT=eco do-6_report >> $(FLOW_BUILD)/eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco.log; exit 1)
 
-# final database, then the DEF and the netlist that sign-off reads
-final: $(FINAL_DEF)
-$(FINAL_DEF): $(FINAL_DB) $(call content,flow/final_views.tcl)
-	FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_SDC=$(ECO_RESULTS)/6_final.sdc FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
-	  $(ROUTER_SCRIPT) flow/final_views.tcl > $(FLOW_BUILD)/final_views.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/final_views.log; exit 1)
-	sed -n '3,/^$$/p' $(STAGE_REPORTS)/final.txt; grep '^report_' $(STAGE_REPORTS)/final.txt
+# final database, then the DEF that sign-off reads, its extraction and the final report on it
+FINAL_PARASITICS := $(FLOW_BUILD)/final_parasitics
+FINAL_REPORT := $(STAGE_REPORTS)/final.txt
+final: $(FINAL_REPORT)
+$(FINAL_DEF): $(FINAL_DB) $(call content,flow/final_def.tcl)
+	FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) $(ROUTER_SCRIPT) flow/final_def.tcl > $(FLOW_BUILD)/final_def.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/final_def.log; exit 1)
+
+$(FINAL_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FINAL_DEF)
+	signoff run signoff/hamburg_acq.toml --only parasitics -j $(TOOL_THREADS) -D flow=$(FLOW_BUILD) --out $(FINAL_PARASITICS) \
+	  > $(FLOW_BUILD)/final_parasitics.log 2>&1 || (tail -20 $(FLOW_BUILD)/final_parasitics.log; exit 1)
+	grep -q '^PASS  parasitics' $(FLOW_BUILD)/final_parasitics.log
+	test -s $(FINAL_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+
+$(FINAL_REPORT): $(FINAL_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+  $(call content,flow/final_views.tcl flow/stage_report.tcl flow/slack_groups.tcl)
+	@$(call STAGE_REPORT,final,$(FINAL_DEF),$(FINAL_PARASITICS),$(FLOW_BUILD))
 
 # layout stream with the macros' layouts merged
 gds: $(FINAL_GDS)
-$(FINAL_GDS): $(FINAL_DEF)
+$(FINAL_GDS): $(FINAL_DEF) $(FINAL_REPORT)
 	$(ORFS) FLOW_VARIANT=eco do-gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
 
@@ -239,7 +270,7 @@ timing-checks-fault: $(FINAL_DEF)
 	grep FAIL $(CHECK_DIR)/faults/gray.check
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(ROUTED_DIR) $(ECO_PARASITICS) $(FINAL_DEF) $(FINAL_GDS)
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(PLACED_DEF) $(ROUTED_DIR) $(ECO_PARASITICS) $(FINAL_PARASITICS) $(FINAL_DEF) $(FINAL_GDS)
 
 # picture of the routed design, and a copy in 32 colours for doc/images/layout.png
 final-picture: $(FINAL_DEF)
