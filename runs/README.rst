@@ -32,6 +32,7 @@ r19   fa343e9  a326c36 release, clean clone   +0.057   0         +0.059 0       
 r20   fb7044d+ eco/     ECO 1, slack checks    +0.057   0         +0.059 0        0     1.65   r20_eco1.rst
 r21   fb7044d  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        \-    1.65   r21_release_1_3.rst
 r22   522ddad  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        0     1.65   r22_release_1_3.rst
+r23   fcba6db  a326c36 slack checks           -0.072   -0.588    +0.059 1        0     1.68   r23_port_buffers_extraction.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the

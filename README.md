@@ -127,10 +127,21 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
   and no run changes a clock's frequency while acquisition is on, which the
   specification does not allow. The bench changes a clock's period at an
   edge; the chip's clock switch is not modelled.
-- The flow's final report reads the typical extraction at both corners, so
-  its setup slack reads better than sign-off's (r14: +0.13 ns in the flow,
-  +0.057 ns at sign-off); the ECO stage repairs on sign-off's own
-  extraction instead.
+- This tree's flow no longer builds release 1.2's layout. Since commit
+  fcba6db the port buffers stand at their pins, the estimates follow
+  sign-off's extraction at each corner, and the routed and final reports
+  read sign-off's own extraction. Its layout (run r23) fails sign-off's
+  slack check: setup at the slow corner misses by 0.072 ns in `func`
+  (`u_nsu.u_boundary.product_high`) and by 0.045 ns in `shift` (lane 0's
+  crossing into `u_align`), where release 1.2 met both. The estimates with
+  12% more capacitance read the worst path 0.47 ns worse at global route
+  than sign-off's extraction of the routed design, and the repair there
+  stopped at -0.655 ns (runs/r23). Release 1.2 builds from its own
+  commit.
+- The flow's final report equals sign-off's slack check at both corners
+  (run r23, to the four digits it prints). The difference left at the slow
+  corner is 0.0 ps in setup and hold for `func` (-0.0716 ns) and for
+  `shift` (-0.0451 ns).
 
 ## Release 1.3 (revision 2, ECO 1)
 
@@ -189,8 +200,8 @@ comes within 20 ps. The output budget of 6.4 ns holds with 0.93 ns. The
 Liberty arcs of the read data grow with it (*Hamburg-ACQ integration
 notes*, section *Revision 2*).
 
-Release 1.2 builds unchanged from this tree (`make layout`, `make
-signoff-base`) and from its commit.
+Release 1.2 builds from its own commit. This tree's flow differs from it
+since commit fcba6db (see *Open items and known weaknesses*).
 
 ## Release 1.2
 
@@ -338,7 +349,7 @@ r17. Other targets:
 | `make vectors` | the bench vectors from the reference model |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan, global placement |
 | `make placed-timing` | timing repair on the placed design and its slow-corner report |
-| `make routed` | clock trees, global and detailed routing, fill, and the routed design's DEF with its report |
+| `make routed` | clock trees, global and detailed routing, fill, the routed design's DEF, sign-off's extraction of it and the report of each mode at each corner on that extraction |
 | `make eco` | sign-off's extraction of the routed design, then the timing ECO on it (`flow/eco.tcl`) |
 | `make layout` | the whole flow to the final DEF and GDS, the ECO included |
 | `make clock-check`, `make gray-check`, `make clock-groups` | clock trees, Gray pointer buses and the core clock's arrivals by group of sinks, at both corners |
@@ -366,9 +377,10 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 when the content of one of their sources changes, not its date.
 
 Both revisions build from this tree. Release 1.2 (revision 1) is the RTL,
-bench, model, constraints and flow at the top of the tree, unchanged since
-commit fa343e9: `make layout` and `make signoff-base` build and sign it
-off. Revision 2 is the patches in `eco/`, which make applies to a copy under
+bench, model and constraints at the top of the tree, unchanged since
+commit fa343e9. The flow has changed since (commit fcba6db), so `make
+layout` here gives a different layout, which fails sign-off's slack check
+(run r23); release 1.2's own layout builds from commit fa343e9. Revision 2 is the patches in `eco/`, which make applies to a copy under
 `build/eco1/src`, and ECO 1 on release 1.2's database: `make eco1-layout`
 and `make eco1-signoff`. Release 1.2 also stays buildable from its own
 commit.
