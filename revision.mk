@@ -53,12 +53,9 @@ $(REV4_DB): $(FINAL_DEF) $(call content,flow/revision_metal.tcl)
 REV4_DEF := $(REV4)/final.def
 REV4_GDS := $(REV4)/final.gds
 rev4-final: $(REV4_DEF)
-$(REV4_DEF): $(REV4_DB) $(call content,flow/final_views.tcl)
-	mkdir -p $(REV4)/reports
-	FINAL_DB=$(REV4_DB) FINAL_DEF=$(REV4_DEF) FINAL_SDC=$(REV4_RESULTS)/6_final.sdc FINAL_SPEF=$(REV4_RESULTS)/6_final.spef \
-	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)" FAST_LIBS="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)" PROJECT_DIR=$(CURDIR) \
-	  STAGE_NAME=rev4 FLOW_BUILD=$(REV4) $(ROUTER_SCRIPT) flow/final_views.tcl > $(REV4)/final_views.log 2>&1 \
-	  || (tail -20 $(REV4)/final_views.log; exit 1)
+$(REV4_DEF): $(REV4_DB) $(call content,flow/final_def.tcl)
+	FINAL_DB=$(REV4_DB) FINAL_DEF=$(REV4_DEF) $(ROUTER_SCRIPT) flow/final_def.tcl > $(REV4)/final_def.log 2>&1 \
+	  || (tail -20 $(REV4)/final_def.log; exit 1)
 
 rev4-gds: $(REV4_GDS)
 $(REV4_GDS): $(REV4_DEF)

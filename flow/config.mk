@@ -32,6 +32,10 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
+# wire and via estimates of each corner, as sign-off extracts them
+# The stock flow reads them from LAYER_PARASITICS_FILE. Its SET_RC_TCL is documented, but no step sources it.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/corner_rc.tcl
+
 # scan
 export SCAN_CHAINS_CORE = 11
 
@@ -41,7 +45,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/revision_pairs.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_pairs.tcl
 
 # clock trees, one for each clock port
 # The library's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most. The tree builder
