@@ -1,33 +1,38 @@
 # wire and via estimates of each corner, as sign-off extracts them
-# Sign-off writes its slow SPEF with 12% more capacitance and its fast one with 12% less than the typical
-# extraction, resistance unscaled, and sets the kit's via resistances, so the platform's typical layer values
-# are scaled here by corner and its vias, ten times lower on Via1 to TopVia1, are replaced.
-set layer_rc {
-  Metal1 8.54576E-03 1e-10
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
+# The platform's layer values were set against an extraction, and at global route they read the routed
+# design's worst setup path within 20 ps of sign-off's slow corner (run r23), while the same values scaled
+# by 1.12 read it 0.47 ns worse and repair chased paths that were met. So the slow corner takes them as
+# they are, and the fast corner takes their capacitance scaled by 0.88 / 1.12, the ratio of sign-off's
+# two extractions. Vias take the technology LEF's resistances, ten times the platform's on Via1 to Via4,
+# as sign-off does.
+set capacitance_scale [dict create slow 1.0 fast [expr {0.88 / 1.12}]]
+
+set layer_rc {}
+set wire_rc {}
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $platform_rc] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    lappend layer_rc $layer $resistance $capacitance
+  } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+    lappend wire_rc $kind $resistance $capacitance
+  }
 }
-set via_resistance {
-  Cont 22.0E-3
-  Via1 20.0E-3
-  Via2 20.0E-3
-  Via3 20.0E-3
-  Via4 20.0E-3
-  TopVia1 4.0E-3
-  TopVia2 2.2E-3
+close $platform_rc
+if {[llength $layer_rc] == 0 || [llength $wire_rc] != 6} {
+  utl::error FLW 701 "no layer or wire values read from the platform's setRC.tcl"
 }
-set capacitance_scale {slow 1.12 fast 0.88}
 
 foreach corner $::env(CORNERS) {
-  set scale [expr {[dict exists $capacitance_scale $corner] ? [dict get $capacitance_scale $corner] : 1.0}]
+  set scale [dict get $capacitance_scale $corner]
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   }
-  dict for {via resistance} $via_resistance {
-    set_layer_rc -corner $corner -via $via -resistance $resistance
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      set_layer_rc -corner $corner -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+    }
   }
-  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  foreach {kind resistance capacitance} $wire_rc {
+    set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
 }
