@@ -237,7 +237,7 @@ pins-fault: $(PLACED_DEF)
 	grep -m2 FAIL $(FLOW_BUILD)/faults/pin_moved.log
 
 # the same checks must fail on each planted fault
-FAULTS := cell metal lanes
+FAULTS := cell metal lanes revision_pair
 SPARE_FAULTS := spare_group spare_moved
 fpcheck-fault: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)/faults

@@ -46,7 +46,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_pairs.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_pairs.tcl
 
 # clock trees, one for each clock port
 # The library's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most. The tree builder

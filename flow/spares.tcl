@@ -8,7 +8,7 @@ set spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # group mix
-set gate_group {sdfrbpq_1 1 sdfrbpq_2 1 nand2_1 1 nor2_1 1 inv_1 1 inv_2 1 a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 buf_4 1}
+set gate_group {sdfrbpq_1 1 nand2_1 1 nor2_1 1 inv_1 1 inv_2 1 a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 buf_4 1}
 set flop_group {sdfrbpq_1 2 sdfrbpq_2 1}
 set tie_fanout 8
 set line_width [ord::microns_to_dbu 40.0]

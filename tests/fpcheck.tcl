@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 if {$frozen} {
-  check utilization [expr {abs($utilization - 53.0) <= 1.0}] "$detail, target 53% on the frozen outline"
+  check utilization [expr {abs($utilization - 53.0) <= 0.5}] "$detail, target 53% on the frozen outline"
 } else {
   set limit [expr {100.0 * [dict get $settings PLACE_DENSITY]}]
   check utilization [expr {$utilization <= $limit}] "$detail, at most the placement density $limit% before the outline is frozen"
@@ -336,6 +336,23 @@ foreach net [$block getNets] {
 }
 check routing_layers [expr {$low >= 1 && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5" && $high_wires == 0}] \
   "[dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], $high_wires signal shapes above Metal5"
+
+# revision tie cells: each bit's pair in one row, side by side
+set apart {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set high [$block findInst "u_ahb_regs.u_revision.g_bit\[$bit\].u_high"]
+  set low [$block findInst "u_ahb_regs.u_revision.g_bit\[$bit\].u_low"]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    lappend apart "bit $bit: a cell is missing"
+    continue
+  }
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+    lappend apart "bit $bit: [microns [$high_box xMin]] [microns [$high_box yMin]] and [microns [$low_box xMin]] [microns [$low_box yMin]]"
+  }
+}
+check revision_pairs [expr {[llength $apart] == 0}] "4 revision bits, [llength $apart] with their tie cells apart [lrange $apart 0 1]"
 
 if {$failures} {
   puts "fpcheck: $failures of the checks failed on $def_file"

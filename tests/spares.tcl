@@ -10,7 +10,7 @@ proc check {name ok detail} {
 }
 
 # plan
-set gate_mix {sdfrbpq_1 1 sdfrbpq_2 1 nand2_1 1 nor2_1 1 inv_1 1 inv_2 1 a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 buf_4 1}
+set gate_mix {sdfrbpq_1 1 nand2_1 1 nor2_1 1 inv_1 1 inv_2 1 a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 buf_4 1}
 set flop_mix {sdfrbpq_1 2 sdfrbpq_2 1}
 set flop_groups {lane0 lane1 lane2 lane3 ahb0}
 set tie_fanout 8

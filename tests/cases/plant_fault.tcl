@@ -1,4 +1,4 @@
-# a copy of a placed design with one fault planted: cell, metal, lanes, spare_group or spare_moved
+# a copy of a placed design with one fault planted: cell, metal, lanes, revision_pair, spare_group or spare_moved
 foreach lef $::env(FPCHECK_LEFS) {
   read_lef $lef
 }
@@ -40,6 +40,12 @@ switch $fault {
     odb::dbBox_destroy $second_box
     odb::dbBox_create $first {*}$second_shape
     odb::dbBox_create $second {*}$first_shape
+  }
+  revision_pair {
+    # revision bit 0's open tie cell moved a row up
+    set open [$block findInst "u_ahb_regs.u_revision.g_bit\[0\].u_low"]
+    lassign [$open getLocation] x y
+    $open setLocation $x [expr {$y + [ord::microns_to_dbu 3.78]}]
   }
   spare_group {
     # the spare gate group g30 removed with its tie nets
