@@ -59,13 +59,14 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
-# Repairs keep 0.2 ns of setup in hand: from the repair at global route to sign-off's extraction the worst
-# path lost 0.14 ns in r08 (0.11 ns at global route, 0.05 at the flow's final report, -0.03 at sign-off),
-# and 0.30 ns in r09. Most of it is sign-off's slow corner, which reads 12% more wire capacitance than the
-# typical extraction; the ECO on the routed design (flow/eco.tcl) repairs the rest on sign-off's extraction.
+# Repairs keep 0.05 ns of setup in hand. The estimates now follow sign-off's extraction of the slow corner,
+# and at global route they read the worst path 0.14 ns worse than sign-off's extraction of the routed
+# design (r24), so the 0.2 ns kept while they read the typical corner (r08, r09) only chased paths that
+# were met: in r24 it sized up 5,086 cells at global route, for 935 endpoints. The ECO on the routed
+# design (flow/eco.tcl) repairs what is left on sign-off's extraction.
 # Hold keeps 0.15 ns for the SRAMs' inputs: with the SRAM clocks brought up to the flip-flops, sign-off
 # read the worst of them at 0.005 ns in r07 with a margin of 0.1.
-export SETUP_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_REPORT_METRICS = 1
 
