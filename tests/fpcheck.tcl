@@ -340,8 +340,10 @@ check routing_layers [expr {$low >= 1 && [dict get $settings MAX_ROUTING_LAYER] 
 # revision tie cells: each bit's pair in one row, side by side
 set apart {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  set high [$block findInst "u_ahb_regs.u_revision.g_bit\[$bit\].u_high"]
-  set low [$block findInst "u_ahb_regs.u_revision.g_bit\[$bit\].u_low"]
+  # a DEF keeps the escapes of the netlist's names
+  foreach cell {high low} {
+    set $cell [$block findInst "u_ahb_regs.u_revision.g_bit\\\[$bit\\\].u_$cell"]
+  }
   if {$high eq "NULL" || $low eq "NULL"} {
     lappend apart "bit $bit: a cell is missing"
     continue
