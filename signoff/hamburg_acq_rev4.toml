@@ -134,4 +134,5 @@ reason = "every register is one 32-bit word, so the byte address and the transfe
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a revision set by metal and vias alone"
+layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a revision set by metal and vias alone, on Metal1 to Metal3 and their vias beside the revision tie cells"
