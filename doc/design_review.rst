@@ -377,3 +377,83 @@ sign-off's slack reports showed them on the layout of the ECO stage.
        at least about 0.2 ns at the slow corner. The output budget holds
        with 0.93 ns. Listed in ``signoff/pending`` as a missed ECO target.
      - sign-off's ``slack``; run record r22
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (revision 3 with its revision tie cells, the spare
+cells, the metal-only trial, the port buffers, the per-corner estimates
+and the reports on sign-off's extraction) was reviewed by a reviewer who
+had no part in it, on the working trees and their first layouts. The
+fixes are in the plan above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The layout with the per-corner estimates fails sign-off's slack
+       check: setup -0.072 ns in ``func`` and -0.045 ns in ``shift`` at the
+       slow corner (run r23).
+     - serious
+     - The slow estimates take the platform's values as they are, which
+       read within 20 ps of sign-off at global routing, the fast ones
+       scale them by 0.88 / 1.12, and repairs keep 0.05 ns of setup in
+       hand instead of 0.2 ns. Setup +0.064 ns (``func``) and +0.120 ns
+       (``shift``), hold +0.058 ns on sign-off's extraction (run r26).
+     - the flow's final report on sign-off's extraction; sign-off's
+       ``slack``
+   * - R2
+     - The revision pairs and the port buffers both need the one hook
+       ahead of the placement's resize step, so a merge that keeps one
+       line drops the other script without a failing check.
+     - serious
+     - The port buffers keep that hook, and the revision pairs run after
+       detailed placement (``POST_DETAIL_PLACE_TCL``).
+     - ``make fpcheck``, item ``revision_pairs``
+   * - R3
+     - The open revision tie cells stood 4 to 18 µm from the cells in use,
+       three of them in another row, because detailed placement and later
+       legalization moved them (first layout of revision 3).
+     - medium
+     - The open cell abuts the one in use after detailed placement, both
+       are set firm, and the cells around them are legalized again. The
+       floorplan check fails when a pair is apart.
+     - ``make fpcheck``, ``fpcheck-final``; ``make fpcheck-fault`` with a
+       pair moved a row up
+   * - R4
+     - The spares took 1.41% of the cell area and the layout 53.8% of the
+       core, and the floorplan check passed it, since it allowed a whole
+       point.
+     - medium
+     - The check allows half a point, and a gate group holds one
+       flip-flop (1.0% of the cell area). Utilization is still 54.1%
+       (run r26), listed in ``signoff/pending``.
+     - ``make fpcheck-final``
+   * - R5
+     - The stock detailed placement step and the project's placed reports
+       read the platform's layer values, not the per-corner estimates.
+     - minor
+     - None. The slow estimates now equal the platform's layer values, so
+       only the via resistances differ there, and no repair runs in those
+       steps.
+     - none
+   * - R6
+     - The metal-only trial's frozen check did not hold the upper layers,
+       so a change that reached Metal4 or Metal5 would pass, and its
+       recorded run had no DRC or LVS.
+     - medium
+     - ``[frozen]`` holds Metal4 to TopMetal2 with their vias. DRC and
+       LVS of the trial are not run yet (README, open items).
+     - ``make rev4-signoff``
+   * - R7
+     - The spec calls the spares fixed, while the stage sets them firm in
+       the database (the DEF writes FIXED).
+     - minor
+     - The wording follows the database: firm, written as FIXED.
+     - ``make fpcheck``, spare items

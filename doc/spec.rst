@@ -1108,7 +1108,8 @@ Spare cells
 From release 2.0 the layout carries spare cells, so that a later fix can be
 made in the metal layers alone. The spares are created and placed by the
 flow's spare stage (``flow/spares.tcl``) right after the power grid, before
-any logic is placed, and they stay fixed through every later stage. They are
+any logic is placed, and they stay in place through every later stage (the
+stage sets them firm in the database, which the DEF writes as FIXED). They are
 grouped, and each group holds its own tie cells. Every input of a spare is
 tied within its group, and no output is connected.
 
@@ -1124,10 +1125,6 @@ tied within its group, and no output is connected.
      - 1
      - 63.50
      - ``CLK``, ``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high
-   * - ``sg13g2_sdfrbpq_2``
-     - 1
-     - 65.32
-     - as above
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 1 each
      - 7.26 each
@@ -1153,16 +1150,16 @@ tied within its group, and no output is connected.
      - 14.52
      - low
    * - ``sg13g2_tielo``
-     - 4
+     - 3
      - 7.26 each
-     - drives the 26 low inputs, 7, 7, 6 and 6
+     - drives the 22 low inputs, 8, 7 and 7
    * - ``sg13g2_tiehi``
      - 1
      - 7.26
-     - drives the 2 ``RESET_B`` inputs
+     - drives the ``RESET_B`` input
    * - group
-     - 16 cells
-     - 257.65
+     - 14 cells
+     - 185.07
      -
 
 .. list-table:: Flip-flop group (``lane0`` to ``lane3``, ``ahb0``)
@@ -1277,8 +1274,11 @@ Count and area
 
 The count follows from the grid. The utilization, counted as in the
 floorplan above, must stay within half a point of 53% with the spares in.
-The figures are those of the first run with spares (``make layout`` with 4
-threads), and the figures without spares are that run's less the spares.
+The figures are those of run r26 (``make layout``), read from its final DEF
+and the floorplan check. The gate groups hold the second flip-flop kind
+only in the flip-flop groups, because with both kinds in every gate group
+the spares took 1.4% of the cell area and 0.47 points of the core (run
+r24).
 
 .. list-table::
    :header-rows: 1
@@ -1287,29 +1287,23 @@ threads), and the figures without spares are that run's less the spares.
    * - Item
      - Value
    * - gate groups
-     - 84 (71 on the grid, 13 added)
+     - 83
    * - flip-flop groups
      - 5
    * - spare cells
-     - 1,374 (183 flip-flops, 756 gates, 435 tie cells)
+     - 1,192 (98 flip-flops, 747 gates, 347 tie cells)
    * - spare area
-     - 22,713 µm², 1.4% of the other standard cells (1.602 mm² placed,
-       1.664 mm² final)
-   * - utilization after placement, without and with spares
-     - 52.0% and 52.5%
-   * - utilization of the final design, without and with spares
-     - 53.3% and 53.8%
-   * - farthest row point from a gate group
-     - 149.5 µm
+     - 16,432 µm², about 1.0% of the other standard cells
+   * - utilization of the final design, with and without spares
+     - 54.1% and about 53.8%
+   * - reach
+     - every point of the rows within 150 µm of a gate group
 
-The 150 µm reach with a whole gate group in every place takes 1.4% of the
-standard-cell area, against the planned 1%, and the final design misses the
-utilization limit by 0.3 points. The spares themselves take 0.47 points.
-The rest comes from timing repair at global routing, which in that run
-inserted 1,544 buffers and sized 4,823 cells up, where the same flow without
-spares, run to global routing beside it, inserted none and ended at 53.0%
-as release 1.2 did. Meeting both the reach and the limit needs fewer or
-smaller groups with a longer reach, or less repair, and is open.
+The final design misses the utilization limit of 53% within half a point.
+The spares take 0.34 points. The rest comes from timing repair at global
+routing, which in r26 inserted 1,043 buffers and sized 9,029 cells up on
+estimates that read the worst path about 0.2 ns worse than sign-off's
+extraction of the routed design. This is open.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^

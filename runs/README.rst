@@ -33,6 +33,9 @@ r20   fb7044d+ eco/     ECO 1, slack checks    +0.057   0         +0.059 0      
 r21   fb7044d  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        \-    1.65   r21_release_1_3.rst
 r22   522ddad  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        0     1.65   r22_release_1_3.rst
 r23   fcba6db  a326c36 slack checks           -0.072   -0.588    +0.059 1        0     1.68   r23_port_buffers_extraction.rst
+r24   40fbf1b  9bb8528 routed, flow report    -0.001   -0.001    +0.057 \-       0     1.70   r24_spares_release_2_0.rst
+r25   7f3c013  9bb8528 routed, flow report    -0.195   \-        +0.060 \-       0     1.71   r24_spares_release_2_0.rst
+r26   34fe33e  9bb8528 routed, flow report    +0.064   0         +0.058 0        0     1.70   r24_spares_release_2_0.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -54,3 +57,7 @@ r22 is stage 11 of ECO 1 (flip-flops only on leaves of flip-flops, copies
 of the small tapped gates) with its whole sign-off in the working build,
 and the clean-clone run of release 1.3 with ``--release`` for both
 configurations.
+
+r24 to r26 are layouts of revision 3 with spare cells, without a whole
+sign-off; their slack is the flow's final report on sign-off's own
+extraction, which equals sign-off's slack check (r23).

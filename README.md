@@ -11,35 +11,35 @@ detection report goes to the PHY controller; settings and readback use
 AHB-Lite. It is hardened flat on IHP SG13G2 at a 140 MHz core clock with ten
 SRAM macros.
 
-![Routed layout](doc/images/layout.png)
+![Layout of release 2.0](doc/images/layout_2_0.png)
 
-The picture is the routed design of run r19 (release 1.2, commit fa343e9,
-RTL a326c36; its final DEF is byte for byte that of r17, release 1.1),
-written by `make final-picture` (the same pixels as r17's picture):
-accumulator macros in two columns of four on the west, the null-steering
-unit's 64x64 and the correlator's 256x64 along the north edge with their pins down, lanes on the south edge west of
-the 180 µm keep-out in the south-east corner.
+The picture is the routed design of run r26 (commit 34fe33e, RTL 9bb8528),
+1,600 pixels wide, written by `make spares-picture
+SPARES_IMAGE_DEF=build/flow/final.def`: accumulator macros in two columns
+of four on the west, the null-steering unit's 64x64 and the correlator's
+256x64 along the north edge with their pins down, lanes on the south edge
+west of the 180 µm keep-out in the south-east corner. The same picture with
+the spare groups outlined (white: gate groups, yellow: flip-flop groups) is
+[doc/images/spares_2_0.png](doc/images/spares_2_0.png).
 
-**Status: release 1.2 and release 1.3 (revision 2) signed off by the
-sign-off command; one ECO target of revision 2 missed.** Release 1.2
-(commit fa343e9, run r19) gives **SIGNOFF PASS** from `make signoff` (29
-passed) and from `signoff run --release`, and every one of the project's
-own checks passes; the clean clone of r22 repeated it with the same
-figures. Revision 2 (`LOST[19:16]`, `ID` 0x48410002) is ECO 1 on release
-1.2's routed database. From a clean clone of commit 522ddad, `make signoff
-SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for release 1.2 (29 passed);
-its sign-off of revision 2 was ended by a lack of memory while `--release`
-ran beside it, and `make eco1-signoff SIGNOFF_FLAGS=--record`, run again
-alone in that clone, gave **SIGNOFF PASS** (31 passed). `--release` gave
-**SIGNOFF PASS** for both configurations (30 and 32 passed; run r22), and
-the project's own checks pass on both layouts. One of the ECO's own
-targets is missed and stands in `signoff/pending`: the hclk path group's worst setup slack is 0.340 ns
-below release 1.2's (0.932 against 1.272 ns at the slow corner), because
-the mended read bit `ahb_hrdata[19]` passes one more gate; every other
-group is within 18 ps. Releases 1.0 and 1.1 are not signed off (see their
-sections).
+**Status: release 2.0 is not signed off.** Its RTL (revision 3, `ID`
+0x48410003, the registers of revision 2) is frozen at commit 9bb8528, and
+its flow, with spare cells, port buffers at their pins and per-corner
+estimates, reached a routed layout with setup +0.064 ns (`func`) and
++0.120 ns (`shift`) and hold +0.058 ns on sign-off's own extraction (run
+r26, the flow's final report, which equals sign-off's slack check). No
+whole sign-off, `--release` run or clean-clone build of release 2.0 has
+been made, and the project's own checks were not run on its layout but
+for the floorplan check, which fails on utilization (54.1% against 53%
+within half a point, `signoff/pending`). Release 1.2 (commit fa343e9, run
+r19) and release 1.3 (revision 2 as ECO 1, commit 522ddad, run r22) stay
+signed off from their own commits, with the figures of their sections
+below.
 
 ## Targets and results
+
+This table is that of releases 1.2 and 1.3. Release 2.0's figures stand in
+its own section, since its whole sign-off has not run.
 
 Figures are from run r19 (commit fa343e9, RTL a326c36), the release run of
 1.2 from a clean clone on the frozen outline, unless a row says otherwise.
@@ -85,14 +85,15 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
   lane bit set (*Hamburg-ACQ specification*, section *Revision 2 and ECO
   1*; design review E1). No bench run places a write in that window.
 - Revision 2: no run of the top-level bench reaches a saturated count
-  (65,535 events); the unit bench `make eco1-saturation` drives the core
+  (65,535 events); the unit bench `make saturation` drives the core
   register block alone to it (uncounted events set no lane bit) and fails
   on a planted fault. Sign-off's bench and mutants check do not see it.
 - Revision 2: with `hclk` below about 23 MHz, a status copy can meet the
   first load after a core reset; inherited from release 1.2 (design review
   E9).
-- Revision 2: the unit bench `tb/unit/regs_tb.sv` still expects revision
-  1's `ID` and is not run by make; the ECO's bench patch does not change it.
+- The register unit bench (`make unit-regs`) expects revision 3's `ID` and
+  `LOST[19:16]`; its test of both resets together fails (see *Release
+  2.0*).
 - `signoff` mutants check: four survivors over all modules remain, with no
   bench run that reaches them (runs/r16, r18): 2, the solve's wait moved to
   an earlier step, which delays the weights by 9 cycles within their
@@ -127,21 +128,109 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
   and no run changes a clock's frequency while acquisition is on, which the
   specification does not allow. The bench changes a clock's period at an
   edge; the chip's clock switch is not modelled.
-- This tree's flow no longer builds release 1.2's layout. Since commit
-  fcba6db the port buffers stand at their pins, the estimates follow
-  sign-off's extraction at each corner, and the routed and final reports
-  read sign-off's own extraction. Its layout (run r23) fails sign-off's
-  slack check: setup at the slow corner misses by 0.072 ns in `func`
-  (`u_nsu.u_boundary.product_high`) and by 0.045 ns in `shift` (lane 0's
-  crossing into `u_align`), where release 1.2 met both. The estimates with
-  12% more capacitance read the worst path 0.47 ns worse at global route
-  than sign-off's extraction of the routed design, and the repair there
-  stopped at -0.655 ns (runs/r23). Release 1.2 builds from its own
-  commit.
+- The per-corner estimates of commit fcba6db gave a layout that failed
+  sign-off's slack check (run r23: setup -0.072 ns in `func`, -0.045 ns in
+  `shift`); the slow estimates at the platform's values and a repair
+  margin of 0.05 ns gave +0.064 and +0.120 ns (run r26).
 - The flow's final report equals sign-off's slack check at both corners
   (run r23, to the four digits it prints). The difference left at the slow
   corner is 0.0 ps in setup and hold for `func` (-0.0716 ns) and for
   `shift` (-0.0451 ns).
+
+## Release 2.0 (revision 3, spare cells)
+
+Release 2.0 folds ECO 1 back into the RTL and lays the block out anew on
+the same outline, pins and locked limits, with spare cells, so that the
+next fix can be made in metal alone. What landed:
+
+- RTL (commits a85ee38, 9bb8528): revision 2's patches applied to the RTL,
+  bench, model and test data; `ID` reads 0x48410003, its bits 3 to 0 from a
+  tie-high and a tie-low cell for each bit (*Hamburg-ACQ specification*,
+  section *Revision 3 and the revision bits*; *Hamburg-ACQ interface*,
+  section *Revisions*). `make rtl-equivalence` proves this RTL with its
+  revision bits set to 2 equal to release 1.3's revision 2, register by
+  register, and fails on a planted fault. The dropped lane bit is a
+  `[[fault]]` of the sign-off configuration; `make saturation` and its
+  planted fault run in CI.
+- Spare cells (*Hamburg-ACQ specification*, section *Spare cells*): 83
+  gate groups (one `sg13g2_sdfrbpq_1`, NAND2, NOR2, two inverters,
+  AOI21, OAI21, MUX2, XOR2 and `sg13g2_buf_4`, with their tie cells) and 5
+  flip-flop groups beside the lane receivers and the AHB registers; 1,192
+  cells, 16,432 µm², about 1.0% of the cell area and 0.34 points of the
+  core (run r26). Every point of the rows lies within 150 µm of a gate
+  group. Their inputs are tied, their outputs open; the flip-flops are on
+  no clock tree and no scan chain. Utilization is 54.1% with them and about
+  53.8% without (floorplan check, r26), against 53.0% in release 1.2.
+- Pins: `make pins` and `make pins-final` hold the die and every port's
+  layer, shape and place to release 1.2's (`tests/cases/pins_release_1_2.txt`,
+  written by `tests/pins.py` from release 1.2's final DEF); `make
+  pins-fault` fails on a pin moved by a track.
+- Port buffers: each stands beside its pin, sized for its load
+  (`flow/port_buffers.tcl`). The worst hclk path, which spent 0.88 ns in
+  the `sg13g2_buf_1` `output12083` in r22, now has +1.867 ns of setup
+  slack at the slow corner (r26; release 1.2 +1.272 ns).
+- Extraction: the flow's estimates follow sign-off's corners and the
+  routed and final reports read sign-off's own extraction of each DEF, one
+  mode and corner a session. The difference left between the flow's final
+  report and sign-off's slack check is 0.0 ps in both modes at the slow
+  corner (run r23, to the four digits printed).
+- Metal-only trial (`make rev4-layout`, `make rev4-signoff`): on a copy of
+  the final database `ID` is set to 4 by moving three bit nets between
+  their tie cells, with no cell added, moved or removed. On the first
+  layout of revision 3, sign-off's `lock`, `frozen` (base layers, ports,
+  pins, pin order, outline, clock trees), `equiv`, `rtl` and `routing`
+  passed against a copy of the RTL that reads 4; `drc` and `lvs` of the
+  trial were not run.
+
+Release 2.0 against release 1.2's margins, on sign-off's extraction (r26,
+the flow's final report; release 1.2 from the hand-off checks of r22's
+clean clone):
+
+| Group, mode, corner | Release 1.2 | Release 2.0 (r26) |
+|---|---|---|
+| setup, `func`, slow, worst (core_clk) | +0.0575 | +0.0644 |
+| setup, `func`, slow, hclk | +1.2718 | +1.867 |
+| setup, `func`, slow, path delay (crossings) | +0.2109 | +0.119 |
+| setup, `func`, slow, lane_clk0 to 3 | +3.289, +3.399, +2.873, +3.366 | +3.475, +2.525, +3.706, +2.970 |
+| setup, `shift`, slow, worst | +0.2109 | +0.1195 |
+| hold, `func`, fast, worst | +0.1026 | +0.1174 |
+| hold, `shift`, fast, worst | +0.0591 | +0.0579 |
+
+Setup in `shift` misses release 1.2's margin by 0.09 ns (the lane
+crossings' 3.5 ns bound), and hold in `shift` by 1 ps.
+
+The kit's extra DRC rules and density rules were run once, on release
+1.2's GDS, not on 2.0's (`signoff/hamburg_acq_decks.toml`, run in the
+working build): the main rules passed, the density rules gave 132 markers
+(M1Fil.h 4, M2Fil.h to M5Fil.h 30 each, and the global minimum densities
+AFil.g, M1.j to M5.j, TM1.c and TM2.c once each: Metal2 12.6%, TopMetal2
+0% against 35% and 25%), because the block carries no fill, and the extra
+rules had not finished after 180 minutes, which the check failed. Metal and
+Activ fill are not part of the block's GDS.
+
+Open for release 2.0:
+
+- No whole sign-off, `--release`, clean-clone build, hand-off views,
+  scan flush, four-state or 300-symbol run on its layout.
+- Utilization 54.1% against 53% within half a point (`signoff/pending`):
+  the spares take 0.34 points, and repair at global routing the rest;
+  power recovery after the repair is not tried.
+- Setup in `shift` +0.120 ns against release 1.2's +0.211 ns.
+- The metal-only trial's `drc` and `lvs`, and the trial on the final
+  layout of 2.0.
+- The kit's extra rules on 2.0's GDS, and fill for the density rules.
+- `make unit-regs` fails its test of both resets together (15 errors at
+  seed 1), as the same bench did on release 1.2's RTL (9 errors): after
+  `hresetn` and a core reset close together the core keeps a setting
+  written before them, where the bench expects the defaults. The
+  specification lets a transfer in flight at `hresetn` complete; which of
+  the two is wrong is not settled. The target is not among the own checks.
+
+How to build each release: release 2.0 is the top of this tree (`make
+layout`, `make signoff`, `make rev4-signoff` for the trial). Release 1.3 is
+commit 522ddad (`make signoff` there builds release 1.2 and ECO 1 on it, and
+`make eco1-signoff` signs off revision 2). Release 1.2 is commit fa343e9
+(`make signoff`). Each builds from a clean clone of its commit.
 
 ## Release 1.3 (revision 2, ECO 1)
 
@@ -192,8 +281,10 @@ check against release 1.2's final layout and the ECO's goals.
 | bench of revision 2 | 12 runs, under 40 s, on RTL and netlists | 12 of 12 (sign-off's `bench`, 22.6 s), `gatesim` passed; fails on revision 1's RTL and on the planted dropped lane bit (`faults`) |
 | coverage, mutants on revision 2 | 90%; 26 of 30, 14 of 20 | 99.4% lines, 98.7% branches; 26 of 30, 17 of 20 |
 
-The hclk group's miss: revision 2 mends the read bits after release 1.2's
-read mux, so the read of `ahb_hrdata[19]` from the word address passes the
+The hclk group's miss was not tried against a resize of the port buffer
+`output12083` in place, an `sg13g2_buf_1` that spent 0.88 ns of that path;
+the pending row's reason leaves this out. Revision 2 mends the read bits
+after release 1.2's read mux, so the read of `ahb_hrdata[19]` from the word address passes the
 new `sg13g2_a21o_2` and a tap buffer, 0.48 ns together; one gate in series
 costs at least about 0.2 ns at the slow corner, so no placement of the mend
 comes within 20 ps. The output budget of 6.4 ns holds with 0.93 ns. The
@@ -324,11 +415,12 @@ The test command, which CI runs, is
 It runs the sign-off command's function checks on the RTL and the bench
 (lock, design, bench, coverage, mutants), the flow through global placement,
 the equivalence check of that netlist against the RTL, the early sign-off of
-the placed design, the project's floorplan and scan check with its
-planted fault, sign-off's lock, design and bench checks of revision 2
-(`make eco1-ci`), and revision 2's register block at a saturated `LOST`
-count with its planted fault (`make eco1-saturation eco1-saturation-fault`,
-about 30 s each). From a clean clone of commit b21f699 with an empty HOME
+the placed design, the project's floorplan, scan and spare check with its
+planted faults, the pin check against release 1.2 with its planted fault,
+and the register block at a saturated `LOST` count with its planted fault
+(`make saturation saturation-fault`, about 30 s each). CI at release 2.0's
+commits has not been timed; the figures that follow are of earlier
+commits. From a clean clone of commit b21f699 with an empty HOME
 it passed 9 of 9 steps in 20 min 59 s with 4 threads, beside a sign-off
 run (r22; function 546 s, eco1-ci 260 s, eco1-saturation 24 s, its fault
 30 s, place 126 s, equivalence 34 s, early 148 s, floorplan check 22 s, its
@@ -357,18 +449,14 @@ r17. Other targets:
 | `make final-picture` | the picture of the routed design (`build/flow/layout.png`, committed as `doc/images/layout.png`) |
 | `make spares-picture`, `make spares-picture-marked` | the placed design 1,600 pixels wide (`build/flow/spares_layout.png`), and the same with the spare groups outlined (`build/flow/spares_marked.png`); `SPARES_IMAGE_DEF=build/flow/final.def` draws the final design |
 | `make four-state` | every bench run in the four-state simulator, SRAMs starting unknown |
-| `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL proved equal, register by register, to release 1.0's (commit e949448), and the same proof failing on a planted fault |
+| `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL with its revision bits set to 2 proved equal, register by register, to release 1.3's revision 2 (commit 522ddad), and the same proof failing on a planted fault |
 | `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
-| `make eco1-bench` | every bench run of revision 2 in Verilator (the patched copy under `build/eco1/src`) |
-| `make eco1-patch` | the functional patch of release 1.2's final netlist from the resynthesized revision 2 (`flow/eco_netlist.py`) |
-| `make eco1-layout` | ECO 1 on release 1.2's final database (`flow/eco1.tcl`), its DEF, GDS and chain lengths |
-| `make eco1-handoff` | revision 2's hand-off views and their checks, in `build/eco1/handoff` |
-| `make eco1-saturation`, `make eco1-saturation-fault` | revision 2's core register block alone at a saturated `LOST` count (`tests/eco1_saturation_tb.sv`): uncounted events set no lane bit; and the same bench failing on a copy whose lane bits ignore the saturation |
-| `make eco1-long-sim` | the 300-symbol run on revision 2 |
-| `make eco1-picture` | the picture of the changed layout with ECO 1's cells marked (committed as `doc/images/eco1.png`) |
-| `make eco1-signoff` | revision 2's whole sign-off (`signoff/hamburg_acq_eco1.toml`) and the project's own checks on its layout |
-| `make signoff` | everything from a clean checkout to GDS for both revisions, both sign-offs and the own checks, one after the other (`make -j2 signoff` runs release 1.2's sign-off beside the ECO's, which needs about 20 GB more memory) |
+| `make saturation`, `make saturation-fault` | the core register block alone at a saturated `LOST` count (`tests/saturation_tb.sv`), and the same bench failing on a copy whose lane bits ignore the saturation |
+| `make unit-regs` | the register unit bench (`tb/unit/regs_tb.sv`); its test of both resets together fails (see *Release 2.0*) |
+| `make pins`, `make pins-final`, `make pins-fault` | the die and pins against release 1.2's, on the placed and the final design, and the check failing on a moved pin |
+| `make rev4-layout`, `make rev4-signoff` | the metal-only trial: `ID` set to 4 on a copy of the final database, and its sign-off checks (`signoff/hamburg_acq_rev4.toml`) |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts, OpenROAD, Yosys,
@@ -378,14 +466,8 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 `build/` holds every result and is not committed. Flow stages are redone
 when the content of one of their sources changes, not its date.
 
-Both revisions build from this tree. Release 1.2 (revision 1) is the RTL,
-bench, model and constraints at the top of the tree, unchanged since
-commit fa343e9. The flow has changed since (commit fcba6db), so `make
-layout` here gives a different layout, which fails sign-off's slack check
-(run r23); release 1.2's own layout builds from commit fa343e9. Revision 2 is the patches in `eco/`, which make applies to a copy under
-`build/eco1/src`, and ECO 1 on release 1.2's database: `make eco1-layout`
-and `make eco1-signoff`. Release 1.2 also stays buildable from its own
-commit.
+This tree builds release 2.0. Releases 1.2 and 1.3 build from their own
+commits (see *Release 2.0*, how to build each release).
 
 ## Repository
 
@@ -397,7 +479,6 @@ commit.
 | `tests/` | vectors and their generator (`tests/cases/`), the project's own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, macro, pin, power, scan, report and ECO scripts |
-| `eco/` | revision 2 as patches of the RTL, bench, model and test data, the outputs that the ECO mends, and the planted fault |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
