@@ -74,5 +74,15 @@ point, which stands in ``signoff/pending``. The revision pairs abut, the
 16 chains hold 11,464 scan flip-flops and none of the spares. The spares
 take about 16,600 µm², 0.34 points of the core.
 
-Not run on r26: the whole sign-off, the hand-off views and their checks,
+On r26's layout (working build of commit 061ff4e, whose flow is r26's),
+``signoff run signoff/hamburg_acq.toml --only
+lock,parasitics,slack,electrical,clocks`` passed all five checks
+(SIGNOFF PARTIAL): slack 36 of 36 (setup_slack_ns=0.064421,
+hold_slack_ns=0.057901), electrical 19 of 19, clocks 40 of 40. The
+metal-only trial on that layout (``make rev4-layout``, then ``make
+rev4-signoff REV4_CHECKS=lock,frozen,routing,equiv,rtl``) passed lock,
+equiv, frozen (with Metal4 and above held) and rtl; its routing check had
+not ended when this record was written.
+
+Not run on r26: the rest of the whole sign-off, the hand-off views and their checks,
 the scan flush, the four-state runs and the 300-symbol run on its layout.

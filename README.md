@@ -27,9 +27,10 @@ the spare groups outlined (white: gate groups, yellow: flip-flop groups) is
 its flow, with spare cells, port buffers at their pins and per-corner
 estimates, reached a routed layout with setup +0.064 ns (`func`) and
 +0.120 ns (`shift`) and hold +0.058 ns on sign-off's own extraction (run
-r26, the flow's final report, which equals sign-off's slack check). No
-whole sign-off, `--release` run or clean-clone build of release 2.0 has
-been made, and the project's own checks were not run on its layout but
+r26, the flow's final report). On that layout sign-off's `slack` (36 of 36),
+`electrical`, `clocks` and `parasitics` checks passed, run alone; no whole
+sign-off, `--release` run or clean-clone build of release 2.0 has been
+made, and the project's own checks were not run on its layout but
 for the floorplan check, which fails on utilization (54.1% against 53%
 within half a point, `signoff/pending`). Release 1.2 (commit fa343e9, run
 r19) and release 1.3 (revision 2 as ECO 1, commit 522ddad, run r22) stay
@@ -179,8 +180,10 @@ next fix can be made in metal alone. What landed:
   their tie cells, with no cell added, moved or removed. On the first
   layout of revision 3, sign-off's `lock`, `frozen` (base layers, ports,
   pins, pin order, outline, clock trees), `equiv`, `rtl` and `routing`
-  passed against a copy of the RTL that reads 4; `drc` and `lvs` of the
-  trial were not run.
+  passed against a copy of the RTL that reads 4; on r26's layout `lock`,
+  `equiv`, `frozen` (Metal4 and above held too) and `rtl` passed, its
+  `routing` had not ended when this was written, and `drc` and `lvs` of
+  the trial were not run.
 
 Release 2.0 against release 1.2's margins, on sign-off's extraction (r26,
 the flow's final report; release 1.2 from the hand-off checks of r22's
