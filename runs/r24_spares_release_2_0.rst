@@ -81,8 +81,8 @@ lock,parasitics,slack,electrical,clocks`` passed all five checks
 hold_slack_ns=0.057901), electrical 19 of 19, clocks 40 of 40. The
 metal-only trial on that layout (``make rev4-layout``, then ``make
 rev4-signoff REV4_CHECKS=lock,frozen,routing,equiv,rtl``) passed lock,
-equiv, frozen (with Metal4 and above held) and rtl; its routing check had
-not ended when this record was written.
+equiv, frozen (with Metal4 and above held), rtl and routing (SIGNOFF
+PARTIAL, 5 passed); its drc and lvs were not run.
 
 Not run on r26: the rest of the whole sign-off, the hand-off views and their checks,
 the scan flush, the four-state runs and the 300-symbol run on its layout.

@@ -181,9 +181,8 @@ next fix can be made in metal alone. What landed:
   layout of revision 3, sign-off's `lock`, `frozen` (base layers, ports,
   pins, pin order, outline, clock trees), `equiv`, `rtl` and `routing`
   passed against a copy of the RTL that reads 4; on r26's layout `lock`,
-  `equiv`, `frozen` (Metal4 and above held too) and `rtl` passed, its
-  `routing` had not ended when this was written, and `drc` and `lvs` of
-  the trial were not run.
+  `equiv`, `frozen` (Metal4 and above held too), `rtl` and `routing`
+  passed, and `drc` and `lvs` of the trial were not run.
 
 Release 2.0 against release 1.2's margins, on sign-off's extraction (r26,
 the flow's final report; release 1.2 from the hand-off checks of r22's
