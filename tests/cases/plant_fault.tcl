@@ -43,7 +43,8 @@ switch $fault {
   }
   revision_pair {
     # revision bit 0's open tie cell moved a row up
-    set open [$block findInst "u_ahb_regs.u_revision.g_bit\[0\].u_low"]
+    # a DEF keeps the escapes of the netlist's names
+    set open [$block findInst "u_ahb_regs.u_revision.g_bit\\\[0\\\].u_low"]
     lassign [$open getLocation] x y
     $open setLocation $x [expr {$y + [ord::microns_to_dbu 3.78]}]
   }
