@@ -46,6 +46,8 @@ switch $fault {
     # a DEF keeps the escapes of the netlist's names
     set open [$block findInst "u_ahb_regs.u_revision.g_bit\\\[0\\\].u_low"]
     lassign [$open getLocation] x y
+    # the flow sets the pair FIRM, which forbids a move
+    $open setPlacementStatus PLACED
     $open setLocation $x [expr {$y + [ord::microns_to_dbu 3.78]}]
   }
   spare_group {
