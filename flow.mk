@@ -85,8 +85,16 @@ $(CTS_DB): $(PLACED_DEF) $(call content,flow/clock_tree.tcl flow/cts_repair.tcl 
 
 # global routing with repair and antenna diodes; detailed routing starts only from here
 global-route: $(GRT_DB)
+# The repair here runs with the slow corner alone. With both corners loaded, this build's estimates from
+# the global routes add 1.4 to 1.9 fF to each net that was read (net37594, 4 um long: 2.49 fF against
+# 0.60 fF with one corner, and 0.80 fF in sign-off's extraction of the routed net), and r26's worst setup
+# path read -0.260 ns, against +0.132 ns with one corner and +0.039 ns on sign-off's extraction once
+# routed: the repair chased 0.3 ns that sign-off never sees, for 33,000 um2 of cells. Hold at the fast
+# corner was repaired after the tree, and the ECO on the routed design repairs it again on sign-off's
+# extraction. The stage's own report then holds the slow corner alone.
+GRT_CORNERS := slow
 $(GRT_DB): $(CTS_DB) $(call content,flow/routing_layers.tcl flow/global_route_report.tcl)
-	$(ORFS) do-5_1_grt > $(FLOW_BUILD)/global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_route.log; exit 1)
+	$(ORFS) CORNERS="$(GRT_CORNERS)" do-5_1_grt > $(FLOW_BUILD)/global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_route.log; exit 1)
 	grep -E 'GRT-0096|Total +[0-9]' $(FLOW_BUILD)/global_route.log | tail -3
 	sed -n '3,/^$$/p' $(STAGE_REPORTS)/global_route.txt; grep '^report_' $(STAGE_REPORTS)/global_route.txt
 

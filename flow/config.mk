@@ -59,16 +59,23 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
-# Repairs keep 0.05 ns of setup in hand. The estimates now follow sign-off's extraction of the slow corner,
-# and at global route they read the worst path 0.14 ns worse than sign-off's extraction of the routed
-# design (r24), so the 0.2 ns kept while they read the typical corner (r08, r09) only chased paths that
-# were met: in r24 it sized up 5,086 cells at global route, for 935 endpoints. The ECO on the routed
-# design (flow/eco.tcl) repairs what is left on sign-off's extraction.
+# Repairs keep 0.05 ns of setup in hand. The 0.2 ns kept while the estimates read the typical corner
+# (r08, r09) only chased paths that were met once the estimates followed sign-off's slow corner: in r24
+# it sized up 5,086 cells at global route, for 935 endpoints. The ECO on the routed design
+# (flow/eco.tcl) repairs what is left on sign-off's extraction. Global route repairs with the slow
+# corner alone (GRT_CORNERS in flow.mk, which gives the reason).
 # Hold keeps 0.15 ns for the SRAMs' inputs: with the SRAM clocks brought up to the flip-flops, sign-off
 # read the worst of them at 0.005 ns in r07 with a margin of 0.1.
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_REPORT_METRICS = 1
+# After the repair at global route, cells on paths with slack to spare are sized down (the stock
+# flow's power recovery, all such paths). Run r28 took 15,400 um2 (0.32 points of utilization) so,
+# and brought the worst setup estimate from +0.242 to +0.103 ns; sign-off's extraction of the routed
+# design then read -0.111 ns, which the ECO mended with 84 resizes (+0.049 ns). Without it (r27) the
+# utilization was 53.8%. It needs the single corner of that stage: with two corners loaded the stock
+# step stops on report_power, which must name a corner.
+export RECOVER_POWER = 100
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,10 +1,14 @@
 # wire and via estimates of each corner, as sign-off extracts them
-# The platform's layer values were set against an extraction, and at global route they read the routed
-# design's worst setup path within 20 ps of sign-off's slow corner (run r23), while the same values scaled
-# by 1.12 read it 0.47 ns worse and repair chased paths that were met. So the slow corner takes them as
-# they are, and the fast corner takes their capacitance scaled by 0.88 / 1.12, the ratio of sign-off's
-# two extractions. Vias take the technology LEF's resistances, ten times the platform's on Via1 to Via4,
-# as sign-off does.
+# The platform's layer values were set against an extraction. Run r23 read them at global route with
+# both corners loaded, where this build's estimates add up to 2 fF to each net (see GRT_CORNERS in
+# flow.mk), and found the routed design's worst setup path within 20 ps of sign-off's slow corner, while
+# the same values scaled by 1.12 read it 0.47 ns worse. With the slow corner alone (r27), the worst
+# path's 52 nets read 229 fF of wire at global route against 254 fF in sign-off's extraction of the
+# routed design, and the path 0.12 ns better than sign-off; the ECO on sign-off's extraction takes up
+# that difference. The slow corner takes the values as they are, and the fast corner takes their
+# capacitance scaled by 0.88 / 1.12, the ratio of sign-off's two extractions. Vias take the technology
+# LEF's resistances, ten times the platform's on Via1 to Via4, as sign-off does; at global route the
+# two sets gave the worst path the same slack to the picosecond (r27).
 set capacitance_scale [dict create slow 1.0 fast [expr {0.88 / 1.12}]]
 
 set layer_rc {}
