@@ -36,6 +36,8 @@ r23   fcba6db  a326c36 slack checks           -0.072   -0.588    +0.059 1       
 r24   40fbf1b  9bb8528 routed, flow report    -0.001   -0.001    +0.057 \-       0     1.70   r24_spares_release_2_0.rst
 r25   7f3c013  9bb8528 routed, flow report    -0.195   \-        +0.060 \-       0     1.71   r24_spares_release_2_0.rst
 r26   34fe33e  9bb8528 routed, flow report    +0.064   0         +0.058 0        0     1.70   r24_spares_release_2_0.rst
+r27   d4c2883+ 9bb8528 routed, flow report    +0.126   0         +0.058 0        0     1.69   r27_global_route_corner.rst
+r28   1c97382+ 9bb8528 routed, flow report    +0.049   0         +0.058 0        0     1.67   r27_global_route_corner.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -61,3 +63,7 @@ configurations.
 r24 to r26 are layouts of revision 3 with spare cells, without a whole
 sign-off; their slack is the flow's final report on sign-off's own
 extraction, which equals sign-off's slack check (r23).
+
+r27 and r28 start from r26's clock-tree database: global routing with the
+slow corner alone (r27), and with power recovery after its repair as well
+(r28, utilization 53.5%); their flow landed in commit 83a8b13.
