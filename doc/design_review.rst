@@ -401,11 +401,14 @@ fixes are in the plan above.
        check: setup -0.072 ns in ``func`` and -0.045 ns in ``shift`` at the
        slow corner (run r23).
      - serious
-     - The slow estimates take the platform's values as they are, which
-       read within 20 ps of sign-off at global routing, the fast ones
-       scale them by 0.88 / 1.12, and repairs keep 0.05 ns of setup in
-       hand instead of 0.2 ns. Setup +0.064 ns (``func``) and +0.120 ns
-       (``shift``), hold +0.058 ns on sign-off's extraction (run r26).
+     - The slow estimates take the platform's values as they are, the
+       fast ones scale them by 0.88 / 1.12, and repairs keep 0.05 ns of
+       setup in hand instead of 0.2 ns. Setup +0.064 ns (``func``) and
+       +0.120 ns (``shift``), hold +0.058 ns on sign-off's extraction (run
+       r26). The reading of r23 that these values come within 20 ps of
+       sign-off at global routing was made with both corners loaded, which
+       add wire capacitance to each net; with the slow corner alone they
+       read the worst path about 0.1 ns better than sign-off (run r27).
      - the flow's final report on sign-off's extraction; sign-off's
        ``slack``
    * - R2
@@ -432,8 +435,9 @@ fixes are in the plan above.
        point.
      - medium
      - The check allows half a point, and a gate group holds one
-       flip-flop (1.0% of the cell area). Utilization is still 54.1%
-       (run r26), listed in ``signoff/pending``.
+       flip-flop (1.0% of the cell area). Utilization was still 54.1%
+       (run r26); with global routing's repair on the slow corner alone
+       and power recovery after it, 53.5% (runs r28, r29).
      - ``make fpcheck-final``
    * - R5
      - The stock detailed placement step and the project's placed reports

@@ -11,7 +11,8 @@ The figures in these notes come from run r19, release 1.2 (commit fa343e9,
 RTL a326c36) built from a clean clone, whose layout is that of run r17,
 release 1.1, byte for byte; the routed design on the frozen
 outline after its timing ECO, and from its sign-off extraction,
-unless a figure names another source. Timing and power figures rest on the
+unless a figure names another source; section *Release 2.0* gives what
+changes with release 2.0 (run r29). Timing and power figures rest on the
 SRAMs' Liberty models wherever a path or a current passes through a macro.
 
 Hand-off views
@@ -116,6 +117,67 @@ A chip that takes revision 2 needs no change to its floorplan, its power
 grid or its constraints. Its timing must be run again with revision 2's
 Liberty or netlist and SPEF, and software reads ``ID`` before it reads
 ``LOST[19:16]``.
+
+Release 2.0
+-----------
+
+Release 2.0 (revision 3) is laid out anew from revision 2's function, with
+spare cells, on release 1.2's outline. Its figures here come from run r29,
+release 2.0 built from a clean clone of commit 31067ee, its hand-off views
+compared with release 1.2's (as run r22's clean clone of commit 522ddad
+built them, on release 1.2's layout), value by value, by a script that was
+run once and is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Release 2.0 against release 1.2
+   * - LEF, pin order
+     - the same die, 305 pins and 367 pin shapes on the same layers, edges
+       and places (``make pins-final`` against release 1.2's final DEF;
+       the hand-off LEF check). Keep-out and supply pins as in 1.2
+   * - Liberty
+     - the same 525 arcs on the same pins. The core clock's tree is later:
+       its clock tree path grows from 2.292 to 2.907 ns (largest value,
+       slow corner) and from 1.066 to 1.327 ns (fast). The outputs follow
+       it: at the slow corner, with the smallest slew and load of each
+       table, ``phy_report_valid`` grows from 3.083 to 4.666 ns,
+       ``phy_report`` by 0.62 to 0.98 ns, ``scan_out`` by up to 1.66 ns and
+       ``ahb_hrdata`` by -0.55 to +1.28 ns (median +0.32 ns); at the fast
+       corner ``phy_report_valid`` from 1.268 to 1.872 ns. The lane inputs'
+       setup and hold move by less than 0.13 ns; ``core_rst_n``'s setup
+       grows by up to 1.50 ns, ``phy_enable``'s and ``phy_restart``'s hold
+       by 0.76 and 0.95 ns (slow). The lane clocks' and hclk's tree paths
+       move by less than 0.03 ns
+   * - GDS, netlist, SPEF
+     - of the new layout, with 1,192 spare cells named ``spare_*``; take
+       all of them from one release
+   * - SDC
+     - the same constraints, resolved on the new layout
+
+The block still meets every port budget of *Hamburg-ACQ interface*
+(sign-off's slack check, run r29: ``phy_report_valid`` +1.225 ns of output
+setup at the slow corner, the tightest output). The models gave the flat
+slack of the routed design within 8.3 ps at the slow corner and 2.1 ps at
+the fast corner in the hand-off check (20 ps allowed). The causes of the
+later core clock tree (2.634 ns of insertion at the slow corner, against
+1.988 ns in release 1.2) were not looked for.
+
+A chip that takes release 2.0 needs no change to its floorplan, power grid
+or constraints. It must take the new views together, and run its timing
+again: the core clock's latency into the block and the later report
+outputs change the chip's balance of ``core_clk`` and its paths from
+``phy_report`` and ``phy_report_valid``.
+
+``ID[3:0]`` comes from a tie-high and a tie-low cell for each bit
+(``u_ahb_regs.u_revision.g_bit[n].u_high`` and ``u_low``), side by side
+in one row (*Hamburg-ACQ specification*, section *Revision 3 and the
+revision bits*). A later revision of the block can change those bits by
+Metal1 to Metal3 and their vias alone; the block's pins, its outline and
+its Metal4 and upper layers stay. Software tells the revisions apart by
+``ID`` (*Hamburg-ACQ interface*, section *Revisions*).
 
 Clocks
 ------

@@ -1275,7 +1275,8 @@ Count and area
 The count follows from the grid. The utilization, counted as in the
 floorplan above, must stay within half a point of 53% with the spares in.
 The figures are those of run r26 (``make layout``), read from its final DEF
-and the floorplan check. The gate groups hold the second flip-flop kind
+and the floorplan check, and for utilization those of run r29, the
+clean-clone build of release 2.0, whose layout equals r28's. The gate groups hold the second flip-flop kind
 only in the flip-flop groups, because with both kinds in every gate group
 the spares took 1.4% of the cell area and 0.47 points of the core (run
 r24).
@@ -1295,15 +1296,17 @@ r24).
    * - spare area
      - 16,432 µm², about 1.0% of the other standard cells
    * - utilization of the final design, with and without spares
-     - 54.1% and about 53.8%
+     - 53.5% and about 53.2%
    * - reach
      - every point of the rows within 150 µm of a gate group
 
-The final design misses the utilization limit of 53% within half a point.
-The spares take 0.34 points. The rest comes from timing repair at global
-routing, which in r26 inserted 1,043 buffers and sized 9,029 cells up on
-estimates that read the worst path about 0.2 ns worse than sign-off's
-extraction of the routed design. This is open.
+The spares take 0.34 points. In r26 the final design took 54.1%: timing
+repair at global routing inserted 1,043 buffers and sized 9,029 cells up on
+estimates that, with both corners loaded, read the worst path 0.3 ns worse
+than sign-off's extraction of the routed design. Global routing now
+repairs with the slow corner alone and then sizes down cells on paths with
+slack to spare (run r28), which brings the final design to 53.5%, within
+the limit by 0.003 points.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^

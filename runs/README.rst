@@ -38,6 +38,7 @@ r25   7f3c013  9bb8528 routed, flow report    -0.195   \-        +0.060 \-      
 r26   34fe33e  9bb8528 routed, flow report    +0.064   0         +0.058 0        0     1.70   r24_spares_release_2_0.rst
 r27   d4c2883+ 9bb8528 routed, flow report    +0.126   0         +0.058 0        0     1.69   r27_global_route_corner.rst
 r28   1c97382+ 9bb8528 routed, flow report    +0.049   0         +0.058 0        0     1.67   r27_global_route_corner.rst
+r29   31067ee  9bb8528 release, clean clone   +0.049   0         +0.058 0        0     1.67   r29_release_2_0.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -67,3 +68,7 @@ extraction, which equals sign-off's slack check (r23).
 r27 and r28 start from r26's clock-tree database: global routing with the
 slow corner alone (r27), and with power recovery after its repair as well
 (r28, utilization 53.5%); their flow landed in commit 83a8b13.
+
+r29 is the release run of 2.0: SIGNOFF PASS from ``make signoff`` and
+from ``--release``, every own check passing, the layout of r28 byte for
+byte, and the metal-only trial on it.

@@ -13,74 +13,84 @@ SRAM macros.
 
 ![Layout of release 2.0](doc/images/layout_2_0.png)
 
-The picture is the routed design of run r26 (commit 34fe33e, RTL 9bb8528),
-1,600 pixels wide, written by `make spares-picture
-SPARES_IMAGE_DEF=build/flow/final.def`: accumulator macros in two columns
-of four on the west, the null-steering unit's 64x64 and the correlator's
-256x64 along the north edge with their pins down, lanes on the south edge
-west of the 180 µm keep-out in the south-east corner. The same picture with
-the spare groups outlined (white: gate groups, yellow: flip-flop groups) is
+The picture is the final design of run r28 (working tree of commit
+1c97382, RTL 9bb8528), whose final DEF is byte for byte that of run r29,
+release 2.0 built from a clean clone of commit 31067ee. It is 1,600 pixels
+wide, written by `make spares-picture SPARES_IMAGE_DEF=build/flow/final.def`:
+accumulator macros in two columns of four on the west, the null-steering
+unit's 64x64 and the correlator's 256x64 along the north edge with their
+pins down, lanes on the south edge west of the 180 µm keep-out in the
+south-east corner. The same picture with the spare groups outlined (white:
+gate groups, yellow: flip-flop groups) is
 [doc/images/spares_2_0.png](doc/images/spares_2_0.png).
 
-**Status: release 2.0 is not signed off.** Its RTL (revision 3, `ID`
-0x48410003, the registers of revision 2) is frozen at commit 9bb8528, and
-its flow, with spare cells, port buffers at their pins and per-corner
-estimates, reached a routed layout with setup +0.064 ns (`func`) and
-+0.120 ns (`shift`) and hold +0.058 ns on sign-off's own extraction (run
-r26, the flow's final report). On that layout sign-off's `slack` (36 of 36),
-`electrical`, `clocks` and `parasitics` checks passed, run alone; no whole
-sign-off, `--release` run or clean-clone build of release 2.0 has been
-made, and the project's own checks were not run on its layout but
-for the floorplan check, which fails on utilization (54.1% against 53%
-within half a point, `signoff/pending`). Release 1.2 (commit fa343e9, run
-r19) and release 1.3 (revision 2 as ECO 1, commit 522ddad, run r22) stay
-signed off from their own commits, with the figures of their sections
-below.
+**Status: release 2.0 is signed off.** From a clean clone of commit 31067ee
+(RTL 9bb8528, revision 3: `ID` 0x48410003, the registers of revision 2) into
+an empty folder with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** (29 passed; `lock` not
+applicable there: the locked limits were out of that folder's reach), and
+`signoff run --release` on that build, from a second clean clone of the same
+commit within their reach, gave **SIGNOFF PASS** (31 passed, `lock` and
+`record` included; run r29). Every one of the project's own checks passed on
+that build, planted faults included (`make signoff` exit 0). The metal-only
+trial that sets `ID` to 4 passed every check of its configuration on release
+2.0's layout (`lock`, `frozen`, `routing`, `drc`, `lvs`, `equiv`, `rtl`).
+Release 1.2's margins are not all kept (see *Release 2.0*). Release 1.2
+(commit fa343e9, run r19) and release 1.3 (revision 2 as ECO 1, commit
+522ddad, run r22) stay signed off from their own commits.
 
 ## Targets and results
 
-This table is that of releases 1.2 and 1.3. Release 2.0's figures stand in
-its own section, since its whole sign-off has not run.
+Release 2.0's figures are from run r29 (commit 31067ee, RTL 9bb8528), built
+from a clean clone into an empty folder with an empty build folder;
+release 1.2's from run r19 (commit fa343e9, RTL a326c36), its release run.
+Revision 2 (release 1.3, run r22) has its own table under *Release 1.3*.
+"own" marks the project's own scripts, run by `make signoff` on sign-off's
+extraction, the rest are `signoff`'s.
 
-Figures are from run r19 (commit fa343e9, RTL a326c36), the release run of
-1.2 from a clean clone on the frozen outline, unless a row says otherwise.
-Its layout is that of r14 and r17 (release 1.1): the same final DEF, byte
-for byte, and the same 16 recorded figures. "own" marks the project's own
-scripts, run by `make signoff` on sign-off's extraction, the rest are
-`signoff`'s.
-
-| Target | Specification | Release 1.2 | Revision 2, run r22 |
+| Target | Specification | Release 1.2 (r19) | Release 2.0 (r29) |
 |---|---|---|---|
-| core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.057 ns worst slack (`func`), +0.211 ns (`shift`) | +0.057 ns (`func`), +0.198 ns (`shift`) |
-| lane clocks, hclk | 124.8 MHz, 70 MHz | met (slack check, 36 of 36 items); lane crossings met within their 3.5 ns bound (worst `shift` path +0.211 ns) | met (36 of 36); worst lane crossing +0.198 ns; hclk group +0.932 ns, 0.340 ns below 1.2 (`ahb_hrdata[19]` read, pending) |
-| hold, fast and slow corners | 50 ps uncertainty | +0.059 ns worst slack (`shift`, a lane input), +0.103 ns in `func` | +0.059 ns (`shift`), +0.103 ns (`func`) |
-| skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns |
-| insertion delay, own | core 3.0, lanes 2.7 ns | core 1.988, lanes 0.528 ns at most | core 1.988, lanes 0.528 ns at most |
-| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) | spread 0.565 ns, delay 0.896 ns at most |
-| crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) | met (constrained, crossings; the status transfer 4 bits wider) |
-| utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm | 53.0%, the outline of 1.2 (sign-off's `[frozen]` check) |
-| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r19) | none (`make eco1-fpcheck-final`) |
-| static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) | 0.09% (1.13 mV) |
-| DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) | clean (same decks) |
+| core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.057 ns worst slack (`func`), +0.211 ns (`shift`) | +0.049 ns (`func` and `shift`, the lane crossing's bound); core_clk group +0.050 ns |
+| lane clocks, hclk | 124.8 MHz, 70 MHz | met (slack check, 36 of 36 items); lane crossings met within their 3.5 ns bound (worst `shift` path +0.211 ns) | met (36 of 36); lane crossings +0.049 ns within their bound; hclk group +1.267 ns |
+| hold, fast and slow corners | 50 ps uncertainty | +0.059 ns worst slack (`shift`, a lane input), +0.103 ns in `func` | +0.058 ns (`shift`, `lane_word3[2]`), +0.091 ns in `func` |
+| skew, own, slow / fast | core 0.6, lanes 0.5, hclk 0.8 ns | core 0.251 / 0.122, lanes 0.014, hclk 0.026 / 0.030 ns | core 0.200 / 0.134, lanes 0.023 / 0.020, hclk 0.022 / 0.015 ns |
+| insertion delay, own | core 3.0, lanes 2.7 ns | core 1.988, lanes 0.528 ns at most | core 2.634, lanes 0.565 ns at most |
+| Gray buses, own, both corners | spread < 1.0 ns, delay < 3.5 ns | spread 0.565 ns, delay 0.896 ns at most (lane 2, slow corner) | spread 0.512 ns, delay 0.851 ns at most (lane 2, slow corner) |
+| crossings and asynchronous inputs | bounded at 3.5 ns | met (constrained, crossings) | met (constrained, crossings) |
+| utilization, outline, own and sign-off | 53%, 1.2 : 1, fixed at RTL freeze | 53.0%, 1.201 : 1, core 2,410.08 x 2,007.18 µm, die 2,430.24 x 2,029.86 µm | 53.5% with the spares (about 53.2% without), the outline and pins of 1.2 (`make pins-final`) |
+| keep-out, own | no cell, no shape below TopMetal1 | none (routed floorplan check, run r19) | none (`make fpcheck-final`) |
+| static IR drop | 2.5% a rail | 0.09% (1.12 mV; supplies ideal at the TopMetal1 pins) | 0.10% on VSS (1.14 mV), 0.08% on VDD |
+| DRC, LVS | clean | clean (kit's main rules; extra rules and density off, as allowed over 10,000 cells) | clean (same decks; 296,219 instances compared) |
 | window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles | 1,950 cycles |
 | lost samples, bench workload | 0 | 0 | 0 |
-| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r19); seeds 11 and 23 in runs/r12 on release 1.0 | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make eco1-long-sim`, working build, run r22) |
-| size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells | the layout holds 1.2's cells and 114 more (108,211 placed against 108,097), 11,464 registers, 1.65 mm² of cells; the resynthesized reference has 87,218 logic cells, 91,987 synthesized |
+| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 duplicated at seed 7 (run r19); seeds 11 and 23 in runs/r12 on release 1.0 | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make long-sim`, r29) |
+| size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 87,833 logic cells, 92,356 synthesized, 11,448 registers; 1.65 mm² of cells | 87,446 logic cells (sign-off's `size`), 92,270 synthesized (sign-off's record), 11,464 registers; 1.67 mm² of cells, spares included |
 | correlator lag units | 24 | 24 | 24 |
-| power, workload at the typical corner | no limit | 158.2 mW | 158.4 mW |
+| power, workload at the typical corner | no limit | 158.2 mW | 158.5 mW |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | 99.4% of lines, 98.7% of branches |
-| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists | sign-off's rtl and equiv checks pass; `make eco1-equivalence-final` equivalent in both jobs |
-| equivalence, RTL of 1.1 to RTL of 1.0, own | proved | `make rtl-equivalence`: equivalent in mode strict, register by register; fails on a planted fault | not applicable (revision 2 changes function) |
-| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r19): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails | 16 of 16 flushed (`make eco1-scan-flush`): 857, 853 x 2, 861, 853 x 6, 846 on core_clk, 314 on each lane clock, 820 on hclk |
-| hand-off models, own | within 20 ps of flat timing | within 7.5 ps (slow) and 2 ps (fast), run r19 | within 0.02 ns (slow and fast), `make eco1-handoff` |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, runs r18 and r19; four survivors over all modules with no bench run that reaches them (runs/r16, r18) | 26 of 30, 17 of 20 (no mutant drawn in the added logic) |
+| equivalence, RTL to final netlist | proved | sign-off's rtl check passes with no exception (1,785 registers on random cycles, not proved); `make equivalence` and `make equivalence-final` prove the placed and final netlists | sign-off's `equiv` proves 11,464 of 11,464 registers against the synthesized netlist; `rtl` passes with 1,792 of 11,458 registers' next states on random cycles, not proved; `make equivalence-final` (final netlist by way of the synthesized one to the RTL, `scan_en` held at 0): EQUIVALENT in both jobs, one register by register, one with registers free from a reset |
+| equivalence, RTL of 2.0 to revision 2, own | proved | not applicable | `make rtl-equivalence`: this RTL with its revision bits set to 2 equivalent to release 1.3's revision 2, register by register; fails on a planted fault |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, run r19): chains of 853 (846 in chain 10) on core_clk, 314 on each lane clock, 816 on hclk; a cut chain fails | 16 of 16 flushed (`make scan-flush`, r29): chains of 854 (848 in chain 10) on core_clk, 314 on each lane clock, 820 on hclk; a cut chain fails |
+| hand-off models, own | within 20 ps of flat timing | within 7.5 ps (slow) and 2 ps (fast), run r19 | within 8.3 ps (slow) and 2.1 ps (fast), r29 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, runs r18 and r19; four survivors over all modules with no bench run that reaches them (runs/r16, r18) | 26 of 30, 17 of 20, the same survivors |
 | settings and status transfers at other clock ratios | any ratio, `hclk` up to 70 MHz, `core_clk` up to 140 MHz and slower only with acquisition off | `handshake`: `hclk`:`core_clk` at 70:26, 70:10 and 17.5:140 MHz, nine episodes against the model (runs r18, r19); other ratios rest on the handshake's design, not on a run | the same `handshake` episodes, passed |
+
+Release 1.2 counted 92,356 synthesized cells in the README of its time
+(the synthesis log of the flow) where sign-off's record counted 92,346
+(r19); release 2.0's 92,270 is sign-off's record.
 
 ## Open items and known weaknesses
 
-- Revision 2: the hclk path group's worst setup slack is 0.340 ns below
-  release 1.2's (the ECO's target is 20 ps), on the mended read of
-  `ahb_hrdata[19]`; listed in `signoff/pending` (see *Release 1.3*).
+- Release 1.3 (revision 2 as ECO 1): the hclk path group's worst setup
+  slack is 0.340 ns below release 1.2's (the ECO's target is 20 ps), on the
+  mended read of `ahb_hrdata[19]`; listed in the `signoff/pending` of
+  commit 522ddad (see *Release 1.3*). Release 2.0 lays revision 2's
+  function out anew and has +1.267 ns there (1.2: +1.272 ns).
+- Release 2.0 does not keep all of release 1.2's margins: the lane
+  crossings' bound +0.049 ns against +0.211 ns, hold in `func` 12 ps less
+  (see *Release 2.0*). Its Liberty views differ from release 1.2's: the core
+  clock's tree path is 0.6 ns longer and the report outputs up to 1.6 ns
+  later (*Hamburg-ACQ integration notes*, section *Release 2.0*).
 - Revision 2: when a lane writes the head entry within about 3.5 ns of the
   core edge that checks it, an event can be counted in `LOST[15:0]` with no
   lane bit set (*Hamburg-ACQ specification*, section *Revision 2 and ECO
@@ -92,9 +102,20 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
 - Revision 2: with `hclk` below about 23 MHz, a status copy can meet the
   first load after a core reset; inherited from release 1.2 (design review
   E9).
-- The register unit bench (`make unit-regs`) expects revision 3's `ID` and
-  `LOST[19:16]`; its test of both resets together fails (see *Release
-  2.0*).
+- The register unit bench (`make unit-regs`) fails its test of both resets
+  together: 5 of its 40 cases at seed 1 (15 error lines) end with one
+  setting in the core at the value written just before the resets, while
+  the register reads its reset value and no transfer is pending. The
+  resets overlap there with up to 30 ns between their edges while a
+  configuration transfer is in flight; the transfer, whose holding
+  registers have no reset, completes after the core reset and answers the
+  core's request for a full copy. The *Hamburg-ACQ specification*, section
+  *Verification*, says that after all resets together the core keeps the
+  reset values; the top-level bench's `reset_min` gives them at one
+  instant and passes. The next write sends every setting and ends the
+  difference. The design misses that sentence in the overlapped case; the
+  RTL is frozen for release 2.0 and was not changed. The same bench failed
+  on release 1.2's RTL (9 error lines).
 - `signoff` mutants check: four survivors over all modules remain, with no
   bench run that reaches them (runs/r16, r18): 2, the solve's wait moved to
   an earlier step, which delays the weights by 9 cycles within their
@@ -120,7 +141,9 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
   overwritten or duplicated samples; the project's builds bind it.
 - The weights arrive 143 to 150 cycles after a window's last snapshot in
   the unit bench, against 160.
-- The kit's extra DRC rules and the density rules were not run.
+- The kit's extra DRC rules and the density rules were not run on release
+  2.0's GDS; on release 1.2's, density gave 132 markers for want of fill
+  and the extra rules did not finish in 180 minutes (see *Release 2.0*).
 - The TopMetal1 straps cross the keep-out, with no via down (*Hamburg-ACQ
   integration notes*, section *Keep-out*).
 - The settings and status transfers are run at three ratios besides the
@@ -132,17 +155,35 @@ scripts, run by `make signoff` on sign-off's extraction, the rest are
 - The per-corner estimates of commit fcba6db gave a layout that failed
   sign-off's slack check (run r23: setup -0.072 ns in `func`, -0.045 ns in
   `shift`); the slow estimates at the platform's values and a repair
-  margin of 0.05 ns gave +0.064 and +0.120 ns (run r26).
+  margin of 0.05 ns gave +0.064 and +0.120 ns (run r26). With both
+  corners loaded, this build's global-route estimates add 1.4 to 1.9 fF to
+  each net (runs/r27); global routing therefore repairs on the slow corner
+  alone. The tree stage's repair still runs with both corners loaded, and
+  its estimates were not measured against sign-off's.
 - The flow's final report equals sign-off's slack check at both corners
   (run r23, to the four digits it prints). The difference left at the slow
   corner is 0.0 ps in setup and hold for `func` (-0.0716 ns) and for
-  `shift` (-0.0451 ns).
+  `shift` (-0.0451 ns). In r29 the final report gives sign-off's figures
+  to the four digits: setup +0.0491 ns in both modes, hold +0.0910 ns
+  (`func`) and +0.0579 ns (`shift`).
 
 ## Release 2.0 (revision 3, spare cells)
 
 Release 2.0 folds ECO 1 back into the RTL and lays the block out anew on
 the same outline, pins and locked limits, with spare cells, so that the
-next fix can be made in metal alone. What landed:
+next fix can be made in metal alone. Release 2.0 is commit 31067ee for
+everything that builds; later commits add its recorded figures
+(`runs/signoff.csv`), run records, pictures and documents.
+
+From a clean clone of 31067ee, `make signoff SIGNOFF_FLAGS=--record` took
+29 minutes to GDS, 56 for the whole sign-off (SIGNOFF PASS, 29 passed) and
+63 minutes for the own checks; `signoff run --release` took 55 minutes
+(SIGNOFF PASS, 31 passed). Its final DEF is byte for byte that of the
+working run r28 (runs/r29). What is signed off: revision 3's RTL, its
+layout and hand-off views as that build makes them, against every check of
+the sign-off command with the release bars and the locked limits.
+
+What landed:
 
 - RTL (commits a85ee38, 9bb8528): revision 2's patches applied to the RTL,
   bench, model and test data; `ID` reads 0x48410003, its bits 3 to 0 from a
@@ -151,55 +192,74 @@ next fix can be made in metal alone. What landed:
   section *Revisions*). `make rtl-equivalence` proves this RTL with its
   revision bits set to 2 equal to release 1.3's revision 2, register by
   register, and fails on a planted fault. The dropped lane bit is a
-  `[[fault]]` of the sign-off configuration; `make saturation` and its
-  planted fault run in CI.
+  `[[fault]]` of the sign-off configuration (sign-off's `faults`: caught by
+  the `overrun` run); `make saturation` and its planted fault run in CI.
 - Spare cells (*Hamburg-ACQ specification*, section *Spare cells*): 83
   gate groups (one `sg13g2_sdfrbpq_1`, NAND2, NOR2, two inverters,
   AOI21, OAI21, MUX2, XOR2 and `sg13g2_buf_4`, with their tie cells) and 5
   flip-flop groups beside the lane receivers and the AHB registers; 1,192
   cells, 16,432 µm², about 1.0% of the cell area and 0.34 points of the
-  core (run r26). Every point of the rows lies within 150 µm of a gate
-  group. Their inputs are tied, their outputs open; the flip-flops are on
-  no clock tree and no scan chain. Utilization is 54.1% with them and about
-  53.8% without (floorplan check, r26), against 53.0% in release 1.2.
+  core. Every point of the rows lies within 150 µm of a gate group. Their
+  inputs are tied, their outputs open; the flip-flops are on no clock tree
+  and no scan chain. Utilization is 53.5% with them and about 53.2%
+  without (floorplan check, r29), against 53.0% in release 1.2.
 - Pins: `make pins` and `make pins-final` hold the die and every port's
   layer, shape and place to release 1.2's (`tests/cases/pins_release_1_2.txt`,
   written by `tests/pins.py` from release 1.2's final DEF); `make
   pins-fault` fails on a pin moved by a track.
 - Port buffers: each stands beside its pin, sized for its load
-  (`flow/port_buffers.tcl`). The worst hclk path, which spent 0.88 ns in
-  the `sg13g2_buf_1` `output12083` in r22, now has +1.867 ns of setup
-  slack at the slow corner (r26; release 1.2 +1.272 ns).
-- Extraction: the flow's estimates follow sign-off's corners and the
-  routed and final reports read sign-off's own extraction of each DEF, one
-  mode and corner a session. The difference left between the flow's final
-  report and sign-off's slack check is 0.0 ps in both modes at the slow
-  corner (run r23, to the four digits printed).
+  (`flow/port_buffers.tcl`). The worst hclk path spent 0.88 ns in the
+  `sg13g2_buf_1` `output12083` in r22; in r26, with the buffers at their
+  pins, the hclk group had +1.867 ns. In r29, after power recovery sized
+  cells down on paths with slack to spare, it has +1.267 ns (release 1.2:
+  +1.272 ns).
+- Extraction and repair: the flow's estimates follow sign-off's corners,
+  and the routed and final reports read sign-off's own extraction of each
+  DEF, one mode and corner a session (difference to sign-off's slack check
+  at the slow corner: 0.0 ps in both modes, r23, and r29's final report
+  gives sign-off's +0.0491 ns and +0.0579 ns). With both corners loaded,
+  this build's global-route estimates add 1.4 to 1.9 fF to each net and
+  read the worst path 0.3 ns worse than sign-off; global routing now
+  repairs on the slow corner alone and then sizes cells down where paths
+  have slack (runs/r27), which took utilization from 54.1% (r26) to 53.5%.
+  The ECO on the routed design repairs on sign-off's extraction (r29: 84
+  cells resized, 89 hold buffers, from -0.111 to +0.049 ns).
 - Metal-only trial (`make rev4-layout`, `make rev4-signoff`): on a copy of
   the final database `ID` is set to 4 by moving three bit nets between
-  their tie cells, with no cell added, moved or removed. On the first
-  layout of revision 3, sign-off's `lock`, `frozen` (base layers, ports,
-  pins, pin order, outline, clock trees), `equiv`, `rtl` and `routing`
-  passed against a copy of the RTL that reads 4; on r26's layout `lock`,
-  `equiv`, `frozen` (Metal4 and above held too), `rtl` and `routing`
-  passed, and `drc` and `lvs` of the trial were not run.
+  their tie cells, with no cell added, moved or removed. On release 2.0's
+  layout (the working build of r28, whose final DEF is r29's), sign-off's
+  `lock`, `frozen` (base layers, ports, pins, pin order, outline, clock
+  trees, and Metal4 to TopMetal2 with their vias: 0 changes), `routing`,
+  `lvs`, `equiv` and `rtl` passed against a copy of the RTL that reads 4,
+  and `drc` passed in a run of its own (runs/r29). A recorded trial, not a
+  release.
 
-Release 2.0 against release 1.2's margins, on sign-off's extraction (r26,
-the flow's final report; release 1.2 from the hand-off checks of r22's
-clean clone):
+Release 2.0 against release 1.2's margins, on sign-off's extraction (r29,
+sign-off's slack check and the flow's final report, which agree; release
+1.2 from the hand-off checks of r22's clean clone):
 
-| Group, mode, corner | Release 1.2 | Release 2.0 (r26) |
+| Group, mode, corner | Release 1.2 | Release 2.0 (r29) |
 |---|---|---|
-| setup, `func`, slow, worst (core_clk) | +0.0575 | +0.0644 |
-| setup, `func`, slow, hclk | +1.2718 | +1.867 |
-| setup, `func`, slow, path delay (crossings) | +0.2109 | +0.119 |
-| setup, `func`, slow, lane_clk0 to 3 | +3.289, +3.399, +2.873, +3.366 | +3.475, +2.525, +3.706, +2.970 |
-| setup, `shift`, slow, worst | +0.2109 | +0.1195 |
-| hold, `func`, fast, worst | +0.1026 | +0.1174 |
+| setup, `func`, slow, worst | +0.0575 (core_clk) | +0.0491 (path delay, a lane crossing) |
+| setup, `func`, slow, core_clk | +0.0575 | +0.050 |
+| setup, `func`, slow, hclk | +1.2718 | +1.267 |
+| setup, `func`, slow, path delay (crossings) | +0.2109 | +0.049 |
+| setup, `func`, slow, lane_clk0 to 3 | +3.289, +3.399, +2.873, +3.366 | +3.083, +2.627, +3.717, +3.199 |
+| setup, `shift`, slow, worst | +0.2109 | +0.0491 |
+| hold, `func`, fast, worst | +0.1026 | +0.0910 |
 | hold, `shift`, fast, worst | +0.0591 | +0.0579 |
 
-Setup in `shift` misses release 1.2's margin by 0.09 ns (the lane
-crossings' 3.5 ns bound), and hold in `shift` by 1 ps.
+Every target is met, but release 1.2's margins are not all kept: the lane
+crossings' bound (the path delay group, worst in both modes:
+`g_lane[0].u_lane_rx.entry[2][32]` to `u_align.g_pointer[0].pointer[3]`)
+has +0.049 ns against +0.211 ns, the core clock 8 ps less, hold in `shift`
+1 ps less and in `func` 12 ps less. Power recovery at global routing sized
+down cells on paths that the estimates read with slack to spare, which the
+routed design did not have; without it (r27) the margins were +0.126 ns
+(`func`), +0.328 ns (`shift`) and +0.058 ns (hold), at 53.8% utilization,
+outside the limit. The core clock's insertion delay is 2.634 ns at the slow
+corner against 1.988 ns in release 1.2, within 3.0 ns; its cause was not
+looked for.
 
 The kit's extra DRC rules and density rules were run once, on release
 1.2's GDS, not on 2.0's (`signoff/hamburg_acq_decks.toml`, run in the
@@ -212,27 +272,18 @@ Activ fill are not part of the block's GDS.
 
 Open for release 2.0:
 
-- No whole sign-off, `--release`, clean-clone build, hand-off views,
-  scan flush, four-state or 300-symbol run on its layout.
-- Utilization 54.1% against 53% within half a point (`signoff/pending`):
-  the spares take 0.34 points, and repair at global routing the rest;
-  power recovery after the repair is not tried.
-- Setup in `shift` +0.120 ns against release 1.2's +0.211 ns.
-- The metal-only trial's `drc` and `lvs`, and the trial on the final
-  layout of 2.0.
-- The kit's extra rules on 2.0's GDS, and fill for the density rules.
-- `make unit-regs` fails its test of both resets together (15 errors at
-  seed 1), as the same bench did on release 1.2's RTL (9 errors): after
-  `hresetn` and a core reset close together the core keeps a setting
-  written before them, where the bench expects the defaults. The
-  specification lets a transfer in flight at `hresetn` complete; which of
-  the two is wrong is not settled. The target is not among the own checks.
+- The kit's extra rules and density rules on 2.0's GDS, and fill for the
+  density rules.
+- Release 1.2's margins, as the table above gives.
+- `make unit-regs` fails its test of both resets together (see *Open
+  items and known weaknesses*); the target is not among the own checks.
 
-How to build each release: release 2.0 is the top of this tree (`make
-layout`, `make signoff`, `make rev4-signoff` for the trial). Release 1.3 is
-commit 522ddad (`make signoff` there builds release 1.2 and ECO 1 on it, and
-`make eco1-signoff` signs off revision 2). Release 1.2 is commit fa343e9
-(`make signoff`). Each builds from a clean clone of its commit.
+How to build each release: release 2.0 is commit 31067ee and the top of
+this tree (`make layout`, `make signoff`, `make rev4-signoff` for the
+trial). Release 1.3 is commit 522ddad (`make signoff` there builds release
+1.2 and ECO 1 on it, and `make eco1-signoff` signs off revision 2). Release
+1.2 is commit fa343e9 (`make signoff`). Each builds from a clean clone of
+its commit.
 
 ## Release 1.3 (revision 2, ECO 1)
 
@@ -420,9 +471,15 @@ the equivalence check of that netlist against the RTL, the early sign-off of
 the placed design, the project's floorplan, scan and spare check with its
 planted faults, the pin check against release 1.2 with its planted fault,
 and the register block at a saturated `LOST` count with its planted fault
-(`make saturation saturation-fault`, about 30 s each). CI at release 2.0's
-commits has not been timed; the figures that follow are of earlier
-commits. From a clean clone of commit b21f699 with an empty HOME
+(`make saturation saturation-fault`, about 30 s each). From a clean clone
+of commit 8f80984 (release 2.0's build with a run record on top) with an
+empty HOME, `.ci/run` passed 10 of 10 steps in 18 min 38 s, beside the
+layout and sign-off of run r29 (function 474 s, saturation 22 s, its fault
+28 s, place 137 s, equivalence 38 s, early 157 s, floorplan check 49 s, its
+seven planted faults 205 s, pins 3 s, its fault 3 s). At commit 7fc19a6 CI
+had failed: the bench read a lane table from a build folder that a clean
+clone lacks, and the revision pair's planted fault could not move a FIRM
+cell (both mended in commits 947636e and 2615ad3). Earlier figures: from a clean clone of commit b21f699 with an empty HOME
 it passed 9 of 9 steps in 20 min 59 s with 4 threads, beside a sign-off
 run (r22; function 546 s, eco1-ci 260 s, eco1-saturation 24 s, its fault
 30 s, place 126 s, equivalence 34 s, early 148 s, floorplan check 22 s, its
@@ -455,7 +512,7 @@ r17. Other targets:
 | `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
 | `make saturation`, `make saturation-fault` | the core register block alone at a saturated `LOST` count (`tests/saturation_tb.sv`), and the same bench failing on a copy whose lane bits ignore the saturation |
-| `make unit-regs` | the register unit bench (`tb/unit/regs_tb.sv`); its test of both resets together fails (see *Release 2.0*) |
+| `make unit-regs` | the register unit bench (`tb/unit/regs_tb.sv`); its test of both resets together fails (see *Open items and known weaknesses*) |
 | `make pins`, `make pins-final`, `make pins-fault` | the die and pins against release 1.2's, on the placed and the final design, and the check failing on a moved pin |
 | `make rev4-layout`, `make rev4-signoff` | the metal-only trial: `ID` set to 4 on a copy of the final database, and its sign-off checks (`signoff/hamburg_acq_rev4.toml`) |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
