@@ -141,3 +141,23 @@ each of Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2;
 ``routing``: 0 of 111,348 signal nets open, 0 violations), and ``signoff run signoff/hamburg_acq_rev4.toml --only
 drc --out build/signoff_rev4_drc`` passed (3 of 3, kit's main rules). The
 routed trial has 111,348 signal nets against the release's 111,351.
+
+Density rules on release 2.0's GDS
+----------------------------------
+
+``signoff run signoff/hamburg_acq_density.toml --only drc -j 8 -D
+flow=<r29's build>/flow --out build/signoff_density_r29`` from the working
+tree of commit 951e400 (19:42 to 20:39), the kit's main rules and its
+density rules, without the extra rules::
+
+    FAIL  drc          3 of 16 items passed, 3386 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/M1Fil.h: 5 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler
+                 coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+            fail rule/M2Fil.h: 30 of '5.18. M2Fil.h: ...'  (M3Fil.h, M4Fil.h, M5Fil.h: 30 each)
+            fail rule/M1.j to M5.j, TM1.c, TM2.c: 1 each (global minimum densities)
+
+No marker of the main rules. All 133 markers are density minimums that fill
+would meet; the block's GDS has no metal or Activ fill (the flow places
+filler cells only), so each stands with its rule, count and that reason.
+Release 1.2's GDS gave the same rules 132 markers (M1Fil.h 4).

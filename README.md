@@ -141,9 +141,10 @@ Release 1.2 counted 92,356 synthesized cells in the README of its time
   overwritten or duplicated samples; the project's builds bind it.
 - The weights arrive 143 to 150 cycles after a window's last snapshot in
   the unit bench, against 160.
-- The kit's extra DRC rules and the density rules were not run on release
-  2.0's GDS; on release 1.2's, density gave 132 markers for want of fill
-  and the extra rules did not finish in 180 minutes (see *Release 2.0*).
+- The kit's density rules give 133 markers on release 2.0's GDS, all for
+  want of metal and Activ fill, which the block does not carry; the extra
+  rules were not run on it (on release 1.2's GDS they did not finish in 180
+  minutes). See *Release 2.0*.
 - The TopMetal1 straps cross the keep-out, with no via down (*Hamburg-ACQ
   integration notes*, section *Keep-out*).
 - The settings and status transfers are run at three ratios besides the
@@ -261,19 +262,21 @@ outside the limit. The core clock's insertion delay is 2.634 ns at the slow
 corner against 1.988 ns in release 1.2, within 3.0 ns; its cause was not
 looked for.
 
-The kit's extra DRC rules and density rules were run once, on release
-1.2's GDS, not on 2.0's (`signoff/hamburg_acq_decks.toml`, run in the
-working build): the main rules passed, the density rules gave 132 markers
-(M1Fil.h 4, M2Fil.h to M5Fil.h 30 each, and the global minimum densities
-AFil.g, M1.j to M5.j, TM1.c and TM2.c once each: Metal2 12.6%, TopMetal2
-0% against 35% and 25%), because the block carries no fill, and the extra
-rules had not finished after 180 minutes, which the check failed. Metal and
-Activ fill are not part of the block's GDS.
+The kit's density rules ran on release 2.0's GDS (r29's build, with the
+main rules, `signoff run signoff/hamburg_acq_density.toml --only drc`, 57
+minutes, run r29): the main rules gave no marker, and the density rules 133
+markers, all for want of fill, since the block's GDS carries no metal or
+Activ fill: M1Fil.h 5, M2Fil.h, M3Fil.h, M4Fil.h and M5Fil.h 30 each (the
+800 µm windows), and the global minimum densities AFil.g, M1.j to M5.j,
+TM1.c and TM2.c once each. On release 1.2's GDS the same rules gave 132
+(M1Fil.h 4). The kit's extra rules were not run on 2.0's GDS: on release
+1.2's (`signoff/hamburg_acq_decks.toml`) they had not finished after 180
+minutes, which the check failed. Fill is not part of the block.
 
 Open for release 2.0:
 
-- The kit's extra rules and density rules on 2.0's GDS, and fill for the
-  density rules.
+- The density rules' 133 markers on 2.0's GDS (no fill in the block), and
+  the kit's extra rules, not run on 2.0's GDS.
 - Release 1.2's margins, as the table above gives.
 - `make unit-regs` fails its test of both resets together (see *Open
   items and known weaknesses*); the target is not among the own checks.
