@@ -295,6 +295,25 @@ gray-check: $(CHECK_DEF)
 clock-groups: $(CHECK_DEF)
 	@$(call TIMING_CHECK,clock_groups,$(CHECK_DEF))
 
+# the core clock tree by level, kind of cell and the branch to its latest sink, a report for the run records
+clock-levels: $(CHECK_DEF)
+	@$(call TIMING_CHECK,clock_levels,$(CHECK_DEF))
+	@cat $(CHECK_DIR)/clock_levels_slow.log | sed -n '/^clock_levels:/,$$p'
+
+# sign-off's power at the typical corner by group (clock network by domain, register data, logic by unit,
+# each SRAM, leakage), from the layout, parasitics and activity of a sign-off run, a report for the run records
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+TYPICAL_STDCELL_LIB := $(STDCELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: clock-levels power-groups
+power-groups:
+	POWER_LIBS="$(TYPICAL_STDCELL_LIB) $(sort $(wildcard $(POWER_SIGNOFF)/power/macro*.lib))" \
+	  POWER_DB=$(POWER_SIGNOFF)/layout/final.odb POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  POWER_SDC=$(POWER_SIGNOFF)/power/ports.sdc POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	  POWER_TABLE=$(POWER_SIGNOFF).power_groups.tsv \
+	  openroad -exit -no_init -threads $(TOOL_THREADS) tests/power_groups.tcl > $(POWER_SIGNOFF).power_groups.log 2>&1 \
+	  || (tail -5 $(POWER_SIGNOFF).power_groups.log; exit 1)
+	@cat $(POWER_SIGNOFF).power_groups.tsv
+
 # each check must fail on a copy with a chain of delay cells in front of a clock pin or a first stage,
 # and the clock check also on a copy with one clock pin open
 timing-checks-fault: $(FINAL_DEF)

@@ -1371,8 +1371,106 @@ joins VDD.
 The rows are cut at the keep-out, so no followpin, Metal5 strap or via stack
 is drawn there. TopMetal1 straps may pass over it with no via down. The
 static IR drop is at most 2.5% on each rail, measured from the block's
-TopMetal1 pins. No power figure is given here. The workload run of the
-testbench provides the activity for power analysis.
+TopMetal1 pins. The workload run of the testbench provides the activity
+for power analysis.
+
+Power target
+~~~~~~~~~~~~
+
+Power is that of sign-off's analysis at the typical corner (1.2 V, 25 °C):
+the final netlist with extracted parasitics and the activity of the
+workload run. Release 2.0 drew 158.5 mW. The target is 142.6 mW or less,
+a tenth below that, with the same function, registers, pins and outline.
+
+Release 2.0's power by group (run r30) sets the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Group
+     - mW
+   * - register clock pins, all clocks
+     - 50.5
+   * - clock tree buffers and gates, all clocks
+     - 23.1
+   * - SRAMs
+     - 57.5
+   * - logic
+     - 22.2
+   * - register data
+     - 5.2
+   * - leakage
+     - 0.02
+
+The clock network is nearly half the power, and a register's clock pin
+costs about 4.5 µW at 140 MHz whether or not the register loads. About
+3,500 registers load in under 1% of cycles. These get clock gates in the
+RTL, one for each load condition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 10 34
+
+   * - Registers
+     - Bits
+     - mW in 2.0
+     - Gate opens when
+   * - lane buffer entries, one gate for each entry
+     - 1,088
+     - 5.1
+     - that entry is written
+   * - settings copy in the core
+     - 295
+     - 1.8
+     - the settings are copied
+   * - status holding register
+     - 206
+     - 1.1
+     - a status copy starts
+   * - last weights and last report
+     - 160
+     - 0.9
+     - weights or a report arrive
+   * - null-steering unit's snapshot stage, rows and hand-over registers
+     - 832
+     - 4.3
+     - the unit loads that register
+   * - solver weights, stores and sums
+     - 408
+     - 2.0
+     - the solver loads that register
+   * - beamformer word and weights
+     - 384
+     - 2.1
+     - a word or new weights arrive
+   * - settings, code and weights in the ``hclk`` domain
+     - 677
+     - 2.0
+     - the bus writes them or a transfer starts
+
+Each gated register keeps its own load condition, so a shut gate only
+removes edges at which the register holds its value. Every gate is an
+``sg13g2_slgcp_1`` behind the clock gate wrapper, takes ``scan_en`` as its
+test enable and is balanced by the clock tree like the existing gates.
+The gated registers took 19.3 mW in release 2.0, and their share of the
+leaf buffers about 4 mW more. While a gate is shut only its leakage and
+that of its leaf buffers remains, so the plan expects 15 to 20 mW less.
+
+The SRAMs stay as they are. Their enables follow real accesses (the
+accumulator's read and write ports on 87% and 88% of core cycles in the
+workload, the factor memory on 71%, the code store on 28%), and the
+workload keeps the accumulator busy. Operand holding in idle units is not
+planned: the correlator's and beamformer's logic together take 5.8 mW,
+and the null-steering unit's arithmetic clock already runs only while it
+works.
+
+The core clock tree's insertion delay rose from 1.988 ns in release 1.2
+to 2.634 ns in release 2.0. The tree builder builds four more levels when
+the spare cells take their places in the rows (run r30). The flow takes
+them out for the tree step and puts them back, unchanged, before the
+tree's timing repair, whose legal placement moves what the tree put on
+their sites. The target is 2.0 ns.
 
 Scan and test
 -------------

@@ -39,6 +39,7 @@ r26   34fe33e  9bb8528 routed, flow report    +0.064   0         +0.058 0       
 r27   d4c2883+ 9bb8528 routed, flow report    +0.126   0         +0.058 0        0     1.69   r27_global_route_corner.rst
 r28   1c97382+ 9bb8528 routed, flow report    +0.049   0         +0.058 0        0     1.67   r27_global_route_corner.rst
 r29   31067ee  9bb8528 release, clean clone   +0.049   0         +0.058 0        0     1.67   r29_release_2_0.rst
+r30   b96b9be  9bb8528 power by group         +0.049   0         +0.058 0        0     1.67   r30_power_breakdown.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -72,3 +73,8 @@ slow corner alone (r27), and with power recovery after its repair as well
 r29 is the release run of 2.0: SIGNOFF PASS from ``make signoff`` and
 from ``--release``, every own check passing, the layout of r28 byte for
 byte, and the metal-only trial on it.
+
+r30 is release 2.0's layout built again, with sign-off's power (158.511
+mW) divided by group, and release 1.2's layout built again beside it to
+compare the core clock trees; the tree step alone was run on copies of
+the placed databases.
