@@ -8,3 +8,4 @@ Hamburg-ACQ
    interface
    integration
    design_review
+   release_notes
