@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module regs_tb;
 
   localparam realtime HCLK_PERIOD = 14.285;
