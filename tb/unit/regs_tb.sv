@@ -901,51 +901,270 @@ module regs_tb;
     end
   endtask
 
-  // a reset of one side at every point of a transfer
-  int handshake_points [string];
+  // handshake states of the settings transfer, in the order of the steps that the specification's
+  // section Clock-domain crossings gives; those marked need belong to the full copy that the core
+  // requests with cfg_need after its reset. Each reset sweep counts the state in which each of its
+  // resets lands, and fails when a state that its transfers pass through was never reached
+  typedef enum int {
+    HS_IDLE,
+    HS_NEED,
+    HS_PENDING,
+    HS_PENDING_NEED,
+    HS_LOADED,
+    HS_LOADED_NEED,
+    HS_REQUEST,
+    HS_REQUEST_NEED,
+    HS_COPY,
+    HS_COPY_NEED,
+    HS_ACK,
+    HS_ACK_SEEN,
+    HS_REQUEST_LOW,
+    HS_ACK_DROP,
+    HS_ACK_LOW,
+    HS_HCLK_RESET,
+    HS_OTHER
+  } handshake_t;
 
-  task automatic note_handshake(input string side);
-    string point;
-    point = $sformatf("%s loaded %0d req %0d req_sync %0d ack %0d ack_sync %0d", side, u_ahb.cfg_loaded, cfg_req,
-                      u_core.cfg_req_sync, cfg_ack, u_ahb.cfg_ack_sync);
-    if (handshake_points.exists(point)) begin
-      handshake_points[point]++;
+  localparam int HS_COUNT = 17;
+
+  function automatic string state_short(input int state);
+    case (state)
+      HS_IDLE:         return "idle";
+      HS_NEED:         return "need";
+      HS_PENDING:      return "pending";
+      HS_PENDING_NEED: return "pending-need";
+      HS_LOADED:       return "loaded";
+      HS_LOADED_NEED:  return "loaded-need";
+      HS_REQUEST:      return "request";
+      HS_REQUEST_NEED: return "request-need";
+      HS_COPY:         return "copy";
+      HS_COPY_NEED:    return "copy-need";
+      HS_ACK:          return "ack";
+      HS_ACK_SEEN:     return "ack-seen";
+      HS_REQUEST_LOW:  return "request-low";
+      HS_ACK_DROP:     return "ack-drop";
+      HS_ACK_LOW:      return "ack-low";
+      HS_HCLK_RESET:   return "hclk-reset";
+      default:         return "other";
+    endcase
+  endfunction
+
+  function automatic string state_name(input int state);
+    case (state)
+      HS_IDLE:         return "no transfer and nothing to send";
+      HS_NEED:         return "cfg_need high, not yet through the hclk synchronizer";
+      HS_PENDING:      return "settings dirty, holding registers load at the next hclk edge";
+      HS_PENDING_NEED: return "cfg_need seen, holding registers load at the next hclk edge";
+      HS_LOADED:       return "holding registers loaded, cfg_req rises at the next hclk edge";
+      HS_LOADED_NEED:  return "holding registers loaded for cfg_need, cfg_req rises at the next hclk edge";
+      HS_REQUEST:      return "cfg_req high, not yet through the core synchronizer";
+      HS_REQUEST_NEED: return "cfg_req high for cfg_need, not yet through the core synchronizer";
+      HS_COPY:         return "cfg_req seen, the core copies at its next edge";
+      HS_COPY_NEED:    return "cfg_req seen for cfg_need, the core copies at its next edge";
+      HS_ACK:          return "cfg_ack high, not yet through the hclk synchronizer";
+      HS_ACK_SEEN:     return "cfg_ack seen, cfg_req drops at the next hclk edge";
+      HS_REQUEST_LOW:  return "cfg_req low, not yet through the core synchronizer";
+      HS_ACK_DROP:     return "cfg_req low seen, cfg_ack drops at the next core edge";
+      HS_ACK_LOW:      return "cfg_ack low, not yet through the hclk synchronizer";
+      HS_HCLK_RESET:   return "the hclk side in reset";
+      default:         return "levels that no step of a transfer gives";
+    endcase
+  endfunction
+
+  // the state from the levels of both sides; a core in reset gives the levels of a core that has
+  // raised cfg_need and not yet copied, so its transfer is still classified
+  function automatic handshake_t handshake_state();
+    if (!hclk_rst_sync_n) begin
+      return HS_HCLK_RESET;
+    end
+    if (cfg_req) begin
+      if (!cfg_ack) begin
+        if (!u_core.cfg_req_sync) begin
+          return cfg_need ? HS_REQUEST_NEED : HS_REQUEST;
+        end
+        return cfg_need ? HS_COPY_NEED : HS_COPY;
+      end
+      return u_ahb.cfg_ack_sync ? HS_ACK_SEEN : HS_ACK;
+    end
+    if (u_ahb.cfg_loaded) begin
+      return cfg_need ? HS_LOADED_NEED : HS_LOADED;
+    end
+    if (cfg_ack) begin
+      return u_core.cfg_req_sync ? HS_REQUEST_LOW : HS_ACK_DROP;
+    end
+    if (u_core.cfg_req_sync) begin
+      return HS_OTHER;
+    end
+    if (u_ahb.cfg_ack_sync) begin
+      return HS_ACK_LOW;
+    end
+    if (u_ahb.dirty) begin
+      return HS_PENDING;
+    end
+    if (u_ahb.cfg_need_sync) begin
+      return HS_PENDING_NEED;
+    end
+    return cfg_need ? HS_NEED : HS_IDLE;
+  endfunction
+
+  // the states that a transfer passes through while both sides run: every state for one that a
+  // write starts; for the full copy after a core reset, those from the request on, since with both
+  // clocks at their periods the hclk side sees cfg_need and loads while the core is still in reset
+  // (whether the load is still pending at the core's release depends on the clocks' phase)
+  function automatic bit [HS_COUNT-1:0] transfer_states(input bit after_core_reset);
+    bit [HS_COUNT-1:0] states;
+    states = '0;
+    states[HS_IDLE]        = 1'b1;
+    states[HS_ACK]         = 1'b1;
+    states[HS_ACK_SEEN]    = 1'b1;
+    states[HS_REQUEST_LOW] = 1'b1;
+    states[HS_ACK_DROP]    = 1'b1;
+    states[HS_ACK_LOW]     = 1'b1;
+    if (after_core_reset) begin
+      states[HS_REQUEST_NEED] = 1'b1;
+      states[HS_COPY_NEED]    = 1'b1;
     end else begin
-      handshake_points[point] = 1;
+      states[HS_PENDING]     = 1'b1;
+      states[HS_LOADED]      = 1'b1;
+      states[HS_REQUEST]     = 1'b1;
+      states[HS_COPY]        = 1'b1;
+    end
+    return states;
+  endfunction
+
+  // counts of landings: each sweep by the transfer's start, a write (0) or a core reset (1)
+  localparam int LANDED_HRESETN = 0;
+  localparam int LANDED_CORE    = 2;
+  localparam int LANDED_FIRST   = 4;
+  localparam int LANDED_SECOND  = 5;
+
+  int landed [6][HS_COUNT];
+  bit first_landed;
+
+  task automatic note_landing(input int sweep);
+    landed[sweep][int'(handshake_state())]++;
+  endtask
+
+  // in the test of both resets, the first reset to assert and the second are counted apart
+  task automatic note_both_landing();
+    note_landing(first_landed ? LANDED_SECOND : LANDED_FIRST);
+    first_landed = 1'b1;
+  endtask
+
+  task automatic report_landings(input string sweep, input int index, input bit [HS_COUNT-1:0] required);
+    int    reached;
+    int    states;
+    int    resets;
+    string note;
+    reached = 0;
+    states = 0;
+    resets = 0;
+    for (int state = 0; state < HS_COUNT; state++) begin
+      resets += landed[index][state];
+      if (required[state]) begin
+        note = "";
+      end else begin
+        note = ", not required";
+      end
+      if (required[state] || landed[index][state] != 0) begin
+        $display("%s, state %s (%s): %0d%s", sweep, state_short(state), state_name(state), landed[index][state], note);
+      end
+      if (required[state]) begin
+        states++;
+        if (landed[index][state] != 0) begin
+          reached++;
+        end else begin
+          fail($sformatf("%s: no reset landed in handshake state %s (%s)", sweep, state_short(state), state_name(state)));
+        end
+      end
+    end
+    if (states == 0) begin
+      $display("%s: %0d resets, no state required", sweep, resets);
+    end else begin
+      $display("%s: %0d resets, %0d of %0d handshake states reached", sweep, resets, reached, states);
+    end
+  endtask
+
+  // a sweep's 192 offsets, a sixteenth of an hclk cycle apart over 12 hclk cycles, in a random
+  // order: the clocks' phase drifts slowly from step to step, and in the order of the offsets a
+  // state of one core cycle could move along with the sweep and be passed over
+  localparam int SWEEP_STEPS = 192;
+  int sweep_order [SWEEP_STEPS];
+
+  task automatic shuffle_sweep();
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      sweep_order[step] = step;
+    end
+    for (int step = SWEEP_STEPS - 1; step > 0; step--) begin
+      int other;
+      int value;
+      other = $urandom_range(0, step);
+      value = sweep_order[step];
+      sweep_order[step] = sweep_order[other];
+      sweep_order[other] = value;
+    end
+  endtask
+
+  function automatic realtime sweep_offset(input int step);
+    return sweep_order[step] * HCLK_PERIOD / 16.0 + $urandom_range(0, 2000) * 1ps;
+  endfunction
+
+  // the transfer that a sweep's reset lands in: a write starts it, or a core reset of minimum
+  // length, after which the core requests a full copy; the sweep's offset counts from the write's
+  // data phase or from the core's synchronized reset release
+  task automatic start_transfer(input bit after_core_reset);
+    if (after_core_reset) begin
+      pulse_core_reset(CORE_RESET_MIN);
+      wait (core_rst_sync_n === 1'b1);
+    end else begin
+      write_random_setting();
     end
   endtask
 
   task automatic test_hresetn_sweep();
     logic [294:0] old_value;
     logic [294:0] new_value;
-    int delivered;
+    int delivered [2];
     $display("test hresetn in every cycle of a transfer");
     traffic = 1'b1;
-    for (int step = 0; step < 96; step++) begin
-      wait_settled();
-      old_value = core_settings;
-      write_random_setting();
-      new_value = model;
-      allowed = {old_value, new_value};
-      window_open = 1'b1;
-      #(step * HCLK_PERIOD / 8.0 + $urandom_range(0, 2000) * 1ps);
-      note_handshake("hresetn");
-      pulse_hresetn(HRESET_MIN + $urandom_range(0, 1) * $urandom_range(0, 20000) * 1ps);
-      wait (hclk_rst_sync_n === 1'b1);
-      if (core_settings == new_value) begin
-        delivered++;
-      end
-      write_random_setting();
-      allowed.push_back(model);
-      wait_settled();
-      window_open = 1'b0;
-      if ($urandom_range(0, 7) == 0) begin
-        quiesce();
-        check_status(1'b0, 1'b0);
-        traffic = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      delivered[kind] = 0;
+      shuffle_sweep();
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        wait_settled();
+        old_value = core_settings;
+        if (kind == 0) begin
+          start_transfer(1'b0);
+          allowed = {old_value, model};
+          window_open = 1'b1;
+        end else begin
+          allowed = {old_value, DEFAULTS};
+          window_open = 1'b1;
+          start_transfer(1'b1);
+        end
+        new_value = model;
+        #(sweep_offset(step));
+        note_landing(LANDED_HRESETN + kind);
+        pulse_hresetn(HRESET_MIN + $urandom_range(0, 1) * $urandom_range(0, 20000) * 1ps);
+        wait (hclk_rst_sync_n === 1'b1);
+        if (core_settings == new_value) begin
+          delivered[kind]++;
+        end
+        write_random_setting();
+        allowed.push_back(model);
+        wait_settled();
+        window_open = 1'b0;
+        if ($urandom_range(0, 7) == 0) begin
+          quiesce();
+          check_status(1'b0, 1'b0);
+          traffic = 1'b1;
+        end
       end
     end
-    $display("hresetn sweep: new setting delivered in %0d of 96 steps", delivered);
+    $display("hresetn sweep: new setting delivered in %0d of %0d steps", delivered[0], SWEEP_STEPS);
+    $display("hresetn sweep: full copy after a core reset delivered in %0d of %0d steps", delivered[1], SWEEP_STEPS);
+    report_landings("hresetn sweep after a write", LANDED_HRESETN, transfer_states(1'b0));
+    report_landings("hresetn sweep after a core reset", LANDED_HRESETN + 1, transfer_states(1'b1));
     check_map();
   endtask
 
@@ -953,41 +1172,73 @@ module regs_tb;
     logic [294:0] old_value;
     $display("test core reset in every cycle of a transfer");
     traffic = 1'b1;
-    for (int step = 0; step < 96; step++) begin
-      wait_settled();
-      old_value = core_settings;
-      write_random_setting();
-      allowed = {old_value, model, DEFAULTS};
-      window_open = 1'b1;
-      #(step * HCLK_PERIOD / 8.0 + $urandom_range(0, 2000) * 1ps);
-      note_handshake("core reset");
-      pulse_core_reset(CORE_RESET_MIN + $urandom_range(0, 1) * $urandom_range(0, 20000) * 1ps);
-      wait_settled();
-      window_open = 1'b0;
+    for (int kind = 0; kind < 2; kind++) begin
+      shuffle_sweep();
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        wait_settled();
+        old_value = core_settings;
+        if (kind == 0) begin
+          start_transfer(1'b0);
+          allowed = {old_value, model, DEFAULTS};
+          window_open = 1'b1;
+        end else begin
+          allowed = {old_value, DEFAULTS};
+          window_open = 1'b1;
+          start_transfer(1'b1);
+        end
+        #(sweep_offset(step));
+        note_landing(LANDED_CORE + kind);
+        pulse_core_reset(CORE_RESET_MIN + $urandom_range(0, 1) * $urandom_range(0, 20000) * 1ps);
+        wait_settled();
+        window_open = 1'b0;
+      end
     end
+    report_landings("core reset sweep after a write", LANDED_CORE, transfer_states(1'b0));
+    report_landings("core reset sweep after a core reset", LANDED_CORE + 1, transfer_states(1'b1));
     quiesce();
     check_status(1'b0, 1'b0);
     check_map();
   endtask
 
+  // 40 cases at random points after a write, then the first reset swept over the transfer's
+  // cycles as above; the two resets assert in either order, up to 30 ns apart
   task automatic test_both_resets();
     logic [294:0] old_value;
+    realtime      hresetn_delay;
+    realtime      core_delay;
     $display("test both resets together");
     traffic = 1'b1;
-    for (int i = 0; i < 40; i++) begin
+    shuffle_sweep();
+    for (int i = 0; i < 40 + SWEEP_STEPS; i++) begin
       wait_settled();
       old_value = core_settings;
       write_random_setting();
       allowed = {old_value, model, DEFAULTS};
       window_open = 1'b1;
-      #($urandom_range(0, 200000) * 1ps);
+      if (i < 40) begin
+        #($urandom_range(0, 200000) * 1ps);
+        hresetn_delay = $urandom_range(0, 30000) * 1ps;
+        core_delay = $urandom_range(0, 30000) * 1ps;
+      end else begin
+        #(sweep_offset(i - 40));
+        hresetn_delay = 0.0;
+        core_delay = 0.0;
+        if ($urandom_range(0, 1) == 0) begin
+          hresetn_delay = $urandom_range(0, 30000) * 1ps;
+        end else begin
+          core_delay = $urandom_range(0, 30000) * 1ps;
+        end
+      end
+      first_landed = 1'b0;
       fork
         begin
-          #($urandom_range(0, 30000) * 1ps);
+          #(hresetn_delay);
+          note_both_landing();
           pulse_hresetn(HRESET_MIN + $urandom_range(0, 30000) * 1ps);
         end
         begin
-          #($urandom_range(0, 30000) * 1ps);
+          #(core_delay);
+          note_both_landing();
           pulse_core_reset(CORE_RESET_MIN + $urandom_range(0, 30000) * 1ps);
         end
       join
@@ -997,6 +1248,8 @@ module regs_tb;
         fail("core settings not at the defaults after both resets");
       end
     end
+    report_landings("both resets, first", LANDED_FIRST, transfer_states(1'b0));
+    report_landings("both resets, second", LANDED_SECOND, '0);
     check_map();
   endtask
 
@@ -1006,6 +1259,7 @@ module regs_tb;
     end
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 12);
+    $printtimescale;
     history.push_back(DEFAULTS);
 
     // random phase, and a core clock a little off nominal so the phase drifts
@@ -1058,9 +1312,6 @@ module regs_tb;
     test_core_reset_sweep();
     test_both_resets();
 
-    foreach (handshake_points[point]) begin
-      $display("%s: %0d", point, handshake_points[point]);
-    end
     $display("transfers %0d, W1C races %0d DETECT and %0d OVERRUN", cfg_copies, detect_races, overrun_races);
     if (errors != 0) begin
       $fatal(1, "FAIL regs_tb seed %0d: %0d errors", seed, errors);
