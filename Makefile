@@ -19,6 +19,9 @@ vectors:
 
 # every bench run in the open simulator, outside sign-off
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+# the bench's time unit and precision as sign-off builds it, for every file that gives none of its
+# own: the RTL, the package, ahb_master, phy_monitor, the monitors and the cell and SRAM models
+BENCH_TIMESCALE = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 # the buffer and gate monitors reach into the design, so sign-off's bench builds without them
 BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv
 # simulation models of the library cells that the RTL instantiates
@@ -30,7 +33,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 
 build/bench/Vhamburg_acq_tb: $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS)
 	mkdir -p build/bench
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 --timescale $(BENCH_TIMESCALE) \
 	  --top-module hamburg_acq_tb -Mdir build/bench/obj -o ../Vhamburg_acq_tb \
 	  $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS) $(SRAM_MODELS) > build/bench/build.log 2>&1 \
 	  || (tail -30 build/bench/build.log; exit 1)
@@ -55,7 +58,7 @@ build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONI
 	rm -rf build/monitor_fault/$* && mkdir -p build/monitor_fault/$*
 	cp -r rtl build/monitor_fault/$*/
 	patch -s -d build/monitor_fault/$* -p1 < tests/cases/$*.patch
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -O2 --timescale $(BENCH_TIMESCALE) \
 	  --top-module hamburg_acq_tb -Mdir build/monitor_fault/$*/obj -o ../Vbench \
 	  $(patsubst rtl/%,build/monitor_fault/$*/rtl/%,$(BENCH_SOURCES)) $(BENCH_MONITOR) $(BENCH_CELLS) $(SRAM_MODELS) \
 	  > build/monitor_fault/$*/build.log 2>&1 || (tail -30 build/monitor_fault/$*/build.log; exit 1)
@@ -145,7 +148,7 @@ XSIM_DIR = build/four_state
 $(XSIM_DIR)/files.f: design.json Makefile
 	mkdir -p $(XSIM_DIR)
 	$(PYTHON) -c 'import json; d=json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
-	printf '%s\n' $(BENCH_MONITOR) -DFUNCTIONAL $(SRAM_MODELS) $(BENCH_CELLS) >> $@
+	printf '%s\n' $(BENCH_MONITOR) -DFUNCTIONAL $(SRAM_MODELS) $(BENCH_CELLS) '--timescale $(BENCH_TIMESCALE)' >> $@
 
 four-state: $(XSIM_DIR)/files.f
 	@pass=0; fail=0; \
