@@ -113,20 +113,44 @@ saturation-fault:
 	  echo "saturation passed a copy whose lane bits ignore the saturated count"; exit 1; fi
 	@grep -m1 -i error build/saturation/fault/run.log
 
-# Unit bench of the register blocks, both clock domains and the transfers between them. It is not among
-# the own checks: its test of both resets together fails, as it did at release 1.2 (README, open items).
+# Unit bench of the register blocks, both clock domains and the transfers between them, at each seed
+# of REGS_SEEDS, each run's log in build/unit_regs. Its hresetn and core reset sweeps and its test of
+# both resets together count the handshake states of the settings transfer in which their resets
+# land, and fail when one that the transfers pass through is never reached. unit-regs-fault builds
+# the bench with the old time unit of 1 ps forced, with which nearly all of the sweeps' resets land
+# outside the transfers, and passes only when the bench fails with that message.
 REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
-.PHONY: unit-regs
+REGS_SEEDS ?= 1 2 3 4 5 6 7 8
+# $(1) time option, $(2) folder
+REGS_UNIT_BUILD = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 $(1) \
+  --top-module regs_tb -Mdir $(2)/obj -o ../Vregs_tb $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv > $(2)/build.log 2>&1 \
+  || (tail -20 $(2)/build.log; exit 1)
+.PHONY: unit-regs unit-regs-fault
 unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
-	mkdir -p build/unit_regs
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb -Mdir build/unit_regs/obj \
-	  -o ../Vregs_tb $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv > build/unit_regs/build.log 2>&1 \
-	  || (tail -20 build/unit_regs/build.log; exit 1)
-	timeout 600 build/unit_regs/Vregs_tb > build/unit_regs/run.log 2>&1 || (tail -10 build/unit_regs/run.log; exit 1)
-	grep -E '^PASS regs_tb' build/unit_regs/run.log
+	@rm -rf build/unit_regs
+	$(call REGS_UNIT_BUILD,--timescale 1ns/1ps,build/unit_regs)
+	@pass=0; fail=0; \
+	for seed in $(REGS_SEEDS); do \
+	  log=build/unit_regs/seed$$seed.log; \
+	  if timeout 120 build/unit_regs/Vregs_tb +seed=$$seed > $$log 2>&1 \
+	     && grep -q "^PASS regs_tb seed $$seed$$" $$log; then \
+	    pass=$$((pass+1)); echo "pass seed $$seed"; \
+	  else fail=$$((fail+1)); echo "FAIL seed $$seed"; grep -m10 -E 'ERROR|%Fatal|%Error' $$log || tail -5 $$log; fi; \
+	  grep -E 'delivered in|handshake states reached' $$log | sed 's/^/  /'; \
+	done; \
+	echo "unit-regs: $$pass passed, $$fail failed"; [ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+unit-regs-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
+	rm -rf build/unit_regs_fault
+	$(call REGS_UNIT_BUILD,--timescale-override 1ps/1ps,build/unit_regs_fault)
+	! timeout 120 build/unit_regs_fault/Vregs_tb +seed=1 > build/unit_regs_fault/seed1.log 2>&1 \
+	  || ! grep -q '^PASS regs_tb' build/unit_regs_fault/seed1.log
+	grep -q '^Time scale of regs_tb is 1ps / 1ps' build/unit_regs_fault/seed1.log
+	grep -q 'FAIL regs_tb seed 1: [0-9]* errors' build/unit_regs_fault/seed1.log
+	grep -m4 'no reset landed in handshake state' build/unit_regs_fault/seed1.log
 
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function saturation saturation-fault place equivalence early fpcheck fpcheck-fault pins pins-fault
+CI_STEPS ?= function saturation saturation-fault unit-regs unit-regs-fault place equivalence early fpcheck fpcheck-fault pins pins-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -174,7 +198,7 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault unit-regs unit-regs-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout
