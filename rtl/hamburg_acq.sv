@@ -106,6 +106,7 @@ module hamburg_acq (
 
     lane_rx u_lane_rx (
       .lane_clk        (lane_clk[k]),
+      .test_enable     (scan_en),
       .write_rst_n     (lane_write_rst_n[k]),
       .capture_rst_n   (lane_capture_rst_n[k]),
       .lane_word       (lane_word[k]),

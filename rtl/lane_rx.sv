@@ -1,5 +1,6 @@
 module lane_rx (
   input  logic        lane_clk,
+  input  logic        test_enable,
   input  logic        write_rst_n,
   input  logic        capture_rst_n,
   input  logic [33:0] lane_word,
@@ -56,9 +57,22 @@ module lane_rx (
   // buffer entries, each with the lap bit of the pointer that wrote it
   logic [33:0] entry [8];
 
-  always_ff @(posedge lane_clk) begin
-    if (capture_valid) begin
-      entry[write_binary[2:0]] <= {write_binary[3], capture_word};
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (lane_clk),
+      .enable      (capture_valid && write_binary[2:0] == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (capture_valid) begin
+        if (write_binary[2:0] == 3'(i)) begin
+          entry[i] <= {write_binary[3], capture_word};
+        end
+      end
     end
   end
 
