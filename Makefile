@@ -91,7 +91,7 @@ rtl-equivalence-fault:
 # there (tests/saturation_tb.sv), and the same bench must fail on a copy whose lane bits ignore the
 # saturation.
 SATURATION = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --top-module saturation_tb -Mdir $(2)/obj -o ../Vsaturation tests/saturation_tb.sv $(1) rtl/sync_bit.sv \
+  --top-module saturation_tb -Mdir $(2)/obj -o ../Vsaturation tests/saturation_tb.sv $(1) rtl/sync_bit.sv rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.v \
   > $(2)/build.log 2>&1 && timeout 60 $(2)/Vsaturation > $(2)/run.log 2>&1 \
   && [ "$$(grep -v '^- ' $(2)/run.log | tail -1)" = "SATURATION PASS" ]
 .PHONY: saturation saturation-fault
@@ -112,7 +112,7 @@ saturation-fault:
 
 # Unit bench of the register blocks, both clock domains and the transfers between them. It is not among
 # the own checks: its test of both resets together fails, as it did at release 1.2 (README, open items).
-REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
+REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
 .PHONY: unit-regs
 unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	mkdir -p build/unit_regs

@@ -1,6 +1,7 @@
 module core_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         cfg_req,
   input  logic [294:0] cfg_data,
@@ -59,7 +60,19 @@ module core_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of registers with a reset are held open during reset. A simulator that starts
+  // with the reset already low sees no reset edge, and the registers then take their reset values
+  // only at clock edges.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (cfg_copy | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable    <= 1'b0;
       code      <= '0;
@@ -111,7 +124,16 @@ module core_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_report <= '0;
     end else if (report_valid) begin
@@ -119,7 +141,16 @@ module core_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic weights_clk;
+
+  clock_gate u_weights_gate (
+    .clk         (clk),
+    .enable      (weights_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk or negedge rst_n) begin
     if (!rst_n) begin
       weights_exist <= 1'b0;
       last_weights  <= '0;
@@ -172,7 +203,16 @@ module core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (sts_start),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (sts_start) begin
       sts_hold <= {lost_lanes, overrun_event, detect_event, queue_peak, last_report, windows, lost, last_weights, weights_exist,
                    configured, locked};

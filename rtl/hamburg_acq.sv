@@ -267,6 +267,7 @@ module hamburg_acq (
   core_regs u_core_regs (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .cfg_req       (cfg_req),
     .cfg_data      (cfg_data),
     .cfg_ack       (cfg_ack),

@@ -24,6 +24,7 @@ module saturation_tb;
   core_regs dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .cfg_req       (1'b0),
     .cfg_data      ('0),
     .cfg_ack       (cfg_ack),
