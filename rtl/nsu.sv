@@ -310,7 +310,16 @@ module nsu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid1),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_valid1) begin
       read_data2 <= memory_read_data;
     end
@@ -383,34 +392,102 @@ module nsu (
     end
   end
 
+  // one clock per row, each running in the phase in which its row takes a snapshot
+  logic row0_clk;
+  logic row1_clk;
+  logic row2_clk;
+  logic row3_clk;
+
+  clock_gate u_row0_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd6),
+    .test_enable (test_enable),
+    .gated_clk   (row0_clk)
+  );
+
+  clock_gate u_row1_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd12),
+    .test_enable (test_enable),
+    .gated_clk   (row1_clk)
+  );
+
+  clock_gate u_row2_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd7),
+    .test_enable (test_enable),
+    .gated_clk   (row2_clk)
+  );
+
+  clock_gate u_row3_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd14),
+    .test_enable (test_enable),
+    .gated_clk   (row3_clk)
+  );
+
   always_ff @(posedge clk) begin
     case (phase)
       4'd4: begin
         hand_forget[1] <= row_forget[0];
       end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge row0_clk) begin
+    case (phase)
       4'd6: begin
         row_forget[0] <= read_data2[35:32];
-        for (int a = 0; a < 4; a++) begin
-          row_x_i[a] <= 16'($signed(read_data2[8*a+4 +: 4])) <<< 5;
-          row_x_q[a] <= -(16'($signed(read_data2[8*a +: 4])) <<< 5);
-        end
+        row_x_i[0]    <= 16'($signed(read_data2[4 +: 4])) <<< 5;
+        row_x_q[0]    <= -(16'($signed(read_data2[0 +: 4])) <<< 5);
+        row_x_i[1]    <= 16'($signed(read_data2[12 +: 4])) <<< 5;
+        row_x_q[1]    <= -(16'($signed(read_data2[8 +: 4])) <<< 5);
+        row_x_i[2]    <= 16'($signed(read_data2[20 +: 4])) <<< 5;
+        row_x_q[2]    <= -(16'($signed(read_data2[16 +: 4])) <<< 5);
+        row_x_i[3]    <= 16'($signed(read_data2[28 +: 4])) <<< 5;
+        row_x_q[3]    <= -(16'($signed(read_data2[24 +: 4])) <<< 5);
       end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge row2_clk) begin
+    case (phase)
       4'd7: begin
         row_forget[2]  <= hand_forget[2];
-        for (int e = 7; e < 9; e++) begin
-          row_x_i[e] <= hand_x_i[e - 4];
-          row_x_q[e] <= hand_x_q[e - 4];
-        end
+        row_x_i[7]     <= hand_x_i[3];
+        row_x_q[7]     <= hand_x_q[3];
+        row_x_i[8]     <= hand_x_i[4];
+        row_x_q[8]     <= hand_x_q[4];
         hand_forget[3] <= row_forget[2];
       end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge row1_clk) begin
+    case (phase)
       4'd12: begin
         row_forget[1]  <= hand_forget[1];
-        for (int e = 4; e < 7; e++) begin
-          row_x_i[e] <= hand_x_i[e - 4];
-          row_x_q[e] <= hand_x_q[e - 4];
-        end
+        row_x_i[4]     <= hand_x_i[0];
+        row_x_q[4]     <= hand_x_q[0];
+        row_x_i[5]     <= hand_x_i[1];
+        row_x_q[5]     <= hand_x_q[1];
+        row_x_i[6]     <= hand_x_i[2];
+        row_x_q[6]     <= hand_x_q[2];
         hand_forget[2] <= row_forget[1];
       end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge row3_clk) begin
+    case (phase)
       4'd14: begin
         row_forget[3] <= hand_forget[3];
         row_x_i[9]    <= hand_x_i[5];
@@ -594,8 +671,17 @@ module nsu (
   end
 
   // the diagonal is real, so its stage keeps no Q half
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 10; e++) begin
+  for (genvar e = 0; e < 10; e++) begin : g_stage
+    logic stage_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((read_valid2 && read_word2 == WORD[e]) || (rotate_valid && !rotate_remainder && rotated_element == 4'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       if (read_valid2 && read_word2 == WORD[e]) begin
         if (ROW[e] == COLUMN[e]) begin
           stage[e] <= {16'd0, (LOW[WORD[e]] == 4'(e)) ? loaded_low[15:0] : loaded_high[15:0]};
@@ -603,15 +689,29 @@ module nsu (
           stage[e] <= (LOW[WORD[e]] == 4'(e)) ? loaded_low : loaded_high;
         end
       end
-    end
-    if (rotate_valid && !rotate_remainder) begin
-      if (ROW[rotated_element] == COLUMN[rotated_element]) begin
-        stage[rotated_element] <= {16'd0, rotated_i};
-      end else begin
-        stage[rotated_element] <= {rotated_q, rotated_i};
+      if (rotate_valid && !rotate_remainder) begin
+        if (rotated_element == 4'(e)) begin
+          if (ROW[rotated_element] == COLUMN[rotated_element]) begin
+            stage[e] <= {16'd0, rotated_i};
+          end else begin
+            stage[e] <= {rotated_q, rotated_i};
+          end
+        end
       end
     end
-    for (int h = 0; h < 6; h++) begin
+  end
+
+  for (genvar h = 0; h < 6; h++) begin : g_hand
+    logic hand_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rotate_valid && rotate_remainder && rotated_element == ABOVE[h]),
+      .test_enable (test_enable),
+      .gated_clk   (hand_clk)
+    );
+
+    always_ff @(posedge hand_clk) begin
       if (rotate_valid && rotate_remainder && rotated_element == ABOVE[h]) begin
         hand_x_i[h] <= rotated_i;
         hand_x_q[h] <= rotated_q;
@@ -737,8 +837,17 @@ module nsu (
   end
 
   // one field per enable, decoded from the row of the tag
-  always_ff @(posedge clk) begin
-    for (int field = 0; field < 4; field++) begin
+  for (genvar field = 0; field < 4; field++) begin : g_inverse
+    logic inverse_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (reciprocal_valid && !reciprocal_tag[3] && reciprocal_tag[1:0] == 2'(field)),
+      .test_enable (test_enable),
+      .gated_clk   (inverse_clk)
+    );
+
+    always_ff @(posedge inverse_clk) begin
       if (reciprocal_valid && !reciprocal_tag[3] && reciprocal_tag[1:0] == 2'(field)) begin
         inverse_y1[16*field +: 16] <= reciprocal_y1[15:0];
         inverse_z[4*field +: 4]    <= reciprocal_z;
