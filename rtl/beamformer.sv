@@ -1,6 +1,7 @@
 module beamformer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         window_done,
   input  logic         done_half,
   input  logic [127:0] weights,
@@ -57,7 +58,18 @@ module beamformer (
   logic signed [15:0] weight_q [4];
   logic [4:0]         shift_held;
 
-  always_ff @(posedge clk) begin
+  logic weight_clk;
+
+  // The gate is open while a window waits for its weights, not only on start. Start follows the
+  // weights_valid input directly, which the unit bench changes in the step of the clock edge.
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (waiting & ~active),
+    .test_enable (test_enable),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
     if (start) begin
       for (int a = 0; a < 4; a++) begin
         weight_i[a] <= weights[32*a +: 16];
@@ -102,7 +114,16 @@ module beamformer (
   logic         phase_run;
   logic [1:0]   phase;
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (acc_data_valid),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (acc_data_valid) begin
       word <= acc_data;
     end
@@ -233,8 +254,17 @@ module beamformer (
   assign finish        = word_complete & (word_count == 7'(LAST_WORD));
 
   // one field per enable, decoded from the phase
-  always_ff @(posedge clk) begin
-    for (int field = 0; field < 4; field++) begin
+  for (genvar field = 0; field < 4; field++) begin : g_field
+    logic field_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (total_valid && total_phase == 2'(field)),
+      .test_enable (test_enable),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
       if (total_valid && total_phase == 2'(field)) begin
         out_data[14*field +: 14] <= {output_i, output_q};
       end

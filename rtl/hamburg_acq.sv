@@ -227,6 +227,7 @@ module hamburg_acq (
   beamformer u_beamformer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .test_enable    (scan_en),
     .window_done    (window_done),
     .done_half      (done_half),
     .weights        (weights),
