@@ -1,6 +1,7 @@
 module ahb_regs (
   input  logic         hclk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         hsel,
   input  logic [11:0]  haddr,
@@ -119,7 +120,19 @@ module ahb_regs (
   logic [15:0]  delta;
   logic [4:0]   shift;
 
-  always_ff @(posedge hclk or negedge rst_n) begin
+  // Gates in front of registers with a reset are held open during reset. A simulator that starts
+  // with the reset already low sees no reset edge, and the registers then take their reset values
+  // only at clock edges.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (hclk),
+    .enable      (setting_write | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable    <= 1'b0;
       code      <= '0;
@@ -183,7 +196,16 @@ module ahb_regs (
 
   // the holding registers have no reset, so that a transfer in flight when
   // hresetn asserts still delivers one complete setting to the core
-  always_ff @(posedge hclk) begin
+  logic transfer_clk;
+
+  clock_gate u_transfer_gate (
+    .clk         (hclk),
+    .enable      (cfg_start),
+    .test_enable (test_enable),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
     if (cfg_start) begin
       cfg_data <= {shift, delta, forget, threshold, code, enable};
     end
@@ -240,7 +262,16 @@ module ahb_regs (
     end
   end
 
-  always_ff @(posedge hclk or negedge rst_n) begin
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (hclk),
+    .enable      (status_copy | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked        <= 1'b0;
       configured    <= 1'b0;

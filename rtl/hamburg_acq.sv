@@ -298,6 +298,7 @@ module hamburg_acq (
   ahb_regs u_ahb_regs (
     .hclk          (hclk),
     .rst_n         (hclk_rst_sync_n),
+    .test_enable   (scan_en),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
     .htrans        (ahb_htrans),
