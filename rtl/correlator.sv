@@ -306,6 +306,7 @@ module correlator #(
   peak_detector u_peak (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .start        (start),
     .threshold    (threshold),
     .group_valid  (group_valid),

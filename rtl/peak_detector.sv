@@ -1,6 +1,7 @@
 module peak_detector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [14:0]  threshold,
   input  logic         group_valid,
@@ -18,7 +19,16 @@ module peak_detector (
   logic [6:0]   input_group;
   logic [6:0]   group_count;
 
-  always_ff @(posedge clk) begin
+  logic sums_clk;
+
+  clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (group_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (group_valid) begin
       input_sums <= group_sums;
     end
@@ -131,7 +141,6 @@ module peak_detector (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      report        <= 32'd0;
       report_valid  <= 1'b0;
       window_end    <= 1'b0;
       window_number <= 8'd0;
@@ -141,8 +150,29 @@ module peak_detector (
       if (final_group) begin
         window_number <= window_number + 8'd1;
         if (peak_magnitude > threshold_held) begin
-          report       <= {window_number, peak_lag, peak_magnitude};
           report_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // open during reset, so that the reset value is also taken at clock edges
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (final_group | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report <= 32'd0;
+    end else begin
+      if (final_group) begin
+        if (peak_magnitude > threshold_held) begin
+          report <= {window_number, peak_lag, peak_magnitude};
         end
       end
     end
