@@ -131,7 +131,16 @@ module correlator #(
   );
 
   // macro output is late in the cycle, so it is registered before use
-  always_ff @(posedge clk) begin
+  logic stored_clk;
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
     if (read_issued) begin
       stored_word <= read_data[55:0];
     end
@@ -149,7 +158,16 @@ module correlator #(
   logic        take;
   logic [55:0] unit_word;
 
-  always_ff @(posedge clk) begin
+  logic broadcast_clk;
+
+  clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (first_pass_take | stored_valid),
+    .test_enable (test_enable),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
     if (first_pass_take) begin
       unit_word <= write_data;
     end else if (stored_valid) begin
