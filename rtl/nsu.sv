@@ -921,6 +921,7 @@ module nsu (
   nsu_solve u_solve (
     .clk              (arith_clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .start            (last_done),
     .rows_final       (rows_final),
     .elements         (elements),

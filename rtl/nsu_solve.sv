@@ -1,6 +1,7 @@
 module nsu_solve (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               start,
   input  logic               rows_final,
   input  logic [191:0]       elements,
@@ -401,7 +402,16 @@ module nsu_solve (
   end
 
   // the back steps take 2^16 u_k straight into the sum, while their first product is on its way
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (inject | b_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (inject) begin
       p_kind  <= TERM;
       p_first <= 1'b1;
@@ -455,46 +465,10 @@ module nsu_solve (
       recip_sent    <= 1'b0;
       reference_y1  <= 16'd0;
       reference_z   <= 4'd0;
-      acc_i         <= 36'sd0;
-      acc_q         <= 36'sd0;
-      for (int a = 1; a < 4; a++) begin
-        stored_i[a]        <= 16'sd0;
-        stored_q[a]        <= 16'sd0;
-        stored_exponent[a] <= ZERO_EXPONENT;
-      end
-      for (int a = 0; a < 4; a++) begin
-        w_i[a]        <= 16'sd0;
-        w_q[a]        <= 16'sd0;
-        w_exponent[a] <= ZERO_EXPONENT;
-      end
     end else begin
       weights_valid <= 1'b0;
 
-      // accumulate, scale and round
-      if (p_valid && p_kind == TERM) begin
-        if (p_add) begin
-          acc_i <= base_i + aligned_i;
-          acc_q <= base_q + aligned_q;
-        end else begin
-          acc_i <= base_i - aligned_i;
-          acc_q <= base_q - aligned_q;
-        end
-      end
-      if (b_valid && b_kind == SCALE) begin
-        if (b_forward) begin
-          stored_i[b_dest]        <= scaled_i;
-          stored_q[b_dest]        <= scaled_q;
-          stored_exponent[b_dest] <= scaled_exponent;
-        end else begin
-          w_i[b_dest]        <= scaled_i;
-          w_q[b_dest]        <= scaled_q;
-          w_exponent[b_dest] <= scaled_exponent;
-        end
-      end
-      // a weight takes the place of its mantissa, which is not read again
       if (p_valid && p_kind == WEIGHT) begin
-        w_i[p_dest] <= saturate16(aligned_i);
-        w_q[p_dest] <= saturate16(aligned_q);
         if (p_dest == 2'd3) begin
           weights_valid <= 1'b1;
           state         <= IDLE;
@@ -557,6 +531,90 @@ module nsu_solve (
       if (state == IDLE && start) begin
         step     <= 3'd0;
         injected <= 1'b0;
+      end
+    end
+  end
+
+  // accumulate, scale and round
+  logic sum_clk;
+  logic stored_clk;
+  logic weight_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (p_valid && p_kind == TERM),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (b_valid && b_kind == SCALE && b_forward),
+    .test_enable (test_enable),
+    .gated_clk   (stored_clk)
+  );
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      ((b_valid && b_kind == SCALE && !b_forward) || (p_valid && p_kind == WEIGHT)),
+    .test_enable (test_enable),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i <= 36'sd0;
+      acc_q <= 36'sd0;
+    end else begin
+      if (p_valid && p_kind == TERM) begin
+        if (p_add) begin
+          acc_i <= base_i + aligned_i;
+          acc_q <= base_q + aligned_q;
+        end else begin
+          acc_i <= base_i - aligned_i;
+          acc_q <= base_q - aligned_q;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int a = 1; a < 4; a++) begin
+        stored_i[a]        <= 16'sd0;
+        stored_q[a]        <= 16'sd0;
+        stored_exponent[a] <= ZERO_EXPONENT;
+      end
+    end else begin
+      if (b_valid && b_kind == SCALE) begin
+        if (b_forward) begin
+          stored_i[b_dest]        <= scaled_i;
+          stored_q[b_dest]        <= scaled_q;
+          stored_exponent[b_dest] <= scaled_exponent;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int a = 0; a < 4; a++) begin
+        w_i[a]        <= 16'sd0;
+        w_q[a]        <= 16'sd0;
+        w_exponent[a] <= ZERO_EXPONENT;
+      end
+    end else begin
+      if (b_valid && b_kind == SCALE) begin
+        if (!b_forward) begin
+          w_i[b_dest]        <= scaled_i;
+          w_q[b_dest]        <= scaled_q;
+          w_exponent[b_dest] <= scaled_exponent;
+        end
+      end
+      // a weight takes the place of its mantissa, which is not read again
+      if (p_valid && p_kind == WEIGHT) begin
+        w_i[p_dest] <= saturate16(aligned_i);
+        w_q[p_dest] <= saturate16(aligned_q);
       end
     end
   end
