@@ -20,7 +20,7 @@ vectors:
 # every bench run in the open simulator, outside sign-off
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 # the buffer and gate monitors reach into the design, so sign-off's bench builds without them
-BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv
+BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv tests/clock_gate_monitor.sv
 # simulation models of the library cells that the RTL instantiates
 BENCH_CELLS := $(sort $(wildcard tb/cells/*.v))
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -49,7 +49,8 @@ bench: build/bench/Vhamburg_acq_tb
 # the monitors must fail on planted faults: each patch goes into a copy of the RTL, whose bench
 # build with the monitors must fail the workload run with the monitor's message
 MONITOR_FAULTS = nsu_gate_never_idle:arithmetic.clock.of.the.null-steering.unit.runs \
-                 lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane
+                 lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane \
+                 stage_gate_misses_rotation:clock.gate.u_nsu.g_stage.*stopped.in.a.cycle.that.loads.its.registers
 monitor-faults: $(foreach f,$(MONITOR_FAULTS),build/monitor_fault/$(firstword $(subst :, ,$(f))).checked)
 build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS)
 	rm -rf build/monitor_fault/$* && mkdir -p build/monitor_fault/$*
