@@ -5,6 +5,8 @@
 # since eqcheck reads word cells on the golden side alone; the x of the lowered shifts' unused rows
 # is set to 0, which the golden under golden_x: free must then match whatever its x holds.
 # The SRAM macros are boxes of the libraries on both sides.
+# A clock gate that only one side has would stay without a partner, so each library clock gate may
+# stand for the enable of the registers behind it (clock_gates: as_enables).
 # argv: folder, base commit, the patch that the base commit holds for its RTL or '-', patches for this
 # tree's RTL or '-', sources, libraries, threads, budget (s)
 lassign $argv folder base base_patch patches sources libraries threads budget
@@ -73,6 +75,7 @@ puts $job [join [list \
   "fine_cells: both" \
   "clock: \[[join $clocks {, }]\]" \
   "control_rule: off" \
+  "clock_gates: as_enables" \
   "threads: $threads" \
   "budget_wall_s: $budget" \
   "report_json: report.json" \
