@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci function vectors bench long-sim signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults
+.PHONY: all ci function vectors bench long-sim signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults \
+        rtl-equivalence-2-0 rtl-equivalence-2-0-fault
 
 all: place
 
@@ -81,6 +82,16 @@ RELEASE_1_3 ?= 522ddad
 RELEASE_1_3_RTL_PATCH := eco/rtl.patch
 rtl-equivalence:
 	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_3),$(CURDIR)/tests/cases/revision_2.patch,$(FLOW_RTL),$(RELEASE_1_3_RTL_PATCH))
+
+# The RTL of this tree proved equal to release 2.0's RTL (commit 31067ee), register by register.
+RELEASE_2_0 ?= 31067ee
+rtl-equivalence-2-0:
+	$(call RTL_EQUIVALENCE,build/rtl_equivalence_2_0,$(RELEASE_2_0),-,$(FLOW_RTL))
+
+# the same job must find a clock gate that misses a load condition: the gates of the null-steering
+# unit's stage elements without the rotation result
+rtl-equivalence-2-0-fault:
+	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_2_0_fault,$(RELEASE_2_0),$(CURDIR)/tests/cases/stage_gate_misses_rotation.patch,$(FLOW_RTL),u_nsu.stage\[0\])
 
 # the same job must find a planted fault: output fields written with their halves swapped, so
 # that the beamformer's output register differs
@@ -172,7 +183,7 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault rtl-equivalence-2-0 rtl-equivalence-2-0-fault monitor-faults saturation saturation-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout
