@@ -76,6 +76,7 @@ puts $job [join [list \
   "clock: \[[join $clocks {, }]\]" \
   "control_rule: off" \
   "clock_gates: as_enables" \
+  "constants: {scan_en: 0}" \
   "threads: $threads" \
   "budget_wall_s: $budget" \
   "report_json: report.json" \
