@@ -68,11 +68,7 @@ module lane_rx (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (capture_valid) begin
-        if (write_binary[2:0] == 3'(i)) begin
-          entry[i] <= {write_binary[3], capture_word};
-        end
-      end
+      entry[i] <= {write_binary[3], capture_word};
     end
   end
 
