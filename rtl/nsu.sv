@@ -320,9 +320,7 @@ module nsu (
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_valid1) begin
-      read_data2 <= memory_read_data;
-    end
+    read_data2 <= memory_read_data;
   end
 
   // rows in flight, row i holds snapshot n-i
@@ -437,65 +435,41 @@ module nsu (
   end
 
   always_ff @(posedge row0_clk) begin
-    case (phase)
-      4'd6: begin
-        row_forget[0] <= read_data2[35:32];
-        row_x_i[0]    <= 16'($signed(read_data2[4 +: 4])) <<< 5;
-        row_x_q[0]    <= -(16'($signed(read_data2[0 +: 4])) <<< 5);
-        row_x_i[1]    <= 16'($signed(read_data2[12 +: 4])) <<< 5;
-        row_x_q[1]    <= -(16'($signed(read_data2[8 +: 4])) <<< 5);
-        row_x_i[2]    <= 16'($signed(read_data2[20 +: 4])) <<< 5;
-        row_x_q[2]    <= -(16'($signed(read_data2[16 +: 4])) <<< 5);
-        row_x_i[3]    <= 16'($signed(read_data2[28 +: 4])) <<< 5;
-        row_x_q[3]    <= -(16'($signed(read_data2[24 +: 4])) <<< 5);
-      end
-      default: begin
-      end
-    endcase
+    row_forget[0] <= read_data2[35:32];
+    row_x_i[0]    <= 16'($signed(read_data2[4 +: 4])) <<< 5;
+    row_x_q[0]    <= -(16'($signed(read_data2[0 +: 4])) <<< 5);
+    row_x_i[1]    <= 16'($signed(read_data2[12 +: 4])) <<< 5;
+    row_x_q[1]    <= -(16'($signed(read_data2[8 +: 4])) <<< 5);
+    row_x_i[2]    <= 16'($signed(read_data2[20 +: 4])) <<< 5;
+    row_x_q[2]    <= -(16'($signed(read_data2[16 +: 4])) <<< 5);
+    row_x_i[3]    <= 16'($signed(read_data2[28 +: 4])) <<< 5;
+    row_x_q[3]    <= -(16'($signed(read_data2[24 +: 4])) <<< 5);
   end
 
   always_ff @(posedge row2_clk) begin
-    case (phase)
-      4'd7: begin
-        row_forget[2]  <= hand_forget[2];
-        row_x_i[7]     <= hand_x_i[3];
-        row_x_q[7]     <= hand_x_q[3];
-        row_x_i[8]     <= hand_x_i[4];
-        row_x_q[8]     <= hand_x_q[4];
-        hand_forget[3] <= row_forget[2];
-      end
-      default: begin
-      end
-    endcase
+    row_forget[2]  <= hand_forget[2];
+    row_x_i[7]     <= hand_x_i[3];
+    row_x_q[7]     <= hand_x_q[3];
+    row_x_i[8]     <= hand_x_i[4];
+    row_x_q[8]     <= hand_x_q[4];
+    hand_forget[3] <= row_forget[2];
   end
 
   always_ff @(posedge row1_clk) begin
-    case (phase)
-      4'd12: begin
-        row_forget[1]  <= hand_forget[1];
-        row_x_i[4]     <= hand_x_i[0];
-        row_x_q[4]     <= hand_x_q[0];
-        row_x_i[5]     <= hand_x_i[1];
-        row_x_q[5]     <= hand_x_q[1];
-        row_x_i[6]     <= hand_x_i[2];
-        row_x_q[6]     <= hand_x_q[2];
-        hand_forget[2] <= row_forget[1];
-      end
-      default: begin
-      end
-    endcase
+    row_forget[1]  <= hand_forget[1];
+    row_x_i[4]     <= hand_x_i[0];
+    row_x_q[4]     <= hand_x_q[0];
+    row_x_i[5]     <= hand_x_i[1];
+    row_x_q[5]     <= hand_x_q[1];
+    row_x_i[6]     <= hand_x_i[2];
+    row_x_q[6]     <= hand_x_q[2];
+    hand_forget[2] <= row_forget[1];
   end
 
   always_ff @(posedge row3_clk) begin
-    case (phase)
-      4'd14: begin
-        row_forget[3] <= hand_forget[3];
-        row_x_i[9]    <= hand_x_i[5];
-        row_x_q[9]    <= hand_x_q[5];
-      end
-      default: begin
-      end
-    endcase
+    row_forget[3] <= hand_forget[3];
+    row_x_i[9]    <= hand_x_i[5];
+    row_x_q[9]    <= hand_x_q[5];
   end
 
   // forgetting with the decrement rounded, applied as each word arrives
@@ -681,22 +655,18 @@ module nsu (
       .gated_clk   (stage_clk)
     );
 
+    // a rotation result wins over a read of the same element
     always_ff @(posedge stage_clk) begin
-      if (read_valid2 && read_word2 == WORD[e]) begin
+      if (rotate_valid && !rotate_remainder && rotated_element == 4'(e)) begin
         if (ROW[e] == COLUMN[e]) begin
-          stage[e] <= {16'd0, (LOW[WORD[e]] == 4'(e)) ? loaded_low[15:0] : loaded_high[15:0]};
+          stage[e] <= {16'd0, rotated_i};
         end else begin
-          stage[e] <= (LOW[WORD[e]] == 4'(e)) ? loaded_low : loaded_high;
+          stage[e] <= {rotated_q, rotated_i};
         end
-      end
-      if (rotate_valid && !rotate_remainder) begin
-        if (rotated_element == 4'(e)) begin
-          if (ROW[rotated_element] == COLUMN[rotated_element]) begin
-            stage[e] <= {16'd0, rotated_i};
-          end else begin
-            stage[e] <= {rotated_q, rotated_i};
-          end
-        end
+      end else if (ROW[e] == COLUMN[e]) begin
+        stage[e] <= {16'd0, (LOW[WORD[e]] == 4'(e)) ? loaded_low[15:0] : loaded_high[15:0]};
+      end else begin
+        stage[e] <= (LOW[WORD[e]] == 4'(e)) ? loaded_low : loaded_high;
       end
     end
   end
@@ -712,10 +682,8 @@ module nsu (
     );
 
     always_ff @(posedge hand_clk) begin
-      if (rotate_valid && rotate_remainder && rotated_element == ABOVE[h]) begin
-        hand_x_i[h] <= rotated_i;
-        hand_x_q[h] <= rotated_q;
-      end
+      hand_x_i[h] <= rotated_i;
+      hand_x_q[h] <= rotated_q;
     end
   end
 
@@ -848,10 +816,8 @@ module nsu (
     );
 
     always_ff @(posedge inverse_clk) begin
-      if (reciprocal_valid && !reciprocal_tag[3] && reciprocal_tag[1:0] == 2'(field)) begin
-        inverse_y1[16*field +: 16] <= reciprocal_y1[15:0];
-        inverse_z[4*field +: 4]    <= reciprocal_z;
-      end
+      inverse_y1[16*field +: 16] <= reciprocal_y1[15:0];
+      inverse_z[4*field +: 4]    <= reciprocal_z;
     end
   end
 
