@@ -419,7 +419,7 @@ module nsu_solve (
       p_add   <= 1'b1;
       p_sum_i <= {{4{u_i[k][15]}}, u_i[k], 16'd0};
       p_sum_q <= {{4{u_q[k][15]}}, u_q[k], 16'd0};
-    end else if (b_valid) begin
+    end else begin
       p_kind  <= b_kind;
       p_first <= b_first;
       p_shift <= b_shift;
@@ -565,16 +565,12 @@ module nsu_solve (
     if (!rst_n) begin
       acc_i <= 36'sd0;
       acc_q <= 36'sd0;
+    end else if (p_add) begin
+      acc_i <= base_i + aligned_i;
+      acc_q <= base_q + aligned_q;
     end else begin
-      if (p_valid && p_kind == TERM) begin
-        if (p_add) begin
-          acc_i <= base_i + aligned_i;
-          acc_q <= base_q + aligned_q;
-        end else begin
-          acc_i <= base_i - aligned_i;
-          acc_q <= base_q - aligned_q;
-        end
-      end
+      acc_i <= base_i - aligned_i;
+      acc_q <= base_q - aligned_q;
     end
   end
 
@@ -586,13 +582,9 @@ module nsu_solve (
         stored_exponent[a] <= ZERO_EXPONENT;
       end
     end else begin
-      if (b_valid && b_kind == SCALE) begin
-        if (b_forward) begin
-          stored_i[b_dest]        <= scaled_i;
-          stored_q[b_dest]        <= scaled_q;
-          stored_exponent[b_dest] <= scaled_exponent;
-        end
-      end
+      stored_i[b_dest]        <= scaled_i;
+      stored_q[b_dest]        <= scaled_q;
+      stored_exponent[b_dest] <= scaled_exponent;
     end
   end
 
