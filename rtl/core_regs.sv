@@ -213,10 +213,8 @@ module core_regs (
   );
 
   always_ff @(posedge status_clk) begin
-    if (sts_start) begin
-      sts_hold <= {lost_lanes, overrun_event, detect_event, queue_peak, last_report, windows, lost, last_weights, weights_exist,
-                   configured, locked};
-    end
+    sts_hold <= {lost_lanes, overrun_event, detect_event, queue_peak, last_report, windows, lost, last_weights, weights_exist,
+                 configured, locked};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
