@@ -206,9 +206,7 @@ module ahb_regs (
   );
 
   always_ff @(posedge transfer_clk) begin
-    if (cfg_start) begin
-      cfg_data <= {shift, delta, forget, threshold, code, enable};
-    end
+    cfg_data <= {shift, delta, forget, threshold, code, enable};
   end
 
   always_ff @(posedge hclk or negedge rst_n) begin
