@@ -124,9 +124,7 @@ module beamformer (
   );
 
   always_ff @(posedge word_clk) begin
-    if (acc_data_valid) begin
-      word <= acc_data;
-    end
+    word <= acc_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,9 +263,7 @@ module beamformer (
     );
 
     always_ff @(posedge field_clk) begin
-      if (total_valid && total_phase == 2'(field)) begin
-        out_data[14*field +: 14] <= {output_i, output_q};
-      end
+      out_data[14*field +: 14] <= {output_i, output_q};
     end
   end
 
