@@ -141,9 +141,7 @@ module correlator #(
   );
 
   always_ff @(posedge stored_clk) begin
-    if (read_issued) begin
-      stored_word <= read_data[55:0];
-    end
+    stored_word <= read_data[55:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,7 +168,7 @@ module correlator #(
   always_ff @(posedge broadcast_clk) begin
     if (first_pass_take) begin
       unit_word <= write_data;
-    end else if (stored_valid) begin
+    end else begin
       unit_word <= stored_word;
     end
   end
