@@ -29,9 +29,7 @@ module peak_detector (
   );
 
   always_ff @(posedge sums_clk) begin
-    if (group_valid) begin
-      input_sums <= group_sums;
-    end
+    input_sums <= group_sums;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
