@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci function vectors bench long-sim signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults
+.PHONY: all ci function vectors bench long-sim signoff record clean rtl-equivalence rtl-equivalence-fault monitor-faults \
+        rtl-equivalence-2-0 rtl-equivalence-2-0-fault
 
 all: place
 
@@ -23,7 +24,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json
 # own: the RTL, the package, ahb_master, phy_monitor, the monitors and the cell and SRAM models
 BENCH_TIMESCALE = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 # the buffer and gate monitors reach into the design, so sign-off's bench builds without them
-BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv
+BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv tests/clock_gate_monitor.sv
 # simulation models of the library cells that the RTL instantiates
 BENCH_CELLS := $(sort $(wildcard tb/cells/*.v))
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -52,7 +53,8 @@ bench: build/bench/Vhamburg_acq_tb
 # the monitors must fail on planted faults: each patch goes into a copy of the RTL, whose bench
 # build with the monitors must fail the workload run with the monitor's message
 MONITOR_FAULTS = nsu_gate_never_idle:arithmetic.clock.of.the.null-steering.unit.runs \
-                 lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane
+                 lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane \
+                 stage_gate_misses_rotation:clock.gate.u_nsu.g_stage.*stopped.in.a.cycle.that.loads.its.registers
 monitor-faults: $(foreach f,$(MONITOR_FAULTS),build/monitor_fault/$(firstword $(subst :, ,$(f))).checked)
 build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS)
 	rm -rf build/monitor_fault/$* && mkdir -p build/monitor_fault/$*
@@ -84,6 +86,16 @@ RELEASE_1_3_RTL_PATCH := eco/rtl.patch
 rtl-equivalence:
 	$(call RTL_EQUIVALENCE,build/rtl_equivalence,$(RELEASE_1_3),$(CURDIR)/tests/cases/revision_2.patch,$(FLOW_RTL),$(RELEASE_1_3_RTL_PATCH))
 
+# The RTL of this tree proved equal to release 2.0's RTL (commit 31067ee), register by register.
+RELEASE_2_0 ?= 31067ee
+rtl-equivalence-2-0:
+	$(call RTL_EQUIVALENCE,build/rtl_equivalence_2_0,$(RELEASE_2_0),-,$(FLOW_RTL))
+
+# the same job must find a clock gate that misses a load condition: the gates of the null-steering
+# unit's stage elements without the rotation result
+rtl-equivalence-2-0-fault:
+	$(call RTL_EQUIVALENCE_FAULT,build/rtl_equivalence_2_0_fault,$(RELEASE_2_0),$(CURDIR)/tests/cases/stage_gate_misses_rotation.patch,$(FLOW_RTL),u_nsu.stage\[0\])
+
 # the same job must find a planted fault: output fields written with their halves swapped, so
 # that the beamformer's output register differs
 rtl-equivalence-fault:
@@ -94,7 +106,7 @@ rtl-equivalence-fault:
 # there (tests/saturation_tb.sv), and the same bench must fail on a copy whose lane bits ignore the
 # saturation.
 SATURATION = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --top-module saturation_tb -Mdir $(2)/obj -o ../Vsaturation tests/saturation_tb.sv $(1) rtl/sync_bit.sv \
+  --top-module saturation_tb -Mdir $(2)/obj -o ../Vsaturation tests/saturation_tb.sv $(1) rtl/sync_bit.sv rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.v \
   > $(2)/build.log 2>&1 && timeout 60 $(2)/Vsaturation > $(2)/run.log 2>&1 \
   && [ "$$(grep -v '^- ' $(2)/run.log | tail -1)" = "SATURATION PASS" ]
 .PHONY: saturation saturation-fault
@@ -119,7 +131,7 @@ saturation-fault:
 # land, and fail when one that the transfers pass through is never reached. unit-regs-fault builds
 # the bench with the old time unit of 1 ps forced, with which nearly all of the sweeps' resets land
 # outside the transfers, and passes only when the bench fails with that message.
-REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
+REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
 REGS_SEEDS ?= 1 2 3 4 5 6 7 8
 # $(1) time option, $(2) folder
 REGS_UNIT_BUILD = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 $(1) \
@@ -198,7 +210,7 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault monitor-faults saturation saturation-fault unit-regs unit-regs-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
+OWN_CHECKS = rtl-equivalence rtl-equivalence-fault rtl-equivalence-2-0 rtl-equivalence-2-0-fault monitor-faults saturation saturation-fault unit-regs unit-regs-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout

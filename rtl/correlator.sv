@@ -131,10 +131,17 @@ module correlator #(
   );
 
   // macro output is late in the cycle, so it is registered before use
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      stored_word <= read_data[55:0];
-    end
+  logic stored_clk;
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    stored_word <= read_data[55:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,10 +156,19 @@ module correlator #(
   logic        take;
   logic [55:0] unit_word;
 
-  always_ff @(posedge clk) begin
+  logic broadcast_clk;
+
+  clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (first_pass_take | stored_valid),
+    .test_enable (test_enable),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
     if (first_pass_take) begin
       unit_word <= write_data;
-    end else if (stored_valid) begin
+    end else begin
       unit_word <= stored_word;
     end
   end
@@ -306,6 +322,7 @@ module correlator #(
   peak_detector u_peak (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .start        (start),
     .threshold    (threshold),
     .group_valid  (group_valid),

@@ -106,6 +106,7 @@ module hamburg_acq (
 
     lane_rx u_lane_rx (
       .lane_clk        (lane_clk[k]),
+      .test_enable     (scan_en),
       .write_rst_n     (lane_write_rst_n[k]),
       .capture_rst_n   (lane_capture_rst_n[k]),
       .lane_word       (lane_word[k]),
@@ -226,6 +227,7 @@ module hamburg_acq (
   beamformer u_beamformer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .test_enable    (scan_en),
     .window_done    (window_done),
     .done_half      (done_half),
     .weights        (weights),
@@ -266,6 +268,7 @@ module hamburg_acq (
   core_regs u_core_regs (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .cfg_req       (cfg_req),
     .cfg_data      (cfg_data),
     .cfg_ack       (cfg_ack),
@@ -295,6 +298,7 @@ module hamburg_acq (
   ahb_regs u_ahb_regs (
     .hclk          (hclk),
     .rst_n         (hclk_rst_sync_n),
+    .test_enable   (scan_en),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
     .htrans        (ahb_htrans),
