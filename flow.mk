@@ -79,7 +79,7 @@ FAST_SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(sram)_fast_1p
 
 # clock trees, then timing repair against the built trees
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DEF) $(call content,flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_report.tcl)
+$(CTS_DB): $(PLACED_DEF) $(call content,flow/spares_out.tcl flow/spares_in.tcl flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_report.tcl)
 	$(ORFS) do-4_1_cts do-4_cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/cts.log; exit 1)
 	sed -n '3,/^$$/p' $(STAGE_REPORTS)/cts.txt; grep '^report_' $(STAGE_REPORTS)/cts.txt
 

@@ -57,6 +57,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_pairs.tcl
 # against 11 levels and 2.0 ns without. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spares_out.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 # Repairs keep 0.05 ns of setup in hand. The 0.2 ns kept while the estimates read the typical corner

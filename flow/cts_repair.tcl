@@ -1,3 +1,4 @@
+source $::env(PROJECT_DIR)/flow/spares_in.tcl
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
 # port budgets follow the built trees, so the constraints are read again before repair
