@@ -57,8 +57,26 @@ proc ::order_flops {entries band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# a synchronizer's first stage, or a register whose data comes straight from a register of another clock,
+# as the settings copy does once its clock is gated and it loads at every gated edge
 proc ::is_first_stage {inst} {
-  regexp {(^|[.])stage1([$]|$)} [string map {\\ ""} [$inst getName]]
+  if {[regexp {(^|[.])stage1([$]|$)} [string map {\\ ""} [$inst getName]]]} { return 1 }
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {[$driver findITerm SCD] eq "NULL"} { return 0 }
+    return [expr {[clock_port [[$driver findITerm CLK] getNet]] ne [clock_port [[$inst findITerm CLK] getNet]]}]
+  }
+  return 0
 }
 
 set band [ord::microns_to_dbu 40.0]
