@@ -160,7 +160,7 @@ ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
 FINAL_DB := $(ECO_RESULTS)/6_final.odb
 eco: $(FINAL_DB)
-$(FINAL_DB): $(ECO_SPEF_slow) $(ROUTED_REPORT) $(call content,flow/eco.tcl flow/stage_report.tcl)
+$(FINAL_DB): $(ECO_SPEF_slow) $(ROUTED_REPORT) $(call content,flow/eco.tcl flow/capture_delay.tcl flow/stage_report.tcl)
 	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS)
 	cp $(ROUTED_DB) $(ECO_RESULTS)/6_0_routed.odb
 	for sdc in 6_0_routed 6_1_fill 6_final; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done

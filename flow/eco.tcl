@@ -33,7 +33,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/capture_delay.tcl
 
+# The repair prices area against period, and at the default it left a miss of 0.143 ns untouched on a
+# routed layout with 118% of the cells' area still free (RSZ-9933, first layout of release 2.1). The few
+# cells that an ECO changes cost little area, so a percent of period is given the weight of 20% of area.
+set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
