@@ -24,7 +24,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json
 # own: the RTL, the package, ahb_master, phy_monitor, the monitors and the cell and SRAM models
 BENCH_TIMESCALE = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 # the buffer and gate monitors reach into the design, so sign-off's bench builds without them
-BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv tests/clock_gate_monitor.sv
+BENCH_MONITOR = tb/buffer_monitor.sv tb/gate_monitor.sv tests/clock_gate_monitor.sv tests/memory_monitor.sv
 # simulation models of the library cells that the RTL instantiates
 BENCH_CELLS := $(sort $(wildcard tb/cells/*.v))
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -54,6 +54,7 @@ bench: build/bench/Vhamburg_acq_tb
 # build with the monitors must fail the workload run with the monitor's message
 MONITOR_FAULTS = nsu_gate_never_idle:arithmetic.clock.of.the.null-steering.unit.runs \
                  lane_load_when_empty:aligned.word.of.lane.2.loaded.from.an.empty.lane \
+                 memory_write_without_enable:factor.memory.write.requested.with.its.enable.low \
                  stage_gate_misses_rotation:clock.gate.u_nsu.g_stage.*stopped.in.a.cycle.that.loads.its.registers
 monitor-faults: $(foreach f,$(MONITOR_FAULTS),build/monitor_fault/$(firstword $(subst :, ,$(f))).checked)
 build/monitor_fault/%.checked: tests/cases/%.patch $(BENCH_SOURCES) $(BENCH_MONITOR) $(BENCH_CELLS)
