@@ -130,3 +130,8 @@ reason = "every register is one 32-bit word, so the byte address and the transfe
 [[fault]]
 patch = "tests/cases/lane_bit_dropped.patch"
 fails = "bench"
+
+# release 2.1's power target, a tenth below release 2.0's 158.5 mW at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 142.6
