@@ -461,3 +461,121 @@ fixes are in the plan above.
      - minor
      - The wording follows the database: firm, written as FIXED.
      - ``make fpcheck``, spare items
+
+Release 2.1
+-----------
+
+The power plan of release 2.1 (*Hamburg-ACQ specification*, section *Power
+target*) was read against the requirements and the specification in one
+round, before the first layout of its changes. Runs r31 to r33 are the
+layouts that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The saving was derived from registers whose outputs rarely change,
+       not from how often they load. Lane entries load on one lane word in
+       eight, the status copies at every status transfer, and 78 gates draw
+       clock power of their own.
+     - serious
+     - The saving is measured, not estimated: 26.2 mW less in run r31,
+       with every gate's clock power included.
+     - sign-off's ``power`` and ``goals``; ``make power-groups``
+   * - P2
+     - The solver's gates sit behind the null-steering unit's arithmetic
+       gate, on the branch that was the latest of the core tree.
+     - medium
+     - Kept: the solver's registers load in few of the cycles in which
+       the arithmetic clock runs. The tree's depth and insertion delay are
+       measured on each layout.
+     - ``make clock-check``, ``make clock-levels``
+   * - P3
+     - A core insertion delay of 2.0 ns is not supported by the tree
+       experiments, which gave 2.02 ns in the tree builder's estimate
+       without the spare cells.
+     - medium
+     - The cause is stated with figures (run r30), and the insertion delay
+       is reported as measured (README, open items).
+     - ``make clock-check``
+   * - P4
+     - Spare cells taken out for the tree step came back on top of what the
+       tree placed there, and timing repair and the macro clock balancing
+       then ran on an overlapping placement.
+     - serious
+     - The sites are legalized right after the spares are put back, before
+       the macro clocks are balanced. The specification's *Spare cells*
+       states the step.
+     - ``make fpcheck-final`` (spare items), ``make rev4-signoff``
+   * - P5
+     - Utilization had 0.003 points of margin, and gates, tree buffers and
+       the kept hold logic would add area.
+     - serious
+     - Seen in run r31 (54.1%). A gated register whose gate enable equals
+       its load condition loads at every edge of its gated clock, so its
+       hold logic goes (run r33).
+     - ``make fpcheck``, ``make fpcheck-final``
+   * - P6
+     - A load condition kept inside a gated block repeats the gate's enable,
+       so a mutant of either copy is masked, and equivalence with release
+       2.0 was not stated.
+     - serious
+     - The repeated conditions are dropped where the enable equals the
+       condition (P5). ``make rtl-equivalence-2-0`` proves the RTL equal to
+       release 2.0's register by register, each gate taken as the enable
+       of its registers, and fails on a planted gate fault.
+     - ``make rtl-equivalence-2-0``, ``-fault``; sign-off's ``mutants``
+   * - P7
+     - The locked gate monitor watches only the existing gates.
+     - serious
+     - A clock gate monitor of the project's own watches every new gate at
+       each edge of its source clock.
+     - ``make bench``, ``make monitor-faults``
+   * - P8
+     - Gates on crossing registers must follow their transfer rules
+       exactly, and lane entries launch from a gated clock.
+     - medium
+     - The ``cfg_data`` transfer gate opens on ``cfg_start`` alone and the
+       status holding register's on ``sts_start`` alone. The lane crossing's
+       3.5 ns bound is timed from the gated entry clocks.
+     - ``handshake``, ``hclk_reset``, ``reset_min``, ``gray``; sign-off's
+       ``crossings`` and ``slack``
+   * - P9
+     - An enable reaches a gate whose clock pin is earlier than its
+       registers', so it has less time than a register path.
+     - medium
+     - None in the plan: sign-off times every gate's setup and hold check.
+     - sign-off's ``slack``
+   * - P10
+     - After the change most registers near a spare flip-flop group are
+       gated, and no spare clock gate exists.
+     - minor
+     - None. A metal fix of a gated register also changes its gate's
+       enable with spare gates.
+     - none
+   * - P11
+     - Several sections of the specification did not yet describe the new
+       gates, the spare cells' step or the equivalence base.
+     - minor
+     - *Clocks and modes*, *Spare cells*, *Verification* and *RTL freeze*
+       are updated.
+     - none
+   * - P12
+     - The lane and ``hclk`` trees change, so the hand-off timing views and
+       the integration notes change.
+     - medium
+     - The Liberty views are compared with releases 2.0 and 1.2 in
+       *Hamburg-ACQ integration notes*.
+     - ``make handoff``, ``make handoff-checks``
+   * - P13
+     - No second measure was measured, and the null-steering unit's logic
+       (11.5 mW) was not split.
+     - minor
+     - None: the gates alone passed the target in run r31.
+     - sign-off's ``goals``

@@ -110,6 +110,15 @@ null-steering unit's arithmetic clock follows the rule given under
 64x64 macro and the snapshot queue stay on the free-running core clock,
 because they are written while the gated logic is idle.
 
+From release 2.1 the registers that load rarely have clock gates of their
+own as well (section *Power target*): the lane buffer entries in their
+lane clocks, the settings, status and transfer registers in ``core_clk``
+and ``hclk``, and groups of the null-steering unit, the beamformer, the
+correlator and the peak detector. Each such gate's enable is the load
+condition of its registers, so the gated clock rises exactly in the cycles
+in which they load. Registers with an asynchronous reset have their gate
+held open while the reset is asserted.
+
 Units and data flow
 -------------------
 
@@ -1108,8 +1117,13 @@ Spare cells
 From release 2.0 the layout carries spare cells, so that a later fix can be
 made in the metal layers alone. The spares are created and placed by the
 flow's spare stage (``flow/spares.tcl``) right after the power grid, before
-any logic is placed, and they stay in place through every later stage (the
-stage sets them firm in the database, which the DEF writes as FIXED). They are
+any logic is placed, and they keep their masters, places and connections
+through every later stage (the stage sets them firm in the database, which
+the DEF writes as FIXED). The clock tree step alone is run without them,
+because the tree builder made the core tree four levels deeper with them in
+the rows (run r30). They are taken out before the tree is built and put
+back, unchanged, right after it, and the cells that the tree put on their
+sites are legalized off them before the macro clocks are balanced. They are
 grouped, and each group holds its own tie cells. Every input of a spare is
 tied within its group, and no output is connected.
 
@@ -1664,7 +1678,12 @@ gate monitor to the gated clocks, the inputs of their enables and the
 aligned-word registers: at every core edge it checks the clock rules of the
 lag units, the code register and the null-steering unit given above, and
 that no aligned-word register loads from an empty lane (``make
-monitor-faults`` shows it failing on two planted faults). Sign-off's bench check also
+monitor-faults`` shows it failing on two planted faults). From release 2.1 a
+clock gate monitor of the project's own is bound beside them. At every edge
+of each new gate's source clock it checks that the gated clock rises when
+the gate's registers load and never while the enable is low outside scan,
+and ``make monitor-faults`` shows it failing on a gate that misses one load
+condition of a snapshot stage. Sign-off's bench check also
 runs the bench on netlists, which lack those names, so it builds without
 the monitors and its ``overrun`` run rests on the model's classes alone. The
 model classes a gap as lost, kept or either from pop latencies of 2 core
@@ -1693,6 +1712,16 @@ register by register, to the RTL of release 1.0 (commit e949448), and
 Release 1.2 changes no RTL: it adds the clock-ratio episodes of the
 ``handshake`` run and the clock-ratio statements of *Clock-domain
 crossings*.
+
+From release 2.0, ``make rtl-equivalence`` proves the RTL, with its
+revision bits set to 2, equal to revision 2 of release 1.3 (commit
+522ddad). Release 2.1 changes the RTL for the power target: the clock gates
+of section *Power target*, one commit for each unit, each naming the power
+figure of run r30 that gave its reason. ``make rtl-equivalence-2-0`` proves
+the RTL equal, register by register, to release 2.0's (commit 31067ee), with
+each library clock gate taken as the enable of the registers behind it, and
+``make rtl-equivalence-2-0-fault`` shows that proof failing on a gate that
+misses a load condition.
 
 Revision 2
 ----------

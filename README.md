@@ -24,21 +24,56 @@ south-east corner. The same picture with the spare groups outlined (white:
 gate groups, yellow: flip-flop groups) is
 [doc/images/spares_2_0.png](doc/images/spares_2_0.png).
 
-**Status: release 2.0 is signed off.** From a clean clone of commit 31067ee
-(RTL 9bb8528, revision 3: `ID` 0x48410003, the registers of revision 2) into
-an empty folder with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** (29 passed; `lock` not
-applicable there: the locked limits were out of that folder's reach), and
-`signoff run --release` on that build, from a second clean clone of the same
-commit within their reach, gave **SIGNOFF PASS** (31 passed, `lock` and
-`record` included; run r29). Every one of the project's own checks passed on
-that build, planted faults included (`make signoff` exit 0). The metal-only
-trial that sets `ID` to 4 passed every check of its configuration on release
-2.0's layout (`lock`, `frozen`, `routing`, `drc`, `lvs`, `equiv`, `rtl`).
-Release 1.2's margins are not all kept (see *Hamburg-ACQ release notes*,
-section *Release 2.0*). Release 1.2 (commit fa343e9, run r19) and release
-1.3 (revision 2 as ECO 1, commit 522ddad, run r22) stay signed off from
-their own commits.
+**Status: release 2.0 is signed off; release 2.1 (power) is not.**
+Release 2.0 was signed off from a clean clone of commit 31067ee (RTL
+9bb8528, revision 3: `ID` 0x48410003): `make signoff
+SIGNOFF_FLAGS=--record` and `signoff run --release` both gave **SIGNOFF
+PASS** (run r29), with every own check passing. This tree holds release
+2.1's RTL and flow, which are not yet signed off (see *Release 2.1* below
+and the open items).
+
+## Release 2.1 (power)
+
+Release 2.1 lowers the block's power at the same function, registers,
+`ID`, pins and outline. Sign-off's power analysis of release 2.0 (158.5
+mW at the typical corner on the workload, run r30) put nearly half of it
+in the clock network, 50.5 mW of that in the registers' clock pins, while
+3,463 registers load in under 1% of cycles (*Hamburg-ACQ specification*,
+section *Power target*). The RTL now has 78 more clock gates, one for each
+load condition of those groups, and 70 of the gated blocks load at every
+edge of their gated clock.
+
+| Group, mW at the typical corner | 2.0 (r30) | first 2.1 layout (r31) |
+|---|---|---|
+| register clock pins, all clocks | 50.5 | 27.8 |
+| clock tree buffers and gates | 23.1 | 16.1 |
+| register data | 5.2 | 8.5 |
+| logic | 22.2 | 22.4 |
+| SRAMs | 57.5 | 57.5 |
+| total (sign-off's `power_mw`) | 158.5 | 132.3 |
+
+r31 met the power goal of 142.6 mW by 10.3 mW but not its other targets.
+The runs since (records r31 to r36) were each judged on the flow's final
+report on sign-off's extraction:
+
+| Run | Change | Setup, slow (`func`) | Hold, fast (`shift`) | Utilization |
+|---|---|---|---|---|
+| r31 | gates, load conditions kept | -0.142 ns | +0.061 ns | 54.1% |
+| r32 | ECO prices period higher | -0.070 ns (ECO) | | |
+| r33 | repeated load conditions dropped | -0.244 ns | +0.056 ns | 52.6% |
+| r35 | r33 with the capture clocks of setup misses delayed in the ECO | +0.017 ns | +0.056 ns | |
+| r36 | final RTL, every flow change | see below | | |
+
+The cause of the setup misses is skew against the worst path: with the
+new gates the tree gives the null-steering unit's boundary registers their
+clock about 0.27 ns before the ungated registers that feed them, where in
+release 2.0 their branch was the latest of the tree.
+
+The spare cells are taken out for the clock tree step and put back
+unchanged, which took the tree builder's estimate of the core tree 0.54 ns
+earlier (r30); the core insertion delay on the flow's extraction was
+2.298 ns in r31 against 2.440 ns in 2.0, above the release's target of
+2.0 ns.
 
 ## Targets and results
 
@@ -83,6 +118,26 @@ Release 1.2 counted 92,356 synthesized cells in the README of its time
 
 ## Open items and known weaknesses
 
+- Release 2.1 is not signed off: no clean-clone `make signoff` or
+  `--release` run was made on its final RTL and flow. Its last layout
+  (r36) is recorded in runs/r31_clock_gates.rst with the checks that were
+  run on it.
+- Release 2.1's setup margin: the gated tree gives the null-steering
+  unit's boundary registers their clock about 0.27 ns before the registers
+  that feed them. The ECO delays those capture clocks (r35: +0.017 ns at
+  the slow corner in both modes), still below release 2.0's +0.049 ns.
+  Hold in `shift` is +0.056 ns (2.0: +0.058 ns).
+- Release 2.1's core insertion delay is above its target of 2.0 ns (2.298
+  ns on the flow's extraction in r31). The cause is stated with figures in
+  run r30: the tree builder builds a deeper tree around the spare cells'
+  sites, and 0.15 ns come with the placement against release 1.2.
+- Sign-off's mutants check on release 2.1's RTL: 25 of 30 over all
+  modules (bar 26), listed in `signoff/pending`. The new survivor 19 is a
+  write enable that the unit never exercises without its memory enable;
+  the memory monitor checks that rule. 17 of 20 in control logic.
+- The integration notes do not yet compare release 2.1's Liberty views
+  with 2.0's and 1.2's, and the lane and `hclk` trees are deeper with the
+  new gates (lane insertion about 0.65 to 0.99 ns against 0.57 ns).
 - Release 1.3 (revision 2 as ECO 1): the hclk path group's worst setup
   slack is 0.340 ns below release 1.2's (the ECO's target is 20 ps), on the
   mended read of `ahb_hrdata[19]`; listed in the `signoff/pending` of
@@ -106,20 +161,6 @@ Release 1.2 counted 92,356 synthesized cells in the README of its time
 - Revision 2: with `hclk` below about 23 MHz, a status copy can meet the
   first load after a core reset; inherited from release 1.2 (design review
   E9).
-- The register unit bench (`make unit-regs`) fails its test of both resets
-  together: 5 of its 40 cases at seed 1 (15 error lines) end with one
-  setting in the core at the value written just before the resets, while
-  the register reads its reset value and no transfer is pending. The
-  resets overlap there with up to 30 ns between their edges while a
-  configuration transfer is in flight; the transfer, whose holding
-  registers have no reset, completes after the core reset and answers the
-  core's request for a full copy. The *Hamburg-ACQ specification*, section
-  *Verification*, says that after all resets together the core keeps the
-  reset values; the top-level bench's `reset_min` gives them at one
-  instant and passes. The next write sends every setting and ends the
-  difference. The design misses that sentence in the overlapped case; the
-  RTL is frozen for release 2.0 and was not changed. The same bench failed
-  on release 1.2's RTL (9 error lines).
 - `signoff` mutants check: four survivors over all modules remain, with no
   bench run that reaches them (runs/r16, r18): 2, the solve's wait moved to
   an earlier step, which delays the weights by 9 cycles within their
@@ -222,10 +263,13 @@ r17. Other targets:
 | `make spares-picture`, `make spares-picture-marked` | the placed design 1,600 pixels wide (`build/flow/spares_layout.png`), and the same with the spare groups outlined (`build/flow/spares_marked.png`); `SPARES_IMAGE_DEF=build/flow/final.def` draws the final design |
 | `make four-state` | every bench run in the four-state simulator, SRAMs starting unknown |
 | `make rtl-equivalence`, `make rtl-equivalence-fault` | the RTL with its revision bits set to 2 proved equal, register by register, to release 1.3's revision 2 (commit 522ddad), and the same proof failing on a planted fault |
-| `make monitor-faults` | the gate monitor of the project's builds failing on two planted faults |
+| `make rtl-equivalence-2-0`, `make rtl-equivalence-2-0-fault` | the RTL proved equal, register by register, to release 2.0's (commit 31067ee), each clock gate taken as the enable of its registers, and the same proof failing on a gate that misses a load condition |
+| `make monitor-faults` | the gate monitor and the clock gate monitor of the project's builds failing on planted faults |
+| `make power-groups`, `make clock-levels` | sign-off's power by group (`POWER_SIGNOFF` names the sign-off run), and the core clock tree by level with its latest branch; reports for the run records |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order and the Gray report, in build/handoff |
 | `make saturation`, `make saturation-fault` | the core register block alone at a saturated `LOST` count (`tests/saturation_tb.sv`), and the same bench failing on a copy whose lane bits ignore the saturation |
-| `make unit-regs` | the register unit bench (`tb/unit/regs_tb.sv`); its test of both resets together fails (see *Open items and known weaknesses*) |
+| `make unit-regs` | the register unit bench (`tb/unit/regs_tb.sv`) at the seeds of `REGS_SEEDS` (1 to 8); each reset sweep counts the handshake states in which its resets land and fails when one is never reached |
+| `make unit-regs-fault` | the same bench built with the old time unit of 1 ps, which must fail with its message that a handshake state was never reached |
 | `make pins`, `make pins-final`, `make pins-fault` | the die and pins against release 1.2's, on the placed and the final design, and the check failing on a moved pin |
 | `make rev4-layout`, `make rev4-signoff` | the metal-only trial: `ID` set to 4 on a copy of the final database, and its sign-off checks (`signoff/hamburg_acq_rev4.toml`) |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
