@@ -40,8 +40,8 @@ r27   d4c2883+ 9bb8528 routed, flow report    +0.126   0         +0.058 0       
 r28   1c97382+ 9bb8528 routed, flow report    +0.049   0         +0.058 0        0     1.67   r27_global_route_corner.rst
 r29   31067ee  9bb8528 release, clean clone   +0.049   0         +0.058 0        0     1.67   r29_release_2_0.rst
 r30   b96b9be  9bb8528 power by group         +0.049   0         +0.058 0        0     1.67   r30_power_breakdown.rst
-r31   0f89c03+ eff1fb3 routed, flow report    -0.142   -2.787    +0.061 0        0     1.70   r31_clock_gates.rst
-r32   0f89c03+ eff1fb3 routed, ECO only       -0.070   \-        \-     0        0     \-     r31_clock_gates.rst
+r31   0f89c03+ 746cd97 routed, flow report    -0.142   -2.787    +0.061 0        0     1.70   r31_clock_gates.rst
+r32   0f89c03+ 746cd97 routed, ECO only       -0.070   \-        \-     0        0     \-     r31_clock_gates.rst
 r33   0f89c03+ 4795103 routed, flow report    -0.244   \-        +0.056 0        0     1.63   r31_clock_gates.rst
 r35   0f89c03+ 4795103 ECO, flow report       +0.017   0         +0.056 0        0     \-     r31_clock_gates.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
