@@ -128,7 +128,52 @@ modes at the slow corner, hold +0.094 ns (``func``) and +0.056 ns
 r36: the final RTL
 ------------------
 
-The clock-gate branch at commit 31e25fc, with every flow change above.
-Its first build, whose ECO had no capture delay, ended at +0.011 ns of
-setup in both modes at the slow corner, hold +0.117 ns (``func``) and
-+0.052 ns (``shift``) at the fast corner.
+The clock-gate branch at commit 31e25fc with every flow change above: its
+RTL and flow equal those of commit 493548a (the memory monitor, added
+after, is not part of the layout). Its first build, whose ECO had no
+capture delay, ended at +0.011 ns of setup in both modes. Built again
+with the capture delay (24 registers missing setup, 16 delay buffers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - release 2.0 (r29)
+     - r36
+   * - power, typical corner, workload (sign-off)
+     - 158.51 mW
+     - 134.16 mW
+   * - setup, slow corner, ``func`` and ``shift``
+     - +0.049 ns
+     - +0.006 ns
+   * - hold, fast corner, ``func`` / ``shift``
+     - +0.091 / +0.058 ns
+     - +0.095 / +0.052 ns
+   * - utilization, floorplan check on the final DEF
+     - 53.5%
+     - 52.7%
+   * - core insertion delay and skew, slow corner, flow's extraction
+     - 2.440 ns, 0.200 ns (sign-off's 2.634)
+     - 2.097 ns, 0.431 ns
+   * - lane clocks' insertion delay, slow corner
+     - 0.565 ns at most
+     - 0.804 ns at most
+
+``make fpcheck-final`` passed every item (chains, spares, revision pairs,
+keep-out). ``signoff run --only power,slack,clocks,electrical,crossings,
+structure`` on it::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  FAIL  electrical   13 of 19 items passed
+        fail fanout/func/slow_1p08V_125C: 3 pins over; worst lane_clk0 9 (at most 8), lane_clk1 9 (at most 8)
+  PASS  slack        36 of 36 items passed
+  PASS  power        8 of 8 items passed
+
+The fanout failure is the tree's: the tree builder left the eight entry
+gates of a lane on its clock port's net beside the tree's root buffer,
+nine loads against the library's limit of 8. The flow does not yet buffer
+them. Not run on r36: the clocks check's verdict was not read before this
+record, nor drc, lvs, equiv, rtl, gatesim, the hand-off views, scan flush
+and the rest of the own checks.

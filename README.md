@@ -53,6 +53,10 @@ edge of their gated clock.
 | total (sign-off's `power_mw`) | 158.5 | 132.3 |
 
 r31 met the power goal of 142.6 mW by 10.3 mW but not its other targets.
+r36, the layout of this tree's RTL and flow, draws 134.2 mW (sign-off's
+power check) and passes sign-off's slack, crossings and structure checks;
+its electrical check fails on the fanout of two lane clock ports (9
+against 8), and its setup and hold margins are below release 2.0's.
 The runs since (records r31 to r36) were each judged on the flow's final
 report on sign-off's extraction:
 
@@ -62,7 +66,7 @@ report on sign-off's extraction:
 | r32 | ECO prices period higher | -0.070 ns (ECO) | | |
 | r33 | repeated load conditions dropped | -0.244 ns | +0.056 ns | 52.6% |
 | r35 | r33 with the capture clocks of setup misses delayed in the ECO | +0.017 ns | +0.056 ns | |
-| r36 | final RTL, every flow change | see below | | |
+| r36 | final RTL, every flow change, capture delay in the ECO | +0.006 ns | +0.052 ns | 52.7% |
 
 The cause of the setup misses is skew against the worst path: with the
 new gates the tree gives the null-steering unit's boundary registers their
@@ -74,6 +78,11 @@ unchanged, which took the tree builder's estimate of the core tree 0.54 ns
 earlier (r30); the core insertion delay on the flow's extraction was
 2.298 ns in r31 against 2.440 ns in 2.0, above the release's target of
 2.0 ns.
+
+![Layout of r36, release 2.1's RTL and flow](doc/images/layout_2_1_r36.png)
+
+The picture is r36's final design (`make final-picture`, 480 pixels wide),
+the layout of commit 493548a's RTL and flow.
 
 ## Targets and results
 
@@ -122,13 +131,17 @@ Release 1.2 counted 92,356 synthesized cells in the README of its time
   `--release` run was made on its final RTL and flow. Its last layout
   (r36) is recorded in runs/r31_clock_gates.rst with the checks that were
   run on it.
+- Release 2.1 fails sign-off's electrical check on r36: the tree builder
+  leaves the eight entry gates of a lane on the lane clock port's net
+  beside the root buffer, a fanout of 9 against the library's 8, on
+  `lane_clk0` and `lane_clk1`. The flow does not yet buffer them.
 - Release 2.1's setup margin: the gated tree gives the null-steering
   unit's boundary registers their clock about 0.27 ns before the registers
   that feed them. The ECO delays those capture clocks (r35: +0.017 ns at
   the slow corner in both modes), still below release 2.0's +0.049 ns.
   Hold in `shift` is +0.056 ns (2.0: +0.058 ns).
-- Release 2.1's core insertion delay is above its target of 2.0 ns (2.298
-  ns on the flow's extraction in r31). The cause is stated with figures in
+- Release 2.1's core insertion delay is above its target of 2.0 ns (2.097
+  ns on the flow's extraction in r36, 2.298 ns in r31). The cause is stated with figures in
   run r30: the tree builder builds a deeper tree around the spare cells'
   sites, and 0.15 ns come with the placement against release 1.2.
 - Sign-off's mutants check on release 2.1's RTL: 25 of 30 over all
