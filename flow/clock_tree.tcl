@@ -56,3 +56,28 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 403 "$delay_count buffers put in front of macro clock pins"
+
+# clock ports within the library's fanout limit of 8
+# The tree builder left the eight entry gates of a lane on the lane clock port's net beside the tree's
+# root buffer, nine loads, which sign-off's electrical check failed (run r36). The gates on such a net
+# move behind a buffer of their own.
+set port_buffer_count 0
+foreach port [get_ports -quiet *clk*] {
+  if {[get_property $port direction] ne "input"} continue
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] <= 8} continue
+  set gates {}
+  foreach pin $loads {
+    if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gates $pin
+    }
+  }
+  if {![llength $gates]} continue
+  lassign [[sta::sta_to_db_pin [lindex $gates 0]] getAvgXY] found x y
+  incr port_buffer_count
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $gates \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_port_buffer_$port_buffer_count -net_name clock_port_net_$port_buffer_count
+  set_dont_touch [get_cells clock_port_buffer_$port_buffer_count]
+  utl::info FLW 409 "[get_full_name $port]: [llength $loads] loads, [llength $gates] clock gates behind a buffer"
+}
