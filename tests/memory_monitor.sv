@@ -17,7 +17,7 @@ module memory_monitor;
   end
 
   final
-    $display("memory monitor: %0d factor memory writes", writes);
+    $display("- memory monitor: %0d factor memory writes", writes);
 
 endmodule
 
