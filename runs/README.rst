@@ -45,6 +45,7 @@ r32   0f89c03+ 746cd97 routed, ECO only       -0.070   \-        \-     0       
 r33   0f89c03+ 4795103 routed, flow report    -0.244   \-        +0.056 0        0     1.63   r31_clock_gates.rst
 r35   0f89c03+ 4795103 ECO, flow report       +0.017   0         +0.056 0        0     \-     r31_clock_gates.rst
 r36   493548a  31e25fc routed, slack checks   +0.006   0         +0.052 0        0     1.64   r31_clock_gates.rst
+r37   3449a58  31e25fc routed, flow report    +0.039   0         +0.053 0        0     1.64   r31_clock_gates.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the

@@ -177,3 +177,18 @@ nine loads against the library's limit of 8. The flow does not yet buffer
 them. Not run on r36: the clocks check's verdict was not read before this
 record, nor drc, lvs, equiv, rtl, gatesim, the hand-off views, scan flush
 and the rest of the own checks.
+
+r37: clock ports within the fanout limit
+----------------------------------------
+
+r36 with the clock gates on a clock port's net moved behind a buffer of
+their own after the tree (``lane_clk0`` to ``lane_clk2``, FLW-0409), built
+again from the tree step. The routed design read -0.157 ns; the ECO
+delayed the clocks of 39 registers with 39 buffers, and the final report
+read setup +0.039 ns in both modes at the slow corner, hold +0.100 ns
+(``func``) and +0.053 ns (``shift``) at the fast corner. The floorplan
+check passed every item at 52.8% utilization. On the flow's extraction at
+the slow corner the core clock's insertion delay is 2.175 ns with 0.526
+ns of skew (target 0.6), the lane clocks' 0.76 ns at most with 0.18 ns of
+skew. ``signoff run --only electrical`` passed (19 of 19 items). Power,
+slack and the other checks were not run on r37.

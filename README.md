@@ -67,6 +67,7 @@ report on sign-off's extraction:
 | r33 | repeated load conditions dropped | -0.244 ns | +0.056 ns | 52.6% |
 | r35 | r33 with the capture clocks of setup misses delayed in the ECO | +0.017 ns | +0.056 ns | |
 | r36 | final RTL, every flow change, capture delay in the ECO | +0.006 ns | +0.052 ns | 52.7% |
+| r37 | r36 with the gates on a clock port's net behind a buffer | +0.039 ns | +0.053 ns | 52.8% |
 
 The cause of the setup misses is skew against the worst path: with the
 new gates the tree gives the null-steering unit's boundary registers their
@@ -131,10 +132,10 @@ Release 1.2 counted 92,356 synthesized cells in the README of its time
   `--release` run was made on its final RTL and flow. Its last layout
   (r36) is recorded in runs/r31_clock_gates.rst with the checks that were
   run on it.
-- Release 2.1 fails sign-off's electrical check on r36: the tree builder
-  leaves the eight entry gates of a lane on the lane clock port's net
-  beside the root buffer, a fanout of 9 against the library's 8, on
-  `lane_clk0` and `lane_clk1`. The flow does not yet buffer them.
+- Release 2.1's electrical check failed on r36 (lane clock ports' fanout
+  9 against 8, the entry gates left on the port net); the flow now moves
+  such gates behind a buffer, and the check passed on r37 (19 of 19).
+  r37 was not put through the other sign-off checks.
 - Release 2.1's setup margin: the gated tree gives the null-steering
   unit's boundary registers their clock about 0.27 ns before the registers
   that feed them. The ECO delays those capture clocks (r35: +0.017 ns at
