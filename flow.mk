@@ -155,9 +155,6 @@ $(ROUTED_REPORT): $(ECO_SPEF_slow) $(call content,flow/final_views.tcl flow/stag
 
 # timing ECO on the routed design (flow/eco.tcl), then the final report of the changed design
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/hamburg_acq/eco
-# The repair works on sign-off's own extraction, so it keeps in hand only what the rerouted wires may cost.
-ECO_SETUP_MARGIN := 0.05
-ECO_HOLD_MARGIN := 0.05
 FINAL_DB := $(ECO_RESULTS)/6_final.odb
 eco: $(FINAL_DB)
 $(FINAL_DB): $(ECO_SPEF_slow) $(ROUTED_REPORT) $(call content,flow/eco.tcl flow/capture_delay.tcl flow/stage_report.tcl)
@@ -165,7 +162,7 @@ $(FINAL_DB): $(ECO_SPEF_slow) $(ROUTED_REPORT) $(call content,flow/eco.tcl flow/
 	cp $(ROUTED_DB) $(ECO_RESULTS)/6_0_routed.odb
 	for sdc in 6_0_routed 6_1_fill 6_final; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_slow)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_fast)) FLOW_BUILD=$(FLOW_BUILD) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > $(FLOW_BUILD)/eco.log 2>&1
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > $(FLOW_BUILD)/eco.log 2>&1
 	test -s $(ECO_RESULTS)/6_1_fill.odb || (tail -20 $(FLOW_BUILD)/eco.log; exit 1)
 	grep -E 'FLW-0405|Number of violations' $(FLOW_BUILD)/eco.log | tail -2
 	$(ORFS) FLOW_VARIANT=eco do-6_report >> $(FLOW_BUILD)/eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco.log; exit 1)

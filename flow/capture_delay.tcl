@@ -8,7 +8,7 @@
 # The ECO's hold repair follows.
 set delay_cell sg13g2_buf_4
 set stage 0.12
-set margin $::env(ECO_SETUP_MARGIN)
+set margin $::eco_setup_margin
 
 set late [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {

@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
 
+# Margins that the repairs keep in hand on sign-off's extraction, for what the rerouted wires cost. At
+# 0.05 ns the setup repair stopped at +0.050 ns on the lane crossing's bound and the rerouted design read
+# +0.039 ns (run r37): the margin for setup is 0.05 ns plus twice that loss.
+set ::eco_setup_margin 0.08
+set ::eco_hold_margin 0.07
+
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/capture_delay.tcl
@@ -39,8 +45,18 @@ source $::env(PROJECT_DIR)/flow/capture_delay.tcl
 # routed layout with 118% of the cells' area still free (RSZ-9933, first layout of release 2.1). The few
 # cells that an ECO changes cost little area, so a percent of period is given the weight of 20% of area.
 set_opt_config -area_per_period 20
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+
+# Hold of the lane words as in shift mode: there the tester holds them from the mean arrival of their lane
+# clock at the registers, not 1.2 ns after the edge at the pin as in functional mode, and the flow's
+# functional constraints left those paths unrepaired (run r37: shift-mode hold +0.0525 ns on lane_word3[19],
+# 33 inputs of lane 3 under +0.07 ns, with lane 3's capture registers clocked 33 ps after the lane's
+# mean). A lower bound is added beside the functional ones, so functional setup is timed as before. The
+# margin of 0.07 ns is to keep the lane inputs at release 2.0's +0.058 ns or more after the rerouting.
+foreach lane {0 1 2 3} {
+  set_input_delay {*}[at_mean_arrival lane_clk$lane] -min 0.0 -add_delay [get_ports lane_word$lane*]
+}
+repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 
 # only new and resized cells move when they are legalized
 set locked {}
