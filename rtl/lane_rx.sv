@@ -55,7 +55,12 @@ module lane_rx (
   end
 
   // buffer entries, each with the lap bit of the pointer that wrote it
-  logic [33:0] entry [8];
+  // Each entry is a register behind a clock gate of its own. The core reads them through a copy of the
+  // whole array, so that no reader of the RTL takes them for a memory, which has a single write clock.
+  logic [33:0] entry      [8];
+  logic [33:0] entry_read [8];
+
+  assign entry_read = entry;
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic entry_clk;
@@ -83,6 +88,6 @@ module lane_rx (
   end
 
   // head of the buffer, read in the core domain
-  assign head_word = entry[read_index];
+  assign head_word = entry_read[read_index];
 
 endmodule

@@ -152,7 +152,14 @@ module nsu (
   end
 
   // factor staging, one register per element after forgetting
-  logic [31:0] stage [10];
+  // The staging registers, the rows' and the hand-over registers below each have a clock gate of their
+  // own, an element or a row at a time. They are read through copies of their whole arrays (the names
+  // ending in _read), so that no reader of the RTL takes an array for a memory, which has a single write
+  // clock.
+  logic [31:0] stage      [10];
+  logic [31:0] stage_read [10];
+
+  assign stage_read = stage;
   logic [9:0]  dirty;
 
   // macro access
@@ -254,8 +261,8 @@ module nsu (
       // elements of the word to write, by constant index
       for (int w = 0; w < 5; w++) begin
         if (word == 3'(w)) begin
-          low_stage  = stage[LOW[w]];
-          high_stage = stage[HIGH[w]];
+          low_stage  = stage_read[LOW[w]];
+          high_stage = stage_read[HIGH[w]];
           low_dirty  = dirty[LOW[w]];
           high_dirty = dirty[HIGH[w]];
         end
@@ -336,9 +343,20 @@ module nsu (
   logic [3:1][3:0]   hand_forget;
   logic signed [15:0] hand_x_i  [6];
   logic signed [15:0] hand_x_q  [6];
+  logic [3:0]         row_forget_read [4];
+  logic signed [15:0] row_x_i_read    [10];
+  logic signed [15:0] row_x_q_read    [10];
+  logic signed [15:0] hand_x_i_read   [6];
+  logic signed [15:0] hand_x_q_read   [6];
   logic              popped;
 
   assign popped = read_valid2 && (read_word2 == QUEUE_WORD);
+
+  assign row_forget_read = row_forget;
+  assign row_x_i_read    = row_x_i;
+  assign row_x_q_read    = row_x_q;
+  assign hand_x_i_read   = hand_x_i;
+  assign hand_x_q_read   = hand_x_q;
 
   // rows take their snapshot in phases 6, 12, 7 and 14, and hand it on in phases 4, 12 and 7
   always_ff @(posedge clk or negedge rst_n) begin
@@ -427,7 +445,7 @@ module nsu (
   always_ff @(posedge clk) begin
     case (phase)
       4'd4: begin
-        hand_forget[1] <= row_forget[0];
+        hand_forget[1] <= row_forget_read[0];
       end
       default: begin
       end
@@ -448,28 +466,28 @@ module nsu (
 
   always_ff @(posedge row2_clk) begin
     row_forget[2]  <= hand_forget[2];
-    row_x_i[7]     <= hand_x_i[3];
-    row_x_q[7]     <= hand_x_q[3];
-    row_x_i[8]     <= hand_x_i[4];
-    row_x_q[8]     <= hand_x_q[4];
-    hand_forget[3] <= row_forget[2];
+    row_x_i[7]     <= hand_x_i_read[3];
+    row_x_q[7]     <= hand_x_q_read[3];
+    row_x_i[8]     <= hand_x_i_read[4];
+    row_x_q[8]     <= hand_x_q_read[4];
+    hand_forget[3] <= row_forget_read[2];
   end
 
   always_ff @(posedge row1_clk) begin
     row_forget[1]  <= hand_forget[1];
-    row_x_i[4]     <= hand_x_i[0];
-    row_x_q[4]     <= hand_x_q[0];
-    row_x_i[5]     <= hand_x_i[1];
-    row_x_q[5]     <= hand_x_q[1];
-    row_x_i[6]     <= hand_x_i[2];
-    row_x_q[6]     <= hand_x_q[2];
-    hand_forget[2] <= row_forget[1];
+    row_x_i[4]     <= hand_x_i_read[0];
+    row_x_q[4]     <= hand_x_q_read[0];
+    row_x_i[5]     <= hand_x_i_read[1];
+    row_x_q[5]     <= hand_x_q_read[1];
+    row_x_i[6]     <= hand_x_i_read[2];
+    row_x_q[6]     <= hand_x_q_read[2];
+    hand_forget[2] <= row_forget_read[1];
   end
 
   always_ff @(posedge row3_clk) begin
     row_forget[3] <= hand_forget[3];
-    row_x_i[9]    <= hand_x_i[5];
-    row_x_q[9]    <= hand_x_q[5];
+    row_x_i[9]    <= hand_x_i_read[5];
+    row_x_q[9]    <= hand_x_q_read[5];
   end
 
   // forgetting with the decrement rounded, applied as each word arrives
@@ -500,7 +518,7 @@ module nsu (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       row_valid_next[i]  = row_valid[i];
-      row_forget_next[i] = row_forget[i];
+      row_forget_next[i] = row_forget_read[i];
     end
     if (running && phase == 4'd6) begin
       row_valid_next[0]  = popped;
@@ -588,9 +606,9 @@ module nsu (
     rotate_x_q   = 16'sd0;
     for (int e = 0; e < 10; e++) begin
       if (rotate_element == 4'(e)) begin
-        rotate_stage = stage[e];
-        rotate_x_i   = row_x_i[e];
-        rotate_x_q   = row_x_q[e];
+        rotate_stage = stage_read[e];
+        rotate_x_i   = row_x_i_read[e];
+        rotate_x_q   = row_x_q_read[e];
       end
     end
   end
@@ -720,11 +738,11 @@ module nsu (
       end
       4'd14: begin
         boundary_row = 2'd2;
-        boundary_r   = stage[DIAGONAL[2]][15:0];
+        boundary_r   = stage_read[DIAGONAL[2]][15:0];
       end
       4'd6: begin
         boundary_row = 2'd3;
-        boundary_r   = stage[DIAGONAL[3]][15:0];
+        boundary_r   = stage_read[DIAGONAL[3]][15:0];
       end
       default: row_phase = 1'b0;
     endcase
@@ -741,8 +759,8 @@ module nsu (
       boundary_x_q = 16'sd0;
       for (int i = 0; i < 4; i++) begin
         if (boundary_row == 2'(i)) begin
-          boundary_x_i = row_x_i[DIAGONAL[i]];
-          boundary_x_q = row_x_q[DIAGONAL[i]];
+          boundary_x_i = row_x_i_read[DIAGONAL[i]];
+          boundary_x_q = row_x_q_read[DIAGONAL[i]];
         end
       end
     end
@@ -856,7 +874,7 @@ module nsu (
   end
 
   // off-diagonal elements r01 r02 r03 r12 r13 r23
-  assign elements = {stage[8], stage[6], stage[5], stage[3], stage[2], stage[1]};
+  assign elements = {stage_read[8], stage_read[6], stage_read[5], stage_read[3], stage_read[2], stage_read[1]};
 
   // arithmetic clock runs while rows, the solve or a recent result are in flight
   logic [1:0] idle_count;
