@@ -579,3 +579,40 @@ layouts that followed.
      - minor
      - None: the gates alone passed the target in run r31.
      - sign-off's ``goals``
+
+Two faults were found after that round by the release's own sign-off
+runs, not by a review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P14
+     - Arrays of registers with a clock gate for each element (the lanes'
+       buffer entries, the null-steering unit's staging, rows and hand-over
+       registers) read as memories with several write clocks, which
+       Yosys's memory mapping leaves whole: sign-off's rtl check failed to
+       read the RTL, and its mutants check could not try its survivors for
+       equivalence (run r38).
+     - serious
+     - Each array is read through a copy of the whole array, which no
+       reader takes for a memory; the synthesized netlist is unchanged
+       (runs r39, r40).
+     - sign-off's ``rtl`` and ``mutants``; ``make rtl-equivalence-2-0``
+   * - P15
+     - The flow repairs hold on the functional constraints, in which the
+       lane words come 1.2 ns after their clock at the pins; in shift mode
+       they come at the lane clock's mean arrival, so nothing repaired
+       those paths, and a lane whose capture registers are clocked late
+       had +0.0525 ns (run r37, below release 2.0's +0.058 ns). The timing
+       ECO also stopped at its setup margin and lost 11 ps in rerouting.
+     - medium
+     - The ECO adds shift mode's lower bound on the lane words beside the
+       functional ones for its hold repair, and keeps 0.08 ns of setup and
+       0.07 ns of hold in hand (commit e6205fd).
+     - sign-off's ``slack``; the flow's final report

@@ -1486,6 +1486,21 @@ them out for the tree step and puts them back, unchanged, before the
 tree's timing repair, whose legal placement moves what the tree put on
 their sites. The target is 2.0 ns.
 
+With the gates in place the core tree ends at 2.324 ns at the slow corner
+on sign-off's extraction (run r39, against 2.634 ns in release 2.0): the
+null-steering unit's arithmetic gate branch, whose latest leaf buffer ends
+at 2.032 ns, followed by two delay buffers that the timing ECO puts in
+front of one boundary register's clock pin on purpose, for its setup. The
+gated tree gives that unit's boundary registers their clock about 0.27 ns
+before the ungated registers that feed them (run r33), and the ECO delays
+the clocks of the registers that miss setup rather than rebuild the tree.
+
+The timing ECO on the routed design keeps 0.08 ns of setup and 0.07 ns
+of hold in hand on sign-off's extraction, and repairs the lane words'
+hold against shift mode's bound as well as functional mode's: in shift
+mode the tester holds them from the lane clock's mean arrival, not
+1.2 ns after the edge at the pins (design review finding P15).
+
 Scan and test
 -------------
 
@@ -1722,6 +1737,17 @@ the RTL equal, register by register, to release 2.0's (commit 31067ee), with
 each library clock gate taken as the enable of the registers behind it, and
 ``make rtl-equivalence-2-0-fault`` shows that proof failing on a gate that
 misses a load condition.
+
+Release 2.1 changes the RTL once more, for sign-off's rtl check (run r38:
+"these cells are in no Liberty file and no [[macro]]: $mem_v2"). Ten
+arrays of registers with one clock gate for each element or row (the four
+lanes' buffer entries, the null-steering unit's staging, rows and hand-over
+registers) were read by Yosys as memories with several write clocks, which
+its memory mapping leaves whole; the rtl check and the mutants check's
+prover could then not read the RTL. Each such array is now read through a
+copy of the whole array (the names ending in ``_read``), which no reader
+takes for a memory. The registers, their clocks and the synthesized netlist
+are unchanged (byte for byte, run r39).
 
 Revision 2
 ----------
