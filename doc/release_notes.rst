@@ -1,6 +1,31 @@
 Hamburg-ACQ release notes
 =========================
 
+Release 2.1 (power)
+-------------------
+
+Release 2.1 is commit 6f71a29 (RTL 2121fa2), built and signed off from a
+clean clone in run r40. It has release 2.0's function, registers, ``ID``
+(0x48410003), pins and outline, and draws 134.4 mW at the typical corner
+on the workload, against 158.5 mW (sign-off's power check). Its status,
+power by group, targets and open items are in the README; its runs in
+runs/r30_power_breakdown.rst, runs/r31_clock_gates.rst and
+runs/r38_release_2_1.rst; its hand-off views against 2.0's and 1.2's in
+*Hamburg-ACQ integration notes*, section *Release 2.1*.
+
+- RTL: 78 clock gates, one for each load condition of the registers that
+  load rarely (*Hamburg-ACQ specification*, section *Power target*); the
+  gated register arrays read through whole-array copies (design review
+  finding P14). ``make rtl-equivalence-2-0`` proves the RTL equal to 2.0's
+  with each clock gate taken as its registers' enable.
+- Bench: the register unit bench's time unit and its counted reset sweeps
+  (``make unit-regs``); the clock gate and memory monitors in the
+  project's builds.
+- Flow: the spare cells out of the rows for the clock tree step, clock
+  gates on a port net behind a buffer, the scan stitch's first-stage rule,
+  and the timing ECO's capture delays, margins and shift-mode hold of the
+  lane words (design review finding P15).
+
 Release 2.0 (revision 3, spare cells)
 -------------------------------------
 

@@ -46,6 +46,9 @@ r33   0f89c03+ 4795103 routed, flow report    -0.244   \-        +0.056 0       
 r35   0f89c03+ 4795103 ECO, flow report       +0.017   0         +0.056 0        0     \-     r31_clock_gates.rst
 r36   493548a  31e25fc routed, slack checks   +0.006   0         +0.052 0        0     1.64   r31_clock_gates.rst
 r37   3449a58  31e25fc routed, flow report    +0.039   0         +0.053 0        0     1.64   r31_clock_gates.rst
+r38   f0081f4  31e25fc sign-off, clean clone  +0.039   0         +0.052 0        0     1.64   r38_release_2_1.rst
+r39   e6205fd+ 2121fa2 routed, rtl, mutants   +0.079   0         +0.111 0        0     1.64   r38_release_2_1.rst
+r40   6f71a29  2121fa2 release, clean clone   +0.079   0         +0.111 0        0     1.64   r38_release_2_1.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -89,3 +92,8 @@ the placed databases.
 r31 to r36 are layouts of release 2.1's clock gates on working trees,
 judged by the flow's final report on sign-off's extraction; r34 ran the
 tree step alone. Their RTL column names the clock-gate branch's commit.
+
+r38 is the whole sign-off of commit f0081f4 from a clean clone, which
+failed its rtl check on the gated arrays; r39 the working build of the
+ECO margins with the arrays read as registers and sign-off's rtl and
+mutants checks on it; r40 the release run of 2.1 from a clean clone.
