@@ -11,8 +11,9 @@ The figures in these notes come from run r19, release 1.2 (commit fa343e9,
 RTL a326c36) built from a clean clone, whose layout is that of run r17,
 release 1.1, byte for byte; the routed design on the frozen
 outline after its timing ECO, and from its sign-off extraction,
-unless a figure names another source; section *Release 2.0* gives what
-changes with release 2.0 (run r29). Timing and power figures rest on the
+unless a figure names another source; sections *Release 2.0* and
+*Release 2.1* give what changes with release 2.0 (run r29) and release 2.1
+(run r40). Timing and power figures rest on the
 SRAMs' Liberty models wherever a path or a current passes through a macro.
 
 Hand-off views
@@ -178,6 +179,83 @@ revision bits*). A later revision of the block can change those bits by
 Metal1 to Metal3 and their vias alone; the block's pins, its outline and
 its Metal4 and upper layers stay. Software tells the revisions apart by
 ``ID`` (*Hamburg-ACQ interface*, section *Revisions*).
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's function, registers, ``ID``, pins and
+outline, with 78 more clock gates in the RTL (*Hamburg-ACQ
+specification*, section *Power target*), and is laid out anew. Its views
+here are those of run r40, release 2.1 built from a clean clone,
+compared with release 2.0's (run r29) and release 1.2's (run r22's clean
+clone of commit 522ddad, on release 1.2's layout) by
+``doc/liberty_compare.py``, which prints each arc's change at the first
+point of its tables (smallest slew and load) and at their largest value.
+The figures below are the first point at the slow corner unless they say
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Release 2.1 against releases 2.0 and 1.2
+   * - LEF, pin order
+     - the same die, pins, layers, edges and order (``make pins-final``
+       against release 1.2's final DEF; the hand-off LEF check). The
+       abstract's antenna areas differ, as the wires to the pins do
+   * - Liberty
+     - the same 606 timing arcs on the same 305 pins. The arcs move for
+       four reasons, each given below with its arcs
+   * - GDS, netlist, SPEF
+     - of the new layout; take all of them from one release
+   * - SDC
+     - the same constraints, resolved on the new layout
+
+The moved arcs and their causes:
+
+- The core clock's tree is shorter and, with gated branches, spread
+  wider: its largest tree path falls from 2.420 ns (2.0) to 2.119 ns (1.2:
+  1.806 ns), its smallest from 2.230 to 1.614 ns (fast corner: 1.080 to
+  0.921 and 0.940 to 0.720 ns). The spare cells no longer stand in the
+  rows during the tree step (*Hamburg-ACQ specification*, section *Power
+  target*), and the gated registers' branches end earlier than the free
+  ones. The outputs that the core clock launches follow: ``phy_report``
+  is 0.30 to 0.68 ns earlier than in 2.0 (0.18 to 0.56 ns later than in
+  1.2), ``phy_report_valid`` 4.666 to 4.201 ns (1.2: 3.083 ns; fast
+  corner 1.872 to 1.698 ns, 1.2: 1.268 ns), and ``phy_enable``'s and
+  ``phy_restart``'s setup grow by 0.59 and 0.63 ns while their hold falls
+  by 0.48 and 0.46 ns.
+- The ``hclk`` tree is 0.36 ns longer (0.941 to 1.301 ns; fast 0.444 to
+  0.590 ns), since 677 registers of the ``hclk`` domain now sit behind
+  clock gates, a level more. The AHB-Lite inputs' setup therefore falls
+  by 0.31 to 0.97 ns and their hold grows by 0.35 to 0.84 ns
+  (``ahb_hsel`` hold -0.592 to +0.209 ns), and ``ahb_hrdata`` is later by
+  -0.26 to +1.31 ns (median +0.49 ns). ``hclk``'s minimum period grows
+  from 6.401 to 6.870 ns, within its 14.285 ns.
+- The lane clocks' trees are 0.21 to 0.24 ns longer (about 0.42 to
+  0.65 ns), since each lane's eight buffer entries sit behind clock
+  gates. The lane words' setup falls by 0.03 to 0.16 ns and their hold
+  grows by up to 0.16 ns (lane 3's largest first point 0.221 ns, against
+  the interface's 1.2 ns of hold at the pins). The lane clocks' minimum
+  period arcs fall from 4.0 to 5.4 ns to 2.4 to 2.7 ns, well inside the
+  8.012 ns period; the paths behind them were not traced.
+- The scan ports' arcs move with the trees of their chains' clocks and
+  with the new chains' order (``scan_out`` of the core chains by -1.43 to
+  +0.73 ns against 2.0). The resets' setup arcs move by up to 1.46 ns,
+  with the trees.
+
+The block still meets every port budget of *Hamburg-ACQ interface*
+(sign-off's slack check, run r40; in the flow's final report on
+sign-off's extraction the hclk group's worst setup is +1.137 ns and the
+lane crossings' +0.094 ns). The models gave the flat slack
+of the routed design within 7.1 ps at the slow corner and 1.4 ps at the
+fast corner in the hand-off check (20 ps allowed). A chip that takes release 2.1 needs no
+change to its floorplan, power grid or constraints. It must take the new
+views together and run its timing again: the core clock's latency into
+the block is about 0.3 ns shorter and ``hclk``'s 0.36 ns longer, which
+changes the chip's balance of both clocks and its AHB-Lite and PHY
+controller paths.
 
 Clocks
 ------
