@@ -66,12 +66,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 utl::info FLW 614 "revision $revision: $changed bits moved"
 
 global_route -end_incremental
-# The first pass only: its local clean-up mends what the moved nets meet in their own windows. In the
-# first trial on release 2.1's layout the first pass left one Metal2 short, and the router's next
-# optimization pass mended it by moving a neighbouring net (u_ahb_regs.code[64]) onto a new Via3, a
-# change on Metal4, which the frozen check failed; with the first pass only, the clean-up solved the
-# short in its window and left no violation.
-detailed_route -output_drc $::env(REPORTS_DIR)/metal_route_drc.rpt -verbose 1 -droute_end_iter 0
+detailed_route -output_drc $::env(REPORTS_DIR)/metal_route_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 615 "revision: nets left unrouted"
 }
