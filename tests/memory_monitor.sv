@@ -1,7 +1,8 @@
 // Bound into the bench in the project's own builds only, since it reads design names.
 // The factor memory's write enable is the unit's write request gated by its memory enable, so
-// the request must never come without the enable; sign-off's mutants check counts a mutant that
-// drops that gate as a survivor, because its prover cannot model the memory.
+// the request must never come without the enable. A mutant that drops that gate changes no output,
+// and sign-off's mutants check proves it equivalent (run r39); this monitor checks the rule itself in
+// every bench run of the project's builds.
 module memory_monitor;
 
   import acq_bench_pkg::*;
