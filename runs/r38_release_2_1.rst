@@ -238,14 +238,14 @@ The own checks of ``make signoff``, on sign-off's extraction:
 
 The metal-only trial on r40's final database (``make rev4-signoff`` in the
 same clone, ``ID`` 4: bits 0 and 1 moved to their low tie cells, bit 2 to
-its high one; router violations 0). Three runs, each stopped once its
-frozen check had failed or run to its end as given:
+its high one; router violations 0). Three attempts:
 
-- the router's passes as in release 2.0 (commit 6f71a29): lock and equiv
-  passed, then ``FAIL frozen 12 of 13 items passed: layer/Metal4: 1
+- the router's passes as in release 2.0 (commit 6f71a29; stopped after
+  its frozen check): lock and equiv passed, then ``FAIL frozen 12 of 13 items passed: layer/Metal4: 1
   changes: u_ahb_regs.code[64] (Via3_XY new at 1380 1658.16)``. The first
   pass had left one Metal2 short, which the second pass mended;
-- the router's first pass only (commit 31f742e): its clean-up mended the
+- the router's first pass only (commit 31f742e; stopped after its frozen
+  check): its clean-up mended the
   short (0 violations), and frozen failed in the same place (``Via3_XY new
   at 1380 1659``). The DEF shows ``u_ahb_regs.code[64]``'s Metal2 wire at
   x = 1380 µm split by a Metal4 jumper from y = 1659.0 to 1661.2 µm, with a
@@ -256,4 +256,15 @@ frozen check had failed or run to its end as given:
   off.
 
 Commit 2fb9c59 restores the first form, and the miss is listed in
-``signoff/pending`` (commit 8bbeb66).
+``signoff/pending`` (commit 8bbeb66). With both, ``make rev4-signoff`` in
+the same clone (07:49 to 08:17), the checks that the trial's target runs::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    OPEN  frozen       12 of 13 items passed, 524 s
+            fail layer/Metal4: 1 changes: u_ahb_regs.code[64] (Via3_XY new at 1380 1658.16)
+    PASS  routing      6 of 6 items passed, 1126 s
+    PASS  rtl          7 of 7 items passed, 1333 s
+    PASS  lvs          12 of 12 items passed, 1488 s
+    PASS  drc          3 of 3 items passed, 1491 s
+    SIGNOFF PARTIAL hamburg_acq_rev4 (not signed off): 6 passed; open: frozen

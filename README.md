@@ -162,8 +162,9 @@ Release 1.2 counted 92,356 synthesized cells in the README of its time
   over two new Via3 at (1380, 1659) µm; 12 of the 13 frozen items pass.
   Three attempts missed it (runs/r38_release_2_1.rst): the router's passes
   as in 2.0, its first pass alone, and the router held to Metal3 (170,670
-  violations). Listed in `signoff/pending`; the release's own layout is
-  not changed by the trial.
+  violations). Listed in `signoff/pending`; the trial's other checks pass
+  (lock, equiv, routing, rtl, LVS, DRC: SIGNOFF PARTIAL, 6 passed, frozen
+  open). The release's own layout is not changed by the trial.
 - Release 2.1 has release 1.2's margins but one: setup in `shift` (the
   lane crossings' 3.5 ns bound) is +0.094 ns against 1.2's +0.211 ns
   (2.0: +0.049 ns). Setup in `func` +0.079 ns (1.2: +0.057), hold
