@@ -274,7 +274,9 @@ commit 6f71a29 (release 2.1's build) with an empty HOME and 4 threads,
 `.ci/run` passed 12 of 12 steps in 22 min 31 s, beside the layout of run
 r40 (function 531 s, saturation 31 s, its fault 28 s, unit-regs 47 s, its
 fault 48 s, place 153 s, equivalence 47 s, early 183 s, floorplan check
-52 s, its planted faults 222 s, pins 3 s, its fault 4 s). CI at commit
+52 s, its planted faults 222 s, pins 3 s, its fault 4 s); from a clean
+clone of commit 0f9cd1e (release 2.1's build with its records on top),
+alone on the machine at 8 threads, in 13 min 40 s. CI at commit
 f0081f4 had failed in its equivalence, early and pins steps with "No
 space left on device": the machine's disk was full with the build folders
 of earlier runs, which were then removed. From a clean clone
