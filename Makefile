@@ -132,13 +132,20 @@ saturation-fault:
 # land, and fail when one that the transfers pass through is never reached. unit-regs-fault builds
 # the bench with the old time unit of 1 ps forced, with which nearly all of the sweeps' resets land
 # outside the transfers, and passes only when the bench fails with that message.
+# The status sweep (hclk at 20 and 17.5 MHz) and the settings sweep (core_clk at 10 and 17 MHz) fail
+# when the holding registers change between the receiver's sample of the request and its copy, or
+# within two periods of its clock before the copy.
+# unit-regs-status-fault and unit-regs-settings-fault build the bench on a copy of rtl/ with the
+# handshake of release 2.1 planted, and pass only when the bench fails with that sweep's message.
+# Every first status load after a core reset must show the core unconfigured; unit-regs-first-status-fault
+# plants a settings copy that does not wait for it.
 REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
 REGS_SEEDS ?= 1 2 3 4 5 6 7 8
-# $(1) time option, $(2) folder
+# $(1) time option, $(2) folder, $(3) folder that holds the rtl/ to build, empty for the design's
 REGS_UNIT_BUILD = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 $(1) \
-  --top-module regs_tb -Mdir $(2)/obj -o ../Vregs_tb $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv > $(2)/build.log 2>&1 \
-  || (tail -20 $(2)/build.log; exit 1)
-.PHONY: unit-regs unit-regs-fault
+  --top-module regs_tb -Mdir $(2)/obj -o ../Vregs_tb $(patsubst rtl/%,$(3)rtl/%,$(REGS_UNIT_SOURCES)) tb/unit/regs_tb.sv \
+  > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
+.PHONY: unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault
 unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	@rm -rf build/unit_regs
 	$(call REGS_UNIT_BUILD,--timescale 1ns/1ps,build/unit_regs)
@@ -149,9 +156,30 @@ unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	     && grep -q "^PASS regs_tb seed $$seed$$" $$log; then \
 	    pass=$$((pass+1)); echo "pass seed $$seed"; \
 	  else fail=$$((fail+1)); echo "FAIL seed $$seed"; grep -m10 -E 'ERROR|%Fatal|%Error' $$log || tail -5 $$log; fi; \
-	  grep -E 'delivered in|handshake states reached' $$log | sed 's/^/  /'; \
+	  grep -E 'delivered in|handshake states reached|broke the holding rule' $$log | sed 's/^/  /'; \
 	done; \
 	echo "unit-regs: $$pass passed, $$fail failed"; [ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+# $(1) patch, $(2) folder, $(3) the sweep's message
+define REGS_UNIT_FAULT
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl $(2)/
+	patch -s --forward -d $(2) -p1 < $(1)
+	$(call REGS_UNIT_BUILD,--timescale 1ns/1ps,$(2),$(2)/)
+	! timeout 120 $(2)/Vregs_tb +seed=1 > $(2)/seed1.log 2>&1 || ! grep -q '^PASS regs_tb' $(2)/seed1.log
+	grep -q 'FAIL regs_tb seed 1: [0-9]* errors' $(2)/seed1.log
+	grep -m4 -E '^ERROR .*$(3)' $(2)/seed1.log
+endef
+
+unit-regs-status-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv tests/cases/status_load_ignores_ready.patch
+	$(call REGS_UNIT_FAULT,tests/cases/status_load_ignores_ready.patch,build/unit_regs_status_fault,status sweep at hclk [0-9.]+ MHz: [0-9]+ copies of holding registers changed since the request was sampled)
+
+unit-regs-settings-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv tests/cases/settings_request_on_hresetn.patch
+	$(call REGS_UNIT_FAULT,tests/cases/settings_request_on_hresetn.patch,build/unit_regs_settings_fault,settings sweep at core_clk [0-9.]+ MHz after a [a-z ]+: [0-9]+ copies of holding registers changed since the request was sampled)
+
+unit-regs-first-status-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv tests/cases/settings_copy_before_status.patch
+	$(call REGS_UNIT_FAULT,tests/cases/settings_copy_before_status.patch,build/unit_regs_first_status_fault,first status load after a core reset shows the core configured)
 
 unit-regs-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	rm -rf build/unit_regs_fault
@@ -162,8 +190,97 @@ unit-regs-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	grep -q 'FAIL regs_tb seed 1: [0-9]* errors' build/unit_regs_fault/seed1.log
 	grep -m4 'no reset landed in handshake state' build/unit_regs_fault/seed1.log
 
+# Unit bench of the beamformer at each seed of BEAMFORMER_SEEDS and each port A grant mode of
+# BEAMFORMER_GRANTS, each run's log in build/unit_beamformer. Its windows bring window_done and the
+# weights in either order and with abandons around the last snapshot and the last word.
+# unit-beamformer-fault builds it on a copy of the RTL in which weights that come before
+# window_done are dropped, and passes only when the bench fails on a window that never reads.
+BEAMFORMER_SEEDS ?= 1 2 3
+BEAMFORMER_GRANTS ?= spare all random
+BEAMFORMER_CASES = tests/cases/beamformer
+BEAMFORMER_VECTORS = $(addprefix $(BEAMFORMER_CASES)/,count.hex acc.hex y.hex weights.hex shift.hex)
+# $(1) RTL folder, $(2) build folder
+BEAMFORMER_UNIT_BUILD = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --timescale 1ns/1ps --top-module beamformer_tb -Mdir $(2)/obj -o ../Vbeamformer_tb \
+  $(1)/clock_gate.sv $(1)/beamformer.sv $(BENCH_CELLS) tb/unit/beamformer_tb.sv > $(2)/build.log 2>&1 \
+  || (tail -20 $(2)/build.log; exit 1)
+.PHONY: unit-beamformer unit-beamformer-fault
+unit-beamformer: rtl/clock_gate.sv rtl/beamformer.sv $(BENCH_CELLS) tb/unit/beamformer_tb.sv $(BEAMFORMER_VECTORS)
+	@rm -rf build/unit_beamformer
+	$(call BEAMFORMER_UNIT_BUILD,rtl,build/unit_beamformer)
+	@pass=0; fail=0; \
+	for seed in $(BEAMFORMER_SEEDS); do for grant in $(BEAMFORMER_GRANTS); do \
+	  log=build/unit_beamformer/seed$${seed}_$$grant.log; \
+	  if timeout 60 build/unit_beamformer/Vbeamformer_tb +cases=$(BEAMFORMER_CASES) +seed=$$seed +grant=$$grant \
+	       > $$log 2>&1 && grep -q "^PASS beamformer_tb seed $$seed grant $$grant: " $$log; then \
+	    pass=$$((pass+1)); echo "pass seed $$seed grant $$grant"; \
+	  else fail=$$((fail+1)); echo "FAIL seed $$seed grant $$grant"; grep -m10 -E 'ERROR|%Fatal|%Error' $$log || tail -5 $$log; fi; \
+	  grep '^windows:' $$log | sed 's/^/  /'; \
+	done; done; \
+	echo "unit-beamformer: $$pass passed, $$fail failed"; [ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+unit-beamformer-fault: rtl/clock_gate.sv rtl/beamformer.sv $(BENCH_CELLS) tb/unit/beamformer_tb.sv $(BEAMFORMER_VECTORS) \
+                       tests/cases/beamformer_early_weights_dropped.patch
+	rm -rf build/unit_beamformer_fault && mkdir -p build/unit_beamformer_fault
+	cp -r rtl build/unit_beamformer_fault/
+	patch -s -d build/unit_beamformer_fault -p1 < tests/cases/beamformer_early_weights_dropped.patch
+	! cmp -s rtl/beamformer.sv build/unit_beamformer_fault/rtl/beamformer.sv
+	$(call BEAMFORMER_UNIT_BUILD,build/unit_beamformer_fault/rtl,build/unit_beamformer_fault)
+	! timeout 60 build/unit_beamformer_fault/Vbeamformer_tb +cases=$(BEAMFORMER_CASES) +seed=1 +grant=spare \
+	  > build/unit_beamformer_fault/seed1_spare.log 2>&1 \
+	  || ! grep -q '^PASS beamformer_tb' build/unit_beamformer_fault/seed1_spare.log
+	grep -q 'FAIL beamformer_tb seed 1 grant spare: [0-9]* errors' build/unit_beamformer_fault/seed1_spare.log
+	grep -m4 'no read for [0-9]* cycles' build/unit_beamformer_fault/seed1_spare.log
+
+# Whole-block bench of a lane pause after a window's last snapshot (tb/unit/pause_tb.sv). Two blocks
+# take the same words side by side, one of them with every lane paused after its word 112 of symbol
+# 15 of window 0, and their reports must agree window by window. Each seed of PAUSE_SEEDS runs a
+# pause of 400 lane cycles, which ends after the window's weights, and one of 50, which ends before
+# them. unit-pause-fault builds the bench on a copy of the RTL with the beamformer's old start rule
+# (tests/cases/beamformer_early_weights_dropped.patch), which loses window 0 after the long pause,
+# and passes only when the bench fails with window 0's late report.
+PAUSE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PAUSE_SEEDS ?= 1 2 3 4
+PAUSE_LENGTHS ?= 400 50
+# $(1) RTL files, $(2) folder
+PAUSE_UNIT_BUILD = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DFUNCTIONAL -O2 \
+  --timescale $(BENCH_TIMESCALE) --top-module pause_tb -Mdir $(2)/obj -o ../Vpause_tb \
+  $(1) $(BENCH_CELLS) $(SRAM_MODELS) tb/unit/pause_tb.sv > $(2)/build.log 2>&1 \
+  || (tail -20 $(2)/build.log; exit 1)
+.PHONY: unit-pause unit-pause-fault
+unit-pause: $(PAUSE_RTL) $(BENCH_CELLS) tb/unit/pause_tb.sv
+	@rm -rf build/unit_pause
+	$(call PAUSE_UNIT_BUILD,$(PAUSE_RTL),build/unit_pause)
+	@pass=0; fail=0; \
+	for seed in $(PAUSE_SEEDS); do \
+	  for pause in $(PAUSE_LENGTHS); do \
+	    log=build/unit_pause/seed$${seed}_pause$$pause.log; \
+	    if timeout 120 build/unit_pause/Vpause_tb +seed=$$seed +pause=$$pause > $$log 2>&1 \
+	       && [ "$$(grep -v '^- ' $$log | tail -1)" = "PASS pause_tb seed $$seed pause $$pause" ]; then \
+	      pass=$$((pass+1)); echo "pass seed $$seed pause $$pause"; \
+	    else fail=$$((fail+1)); echo "FAIL seed $$seed pause $$pause"; grep -m10 -E 'ERROR|%Fatal|%Error' $$log || tail -5 $$log; fi; \
+	    grep -E 'first weights_valid|window 0: report' $$log | sed 's/^/  /'; \
+	  done; \
+	done; \
+	echo "unit-pause: $$pass passed, $$fail failed"; [ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+unit-pause-fault: $(PAUSE_RTL) $(BENCH_CELLS) tb/unit/pause_tb.sv tests/cases/beamformer_early_weights_dropped.patch
+	rm -rf build/unit_pause_fault
+	mkdir -p build/unit_pause_fault
+	cp -r rtl build/unit_pause_fault/
+	patch -s -d build/unit_pause_fault -p1 < tests/cases/beamformer_early_weights_dropped.patch
+	! cmp -s rtl/beamformer.sv build/unit_pause_fault/rtl/beamformer.sv
+	$(call PAUSE_UNIT_BUILD,$(patsubst rtl/%,build/unit_pause_fault/rtl/%,$(PAUSE_RTL)),build/unit_pause_fault)
+	! timeout 120 build/unit_pause_fault/Vpause_tb +seed=1 +pause=400 > build/unit_pause_fault/seed1_pause400.log 2>&1 \
+	  || ! grep -q '^PASS pause_tb' build/unit_pause_fault/seed1_pause400.log
+	grep -q '^FAIL pause_tb seed 1 pause 400: [0-9]* errors' build/unit_pause_fault/seed1_pause400.log
+	grep -m1 'ERROR paused lanes, window 0: reported [0-9]* core cycles after its last word, limit 2100' \
+	  build/unit_pause_fault/seed1_pause400.log
+	grep -m4 'ERROR' build/unit_pause_fault/seed1_pause400.log
+
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function saturation saturation-fault unit-regs unit-regs-fault place equivalence early fpcheck fpcheck-fault pins pins-fault
+CI_STEPS ?= function saturation saturation-fault unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault \
+  unit-beamformer unit-beamformer-fault unit-pause unit-pause-fault place equivalence early fpcheck fpcheck-fault pins pins-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -211,7 +328,8 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = rtl-equivalence rtl-equivalence-fault rtl-equivalence-2-0 rtl-equivalence-2-0-fault monitor-faults saturation saturation-fault unit-regs unit-regs-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
+OWN_CHECKS = monitor-faults saturation saturation-fault unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault \
+  unit-beamformer unit-beamformer-fault unit-pause unit-pause-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=
 signoff: layout

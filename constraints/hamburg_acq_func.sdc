@@ -81,9 +81,10 @@ foreach lane {0 1 2 3} {
   set_input_delay 0.0 -clock lane_clk$lane [get_ports lane_rst_n$lane]
 }
 set_input_delay 0.0 -clock hclk [get_ports hresetn]
-# each reset port is released through a two-flop synchronizer in every domain that it clears
+# core_rst_n and hresetn are released through a two-flop reset synchronizer in every domain that they
+# clear, and each lane reset is sampled by a two-flop synchronizer in its lane clock and in core_clk
 set_max_delay 3.5 -ignore_clock_latency -from $reset_ports
-# its assertion is asynchronous, so no hold check
+# they change asynchronously, so no hold check
 set_false_path -hold -from $reset_ports
 
 # lane to core crossings

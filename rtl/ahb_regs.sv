@@ -1,6 +1,7 @@
 module ahb_regs (
   input  logic         hclk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         test_enable,
 
   input  logic         hsel,
@@ -19,6 +20,7 @@ module ahb_regs (
   input  logic         cfg_ack,
   input  logic         cfg_need,
 
+  output logic         sts_ready,
   input  logic         sts_req,
   input  logic [255:0] sts_data,
   output logic         sts_ack
@@ -167,9 +169,11 @@ module ahb_regs (
   logic cfg_start;
   logic dirty;
 
+  // The request and its acknowledge are cleared by the core reset, not by hresetn, so that hresetn
+  // never withdraws a request that the core may still copy.
   sync_bit u_cfg_ack_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (core_rst_n),
     .data_in  (cfg_ack),
     .data_out (cfg_ack_sync)
   );
@@ -212,14 +216,33 @@ module ahb_regs (
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_loaded <= 1'b0;
-      cfg_req    <= 1'b0;
     end else begin
       cfg_loaded <= cfg_start;
-      if (cfg_loaded) begin
-        cfg_req <= 1'b1;
-      end else if (cfg_ack_sync) begin
-        cfg_req <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_req <= 1'b0;
+    end else if (cfg_loaded) begin
+      cfg_req <= 1'b1;
+    end else if (cfg_ack_sync) begin
+      cfg_req <= 1'b0;
+    end
+  end
+
+  // status ready after a core reset
+  // The core loads no status until this flag has risen, at the fourth hclk edge after core_rst_n
+  // rises, by when a copy on a request that the core reset withdrew is over.
+  logic sts_ready_stage;
+
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sts_ready_stage <= 1'b0;
+      sts_ready       <= 1'b0;
+    end else begin
+      sts_ready_stage <= 1'b1;
+      sts_ready       <= sts_ready_stage;
     end
   end
 

@@ -2,6 +2,10 @@ module beamformer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         word_valid,
+  input  logic [6:0]   word_index,
+  input  logic [3:0]   symbol_index,
+  input  logic         abandon,
   input  logic         window_done,
   input  logic         done_half,
   input  logic [127:0] weights,
@@ -20,21 +24,47 @@ module beamformer (
 
   localparam int LAST_WORD = 126;
 
-  // window waiting for its weights
+  // order of a window's weights and its end
+  // The weights follow the window's last snapshot (word 112 of symbol 15) by up to 160 cycles, and
+  // window_done follows its last word, so a lane pause after that snapshot lets the weights come first.
+  // Weights that come first are held until window_done, and dropped when the window is abandoned.
+  logic last_snapshot;
+  logic last_word;
+  logic closing;
+  logic owed;
+  logic held;
+  logic drop;
+  logic take;
   logic waiting;
   logic waiting_half;
   logic active;
   logic start;
   logic finish;
 
-  assign start = weights_valid & waiting & ~active;
+  assign last_snapshot = word_valid & (symbol_index == 4'd15) & (word_index == 7'd112);
+  assign last_word     = word_valid & (symbol_index == 4'd15) & (word_index == 7'(LAST_WORD));
+  assign drop          = abandon & closing;
+  assign take          = weights_valid & owed & ~active;
+  assign start         = ~active & (waiting | window_done) & (held | take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      owed    <= 1'b0;
+      held    <= 1'b0;
+    end else begin
+      closing <= last_snapshot | (closing & ~last_word & ~abandon);
+      owed    <= last_snapshot | (owed & ~weights_valid & ~drop);
+      held    <= (held | take) & ~start & ~drop;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting      <= 1'b0;
       waiting_half <= 1'b0;
     end else begin
-      waiting <= window_done | (waiting & ~start);
+      waiting <= (waiting | window_done) & ~start;
       if (window_done) begin
         waiting_half <= done_half;
       end
@@ -47,7 +77,7 @@ module beamformer (
       out_half <= 1'b0;
     end else if (start) begin
       active   <= 1'b1;
-      out_half <= waiting_half;
+      out_half <= window_done ? done_half : waiting_half;
     end else if (finish) begin
       active <= 1'b0;
     end
@@ -60,21 +90,23 @@ module beamformer (
 
   logic weight_clk;
 
-  // The gate is open while a window waits for its weights, not only on start. Start follows the
-  // weights_valid input directly, which the unit bench changes in the step of the clock edge.
+  // The gate is open while weights are owed or held, not only on a load, so that its enable
+  // comes from registers and not from weights_valid.
   clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (waiting & ~active),
+    .enable      ((owed | held) & ~active),
     .test_enable (test_enable),
     .gated_clk   (weight_clk)
   );
 
   always_ff @(posedge weight_clk) begin
-    if (start) begin
+    if (take) begin
       for (int a = 0; a < 4; a++) begin
         weight_i[a] <= weights[32*a +: 16];
         weight_q[a] <= weights[32*a+16 +: 16];
       end
+    end
+    if (start) begin
       shift_held <= shift;
     end
   end

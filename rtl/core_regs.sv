@@ -24,14 +24,18 @@ module core_regs (
   input  logic [31:0]  report,
   input  logic         report_valid,
   input  logic [4:0]   queue_peak,
+  input  logic         sts_ready,
   output logic         sts_req,
   output logic [255:0] sts_data,
   input  logic         sts_ack
 );
 
   // settings copy
+  // After a core reset the first copy waits for the first status load, so that the first status
+  // transfer still shows the core unconfigured.
   logic cfg_req_sync;
   logic cfg_copy;
+  logic sts_started;
 
   sync_bit u_cfg_req_sync (
     .clk      (clk),
@@ -40,13 +44,13 @@ module core_regs (
     .data_out (cfg_req_sync)
   );
 
-  assign cfg_copy = cfg_req_sync & ~cfg_ack;
+  assign cfg_copy = cfg_req_sync & ~cfg_ack & sts_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= cfg_req_sync;
+      cfg_ack <= cfg_copy | (cfg_ack & cfg_req_sync);
     end
   end
 
@@ -162,7 +166,7 @@ module core_regs (
 
   // status transfer to hclk
   logic         sts_ack_sync;
-  logic         sts_running;
+  logic         sts_ready_sync;
   logic         sts_loaded;
   logic         sts_start;
   logic [205:0] sts_hold;
@@ -174,17 +178,25 @@ module core_regs (
     .data_out (sts_ack_sync)
   );
 
-  // the holding registers have no reset and are not loaded during reset,
-  // so that a copy in flight when the core resets still reads stable data
+  // After a core reset the hclk side may still copy on the request that the reset withdrew, so the
+  // first load waits for the hclk side's ready flag, which that reset clears. The holding registers
+  // have no reset and are not loaded before then, so such a copy reads stable data.
+  sync_bit u_sts_ready_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (sts_ready),
+    .data_out (sts_ready_sync)
+  );
+
+  assign sts_start = sts_ready_sync & ~sts_req & ~sts_loaded & ~sts_ack_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sts_running <= 1'b0;
-    end else begin
-      sts_running <= 1'b1;
+      sts_started <= 1'b0;
+    end else if (sts_start) begin
+      sts_started <= 1'b1;
     end
   end
-
-  assign sts_start = sts_running & ~sts_req & ~sts_loaded & ~sts_ack_sync;
 
   // events since the last copy, an event in the loading cycle kept for the next copy
   logic detect_event;

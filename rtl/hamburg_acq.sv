@@ -58,6 +58,7 @@ module hamburg_acq (
   // reset synchronizers
   logic core_rst_sync_n;
   logic hclk_rst_sync_n;
+  logic hclk_core_rst_n;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -73,9 +74,18 @@ module hamburg_acq (
     .rst_out_n (hclk_rst_sync_n)
   );
 
+  // the core reset also clears the hclk side's settings request and the status ready flag
+  reset_sync u_hclk_core_reset (
+    .clk       (hclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (hclk_core_rst_n)
+  );
+
   // lane receivers
   logic [3:0]   lane_write_rst_n;
-  logic [3:0]   lane_capture_rst_n;
+  logic [3:0]   lane_capture_enable;
+  logic [3:0]   core_view_sync_n;
   logic [3:0]   core_lane_rst_n;
   logic [15:0]  write_gray_sync;
   logic [135:0] head_word;
@@ -90,25 +100,42 @@ module hamburg_acq (
       .rst_out_n (lane_write_rst_n[k])
     );
 
-    reset_sync u_capture_reset (
-      .clk       (lane_clk[k]),
-      .rst_in_n  (lane_rst_n[k]),
-      .test_mode (test_mode),
-      .rst_out_n (lane_capture_rst_n[k])
+    // A lane reset stops the capture and empties the lane in the core, as data in both clocks, so
+    // that no register sees its assertion between edges.
+    sync_bit u_capture_sync (
+      .clk      (lane_clk[k]),
+      .rst_n    (lane_write_rst_n[k]),
+      .data_in  (lane_rst_n[k]),
+      .data_out (lane_capture_enable[k])
     );
 
-    reset_sync u_core_view_reset (
-      .clk       (core_clk),
-      .rst_in_n  (lane_rst_n[k]),
-      .test_mode (test_mode),
-      .rst_out_n (core_lane_rst_n[k])
+    sync_bit u_core_view_sync (
+      .clk      (core_clk),
+      .rst_n    (core_rst_sync_n),
+      .data_in  (lane_rst_n[k]),
+      .data_out (core_view_sync_n[k])
     );
+
+    // The view's release is held back four core cycles, so that the lane's last write, which its
+    // capture synchronizer lets through up to four lane cycles after the assertion, has been
+    // absorbed into the empty lane.
+    logic [3:0] view_release;
+
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        view_release <= 4'd0;
+      end else begin
+        view_release <= {view_release[2:0], core_view_sync_n[k]};
+      end
+    end
+
+    assign core_lane_rst_n[k] = core_view_sync_n[k] & (&view_release);
 
     lane_rx u_lane_rx (
       .lane_clk        (lane_clk[k]),
       .test_enable     (scan_en),
       .write_rst_n     (lane_write_rst_n[k]),
-      .capture_rst_n   (lane_capture_rst_n[k]),
+      .capture_enable  (lane_capture_enable[k]),
       .lane_word       (lane_word[k]),
       .core_clk        (core_clk),
       .core_rst_n      (core_rst_sync_n),
@@ -132,6 +159,7 @@ module hamburg_acq (
   logic         cfg_ack;
   logic         cfg_need;
   logic [294:0] cfg_data;
+  logic         sts_ready;
   logic         sts_req;
   logic         sts_ack;
   logic [255:0] sts_data;
@@ -228,6 +256,10 @@ module hamburg_acq (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .test_enable    (scan_en),
+    .word_valid     (word_valid),
+    .word_index     (word_index),
+    .symbol_index   (symbol_index),
+    .abandon        (abandon),
     .window_done    (window_done),
     .done_half      (done_half),
     .weights        (weights),
@@ -289,6 +321,7 @@ module hamburg_acq (
     .report        (phy_report),
     .report_valid  (phy_report_valid),
     .queue_peak    (queue_peak),
+    .sts_ready     (sts_ready),
     .sts_req       (sts_req),
     .sts_data      (sts_data),
     .sts_ack       (sts_ack)
@@ -298,6 +331,7 @@ module hamburg_acq (
   ahb_regs u_ahb_regs (
     .hclk          (hclk),
     .rst_n         (hclk_rst_sync_n),
+    .core_rst_n    (hclk_core_rst_n),
     .test_enable   (scan_en),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
@@ -313,6 +347,7 @@ module hamburg_acq (
     .cfg_data      (cfg_data),
     .cfg_ack       (cfg_ack),
     .cfg_need      (cfg_need),
+    .sts_ready     (sts_ready),
     .sts_req       (sts_req),
     .sts_data      (sts_data),
     .sts_ack       (sts_ack)

@@ -2,7 +2,7 @@ module lane_rx (
   input  logic        lane_clk,
   input  logic        test_enable,
   input  logic        write_rst_n,
-  input  logic        capture_rst_n,
+  input  logic        capture_enable,
   input  logic [33:0] lane_word,
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -12,17 +12,14 @@ module lane_rx (
 );
 
   // input capture
-  logic        capture_clear_n;
   logic        capture_valid;
   logic [32:0] capture_word;
 
-  assign capture_clear_n = capture_rst_n & write_rst_n;
-
-  always_ff @(posedge lane_clk or negedge capture_clear_n) begin
-    if (!capture_clear_n) begin
+  always_ff @(posedge lane_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= lane_word[33];
+      capture_valid <= lane_word[33] & capture_enable;
     end
   end
 

@@ -88,8 +88,14 @@ driver = "sg13g2_buf_4"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "lane_rst_n*", "hresetn"]
+from = ["core_rst_n", "hresetn"]
 reason = "asynchronous reset ports, released through a two-flop reset synchronizer in each domain they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n*"]
+to = ["g_lane*.u_capture_sync.*", "g_lane*.u_core_view_sync.*"]
+reason = "a lane reset stops its lane's capture and empties the lane in the core as data, so it passes a two-flop synchronizer at both edges in the lane clock and in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,8 +104,8 @@ reason = "lane write pointers in Gray code, into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.sts_ack", "u_core_regs.cfg_ack", "u_core_regs.cfg_need", "u_core_regs.sts_req"]
-reason = "level request and acknowledge of the settings and status transfers"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.sts_ack", "u_ahb_regs.sts_ready", "u_core_regs.cfg_ack", "u_core_regs.cfg_need", "u_core_regs.sts_req"]
+reason = "level request and acknowledge of the settings and status transfers, and the hclk side's status ready flag after a core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -125,7 +125,8 @@ module lanes_tb;
   // design under test
   logic         core_rst_sync_n;
   logic [3:0]   lane_write_rst_n;
-  logic [3:0]   lane_capture_rst_n;
+  logic [3:0]   lane_capture_enable;
+  logic [3:0]   core_view_sync_n;
   logic [3:0]   core_lane_rst_n;
   logic [15:0]  write_gray_sync;
   logic [135:0] head_word;
@@ -153,24 +154,36 @@ module lanes_tb;
       .rst_out_n (lane_write_rst_n[k])
     );
 
-    reset_sync u_capture_reset (
-      .clk       (lane_clk[k]),
-      .rst_in_n  (lane_rst_n[k]),
-      .test_mode (1'b0),
-      .rst_out_n (lane_capture_rst_n[k])
+    sync_bit u_capture_sync (
+      .clk      (lane_clk[k]),
+      .rst_n    (lane_write_rst_n[k]),
+      .data_in  (lane_rst_n[k]),
+      .data_out (lane_capture_enable[k])
     );
 
-    reset_sync u_core_view_reset (
-      .clk       (core_clk),
-      .rst_in_n  (lane_rst_n[k]),
-      .test_mode (1'b0),
-      .rst_out_n (core_lane_rst_n[k])
+    sync_bit u_core_view_sync (
+      .clk      (core_clk),
+      .rst_n    (core_rst_sync_n),
+      .data_in  (lane_rst_n[k]),
+      .data_out (core_view_sync_n[k])
     );
+
+    logic [3:0] view_release;
+
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        view_release <= 4'd0;
+      end else begin
+        view_release <= {view_release[2:0], core_view_sync_n[k]};
+      end
+    end
+
+    assign core_lane_rst_n[k] = core_view_sync_n[k] & (&view_release);
 
     lane_rx u_lane_rx (
       .lane_clk        (lane_clk[k]),
       .write_rst_n     (lane_write_rst_n[k]),
-      .capture_rst_n   (lane_capture_rst_n[k]),
+      .capture_enable  (lane_capture_enable[k]),
       .lane_word       (lane_word[k]),
       .core_clk        (core_clk),
       .core_rst_n      (core_rst_sync_n),
@@ -241,6 +254,20 @@ module lanes_tb;
   bit     acquire_seen;
   bit     latency_enable = 1'b1;
   longint lane_reset_time [4] = '{0, 0, 0, 0};
+  longint view_reset_time [4] = '{0, 0, 0, 0};
+
+  // the core samples a lane reset, so its view asserts up to three core edges after the port
+  for (genvar k = 0; k < 4; k++) begin : g_view
+    always @(negedge core_lane_rst_n[k]) begin
+      if (core_rst_sync_n && lane_reset_time[k] != 0) begin
+        view_reset_time[k] = $time;
+        if ($time - lane_reset_time[k] > 3 * CORE_PERIOD) begin
+          fail($sformatf("lane %0d: core view of the lane reset asserted %0d ps after the port", k,
+                         $time - lane_reset_time[k]));
+        end
+      end
+    end
+  end
   longint overrun_time = -1000000;
   longint overwrite_checked [4] = '{0, 0, 0, 0};
 
@@ -313,12 +340,13 @@ module lanes_tb;
         end
       end
 
-      // no word written before a lane reset is read after it
+      // no word written before a lane reset is read once the core's view of it has asserted
       for (int k = 0; k < 4; k++) begin
         if (u_align.word_pop || u_align.discard[k]) begin
           int popped;
           popped = int'(head_word[34*k +: 30]);
-          if (lane_reset_time[k] != 0 && capture_time[k][popped % 1024] < lane_reset_time[k]) begin
+          if (lane_reset_time[k] != 0 && view_reset_time[k] >= lane_reset_time[k]
+              && capture_time[k][popped % 1024] < lane_reset_time[k]) begin
             fail($sformatf("lane %0d: word %0d from before the lane reset popped", k, popped));
           end
         end
@@ -563,12 +591,19 @@ module lanes_tb;
       pointer = write_pointer_of(lane);
       lane_rst_n[lane] = 1'b0;
       lane_reset_time[lane] = $time;
-      repeat (4 + $urandom_range(0, 3)) @(posedge lane_clk[lane]);
+      // the capture samples the reset, so up to four more words are written after the assertion
+      repeat (5) @(posedge lane_clk[lane]);
+      held_pointer = write_pointer_of(lane);
+      if (4'(held_pointer - pointer) > 4'd4) begin
+        fail($sformatf("lane reset wrote %0d words after its assertion", 4'(held_pointer - pointer)));
+      end
+      pointer = held_pointer;
+      repeat ($urandom_range(0, 2)) @(posedge lane_clk[lane]);
       held_pointer = write_pointer_of(lane);
       #($urandom_range(100, LANE_PERIOD - 100));
       lane_rst_n[lane] = 1'b1;
       if (held_pointer != pointer) begin
-        fail($sformatf("lane reset moved the write pointer from %0d to %0d", pointer, held_pointer));
+        fail($sformatf("lane reset moved the write pointer from %0d to %0d while held", pointer, held_pointer));
       end
       expect_lock(latest_word(), $sformatf("lane %0d reset at pointer %0d", lane, value), delay);
       note_lock(delay);

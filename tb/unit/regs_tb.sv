@@ -28,6 +28,7 @@ module regs_tb;
   logic    core_rst_n = 1'b0;
   realtime hclk_half;
   realtime core_half;
+  realtime core_nominal;
   int      seed;
 
   // bus
@@ -64,10 +65,12 @@ module regs_tb;
 
   logic         hclk_rst_sync_n;
   logic         core_rst_sync_n;
+  logic         hclk_core_rst_n;
   logic         cfg_req;
   logic         cfg_ack;
   logic         cfg_need;
   logic [294:0] cfg_data;
+  logic         sts_ready;
   logic         sts_req;
   logic         sts_ack;
   logic [255:0] sts_data;
@@ -88,31 +91,42 @@ module regs_tb;
     .rst_out_n (core_rst_sync_n)
   );
 
-  ahb_regs u_ahb (
-    .hclk      (hclk),
-    .rst_n     (hclk_rst_sync_n),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hreadyout (hreadyout),
-    .hrdata    (hrdata),
-    .hresp     (hresp),
-    .cfg_req   (cfg_req),
-    .cfg_data  (cfg_data),
-    .cfg_ack   (cfg_ack),
-    .cfg_need  (cfg_need),
-    .sts_req   (sts_req),
-    .sts_data  (sts_data),
-    .sts_ack   (sts_ack)
+  reset_sync u_hclk_core_reset (
+    .clk       (hclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (hclk_core_rst_n)
   );
 
-  core_regs u_core (
+  ahb_regs u_ahb_regs (
+    .hclk        (hclk),
+    .rst_n       (hclk_rst_sync_n),
+    .core_rst_n  (hclk_core_rst_n),
+    .test_enable (1'b0),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hrdata      (hrdata),
+    .hresp       (hresp),
+    .cfg_req     (cfg_req),
+    .cfg_data    (cfg_data),
+    .cfg_ack     (cfg_ack),
+    .cfg_need    (cfg_need),
+    .sts_ready   (sts_ready),
+    .sts_req     (sts_req),
+    .sts_data    (sts_data),
+    .sts_ack     (sts_ack)
+  );
+
+  core_regs u_core_regs (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (1'b0),
     .cfg_req       (cfg_req),
     .cfg_data      (cfg_data),
     .cfg_ack       (cfg_ack),
@@ -133,6 +147,7 @@ module regs_tb;
     .report        (report),
     .report_valid  (report_valid),
     .queue_peak    (queue_peak),
+    .sts_ready     (sts_ready),
     .sts_req       (sts_req),
     .sts_data      (sts_data),
     .sts_ack       (sts_ack)
@@ -272,6 +287,9 @@ module regs_tb;
   int cfg_req_rises = 0;
   int cfg_copies = 0;
 
+  int sts_req_rises = 0;
+  int hclk_cycles = 0;
+
   always @(posedge cfg_req) cfg_req_rises++;
   always @(posedge cfg_ack) cfg_copies++;
 
@@ -314,15 +332,120 @@ module regs_tb;
 
   // holding data changes only while the receiver cannot copy
   always @(cfg_data) begin
-    if (started && (u_core.u_cfg_req_sync.stage1 || (u_core.u_cfg_req_sync.stage2 && !cfg_ack))) begin
+    if (started && (u_core_regs.u_cfg_req_sync.stage1 || (u_core_regs.u_cfg_req_sync.stage2 && !cfg_ack))) begin
       fail("settings holding registers changed while the core may copy");
     end
   end
 
   always @(sts_data) begin
-    if (started && (u_ahb.u_sts_req_sync.stage1 || (u_ahb.u_sts_req_sync.stage2 && !sts_ack))) begin
+    if (started && (u_ahb_regs.u_sts_req_sync.stage1 || (u_ahb_regs.u_sts_req_sync.stage2 && !sts_ack))) begin
       fail("status holding registers changed while hclk may copy");
     end
+  end
+
+  // the holding registers must not change between the receiver's first sample of the request and
+  // its copy, nor within two periods of its clock before the copy. A zero-delay copy of changed
+  // registers still looks whole, so the edge times are compared.
+  realtime      status_changed = 0.0;
+  realtime      settings_changed = 0.0;
+  realtime      status_sampled;
+  realtime      settings_sampled;
+  bit           status_seen = 1'b0;
+  bit           settings_seen = 1'b0;
+  realtime      status_copy_edge = -1.0;
+  realtime      settings_copy_edge = -1.0;
+  realtime      hclk_rises [2];
+  realtime      core_rises [2];
+  int           status_breaks = 0;
+  int           settings_breaks = 0;
+  int           late_status_copies = 0;
+  bit           status_withdrawn = 1'b0;
+  logic [294:0] settings_copied [$];
+
+  task automatic status_break(input realtime changed);
+    status_breaks++;
+    fail($sformatf("status copied %0.3f ns after a change of its holding registers, since hclk sampled the request", $realtime - changed));
+  endtask
+
+  task automatic settings_break(input realtime changed);
+    settings_breaks++;
+    fail($sformatf("settings copied %0.3f ns after a change of their holding registers, since the core sampled the request", $realtime - changed));
+  endtask
+
+  always @(sts_data) begin
+    status_changed = $realtime;
+    if (started && status_copy_edge == $realtime) begin
+      status_break(status_changed);
+    end
+  end
+
+  always @(cfg_data) begin
+    settings_changed = $realtime;
+    if (started && settings_copy_edge == $realtime) begin
+      settings_break(settings_changed);
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (started && u_ahb_regs.status_copy) begin
+      status_copy_edge = $realtime;
+      if (status_withdrawn) begin
+        late_status_copies++;
+      end
+      if (status_changed >= hclk_rises[1] || (status_seen && status_changed >= status_sampled)) begin
+        status_break(status_changed);
+      end
+    end
+    if (!hclk_rst_sync_n || !sts_req) begin
+      status_seen = 1'b0;
+    end else if (!status_seen) begin
+      status_seen = 1'b1;
+      status_sampled = $realtime;
+    end
+    hclk_rises[1] = hclk_rises[0];
+    hclk_rises[0] = $realtime;
+    hclk_cycles++;
+  end
+
+  always @(posedge core_clk) begin
+    if (started && u_core_regs.cfg_copy) begin
+      settings_copy_edge = $realtime;
+      settings_copied.push_back(cfg_data);
+      if (settings_changed >= core_rises[1] || (settings_seen && settings_changed >= settings_sampled)) begin
+        settings_break(settings_changed);
+      end
+    end
+    if (!core_rst_sync_n || !cfg_req) begin
+      settings_seen = 1'b0;
+    end else if (!settings_seen) begin
+      settings_seen = 1'b1;
+      settings_sampled = $realtime;
+    end
+    core_rises[1] = core_rises[0];
+    core_rises[0] = $realtime;
+  end
+
+  // first status load after each core reset, which must show the core unconfigured
+  bit first_load_due = 1'b0;
+  int first_loads = 0;
+
+  always @(negedge core_rst_n) begin
+    first_load_due = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n && first_load_due && u_core_regs.sts_start) begin
+      first_load_due = 1'b0;
+      first_loads++;
+      if (configured !== 1'b0) begin
+        fail("first status load after a core reset shows the core configured");
+      end
+    end
+  end
+
+  always @(posedge sts_req) begin
+    sts_req_rises++;
+    status_withdrawn = 1'b0;
   end
 
   // four-phase order, every request answered unless a reset cut it short
@@ -379,11 +502,11 @@ module regs_tb;
     logic status_clear;
     #0.5;
     if (hclk_rst_sync_n) begin
-      detect_set   = u_ahb.status_copy && sts_data[200];
-      overrun_set  = u_ahb.status_copy && sts_data[201];
-      status_clear = u_ahb.data_phase && u_ahb.data_write && u_ahb.data_word == 10'h006;
-      detect_next  = detect_set ? 1'b1 : ((status_clear && hwdata[8]) ? 1'b0 : u_ahb.detect);
-      overrun_next = overrun_set ? 1'b1 : ((status_clear && hwdata[9]) ? 1'b0 : u_ahb.overrun);
+      detect_set   = u_ahb_regs.status_copy && sts_data[200];
+      overrun_set  = u_ahb_regs.status_copy && sts_data[201];
+      status_clear = u_ahb_regs.data_phase && u_ahb_regs.data_write && u_ahb_regs.data_word == 10'h006;
+      detect_next  = detect_set ? 1'b1 : ((status_clear && hwdata[8]) ? 1'b0 : u_ahb_regs.detect);
+      overrun_next = overrun_set ? 1'b1 : ((status_clear && hwdata[9]) ? 1'b0 : u_ahb_regs.overrun);
       if (detect_set && status_clear && hwdata[8]) begin
         detect_races++;
       end
@@ -392,7 +515,7 @@ module regs_tb;
       end
       @(posedge hclk);
       #0.5;
-      if (hclk_rst_sync_n && (u_ahb.detect !== detect_next || u_ahb.overrun !== overrun_next)) begin
+      if (hclk_rst_sync_n && (u_ahb_regs.detect !== detect_next || u_ahb_regs.overrun !== overrun_next)) begin
         fail("DETECT or OVERRUN wrong after a copy or a write");
       end
     end
@@ -479,6 +602,33 @@ module regs_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // four core_clk periods where core_clk runs slower than its own period
+  function automatic realtime core_reset_length();
+    return (8.0 * core_half > CORE_RESET_MIN) ? 8.0 * core_half : CORE_RESET_MIN;
+  endfunction
+
+  function automatic realtime phase_offset(input realtime period);
+    return $urandom_range(0, int'(period * 1000.0) - 1) * 1ps;
+  endfunction
+
+  // a clock switch that makes no phase shorter than the faster of the two settings
+  task automatic set_clocks(input realtime hclk_period, input realtime core_period);
+    hclk_half = hclk_period / 2.0;
+    core_half = core_period / 2.0;
+    repeat (2) @(posedge hclk);
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  // a request rise after the count given, which may already have come
+  task automatic wait_request_rise(input bit status, input int rises);
+    int start;
+    start = hclk_cycles;
+    wait ((status ? sts_req_rises : cfg_req_rises) != rises || hclk_cycles - start > 400);
+    if ((status ? sts_req_rises : cfg_req_rises) == rises) begin
+      fail($sformatf("no %s request rose within 400 hclk cycles", status ? "status" : "settings"));
+    end
+  endtask
+
   // handshake idle and the core holding the register state
   task automatic wait_settled();
     int cycles;
@@ -488,7 +638,7 @@ module regs_tb;
     while (quiet < 4) begin
       @(negedge hclk);
       cycles++;
-      if (core_settings == model && !cfg_req && !cfg_ack && !u_ahb.dirty && !u_ahb.cfg_loaded && !u_ahb.cfg_need_sync && hclk_rst_sync_n && core_rst_sync_n) begin
+      if (core_settings == model && !cfg_req && !cfg_ack && !u_ahb_regs.dirty && !u_ahb_regs.cfg_loaded && !u_ahb_regs.cfg_need_sync && hclk_rst_sync_n && core_rst_sync_n) begin
         quiet++;
       end else begin
         quiet = 0;
@@ -593,7 +743,7 @@ module regs_tb;
       end
     end
     repeat (20) @(negedge hclk);
-    if (cfg_req_rises != rises || u_ahb.dirty) begin
+    if (cfg_req_rises != rises || u_ahb_regs.dirty) begin
       fail("a write outside the settings started a transfer");
     end
     check_map();
@@ -979,29 +1129,29 @@ module regs_tb;
     end
     if (cfg_req) begin
       if (!cfg_ack) begin
-        if (!u_core.cfg_req_sync) begin
+        if (!u_core_regs.cfg_req_sync) begin
           return cfg_need ? HS_REQUEST_NEED : HS_REQUEST;
         end
         return cfg_need ? HS_COPY_NEED : HS_COPY;
       end
-      return u_ahb.cfg_ack_sync ? HS_ACK_SEEN : HS_ACK;
+      return u_ahb_regs.cfg_ack_sync ? HS_ACK_SEEN : HS_ACK;
     end
-    if (u_ahb.cfg_loaded) begin
+    if (u_ahb_regs.cfg_loaded) begin
       return cfg_need ? HS_LOADED_NEED : HS_LOADED;
     end
     if (cfg_ack) begin
-      return u_core.cfg_req_sync ? HS_REQUEST_LOW : HS_ACK_DROP;
+      return u_core_regs.cfg_req_sync ? HS_REQUEST_LOW : HS_ACK_DROP;
     end
-    if (u_core.cfg_req_sync) begin
+    if (u_core_regs.cfg_req_sync) begin
       return HS_OTHER;
     end
-    if (u_ahb.cfg_ack_sync) begin
+    if (u_ahb_regs.cfg_ack_sync) begin
       return HS_ACK_LOW;
     end
-    if (u_ahb.dirty) begin
+    if (u_ahb_regs.dirty) begin
       return HS_PENDING;
     end
-    if (u_ahb.cfg_need_sync) begin
+    if (u_ahb_regs.cfg_need_sync) begin
       return HS_PENDING_NEED;
     end
     return cfg_need ? HS_NEED : HS_IDLE;
@@ -1253,6 +1403,147 @@ module regs_tb;
     check_map();
   endtask
 
+  // core resets while a status request crosses to a slow hclk, where the hclk side can still
+  // copy on the withdrawn request well after the core's release
+  task automatic test_status_sweep(input realtime hclk_period);
+    string sweep;
+    int    last;
+    int    resets;
+    int    held;
+    int    late_before;
+    int    breaks_before;
+    int    rises;
+    sweep = $sformatf("status sweep at hclk %0.1f MHz", 1000.0 / hclk_period);
+    $display("test %s", sweep);
+    set_clocks(hclk_period, core_nominal);
+    last = int'($ceil(4.0 * hclk_period / core_nominal));
+    resets = 0;
+    held = 0;
+    late_before = late_status_copies;
+    breaks_before = status_breaks;
+    for (int k = 0; k <= last; k++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        wait_settled();
+        traffic = 1'b1;
+        rises = sts_req_rises;
+        wait_request_rise(1'b1, rises);
+        repeat (k) @(posedge core_clk);
+        #(phase_offset(core_nominal));
+        if (sts_req && !sts_ack && (u_ahb_regs.u_sts_req_sync.stage1 || u_ahb_regs.u_sts_req_sync.stage2)) begin
+          held++;
+        end
+        status_withdrawn = sts_req;
+        fork
+          pulse_core_reset(CORE_RESET_MIN);
+          stop_traffic();
+        join
+        resets++;
+
+        // a late copy may set the flags for events from before the reset
+        wait_settled();
+        clear_flags();
+        check_status(1'b0, 1'b0);
+      end
+    end
+    $display("%s: %0d resets, %0d with the request held at hclk, %0d withdrawn requests copied, %0d copies broke the holding rule",
+             sweep, resets, held, late_status_copies - late_before, status_breaks - breaks_before);
+    if (status_breaks != breaks_before) begin
+      fail($sformatf("%s: %0d copies of holding registers changed since the request was sampled", sweep, status_breaks - breaks_before));
+    end
+    if (held == 0 || late_status_copies == late_before) begin
+      fail($sformatf("%s: no reset withdrew a request that hclk still held", sweep));
+    end
+    set_clocks(HCLK_PERIOD, core_nominal);
+    check_map();
+  endtask
+
+  // hresetn while a settings request crosses to a slow core_clk, then a write as soon as the hclk
+  // side serves one, whose load must wait until the request in flight has completed
+  task automatic test_settings_sweep(input realtime core_period);
+    string        sweep;
+    int           last;
+    int           resets;
+    int           held;
+    int           lost;
+    int           breaks_before;
+    int           rises;
+    logic [294:0] old_value;
+    logic [294:0] sent;
+    set_clocks(HCLK_PERIOD, core_period);
+    last = int'($ceil(6.0 * core_period / HCLK_PERIOD));
+    traffic = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      sweep = $sformatf("settings sweep at core_clk %0.1f MHz after a ", 1000.0 / core_period);
+      if (kind == 0) begin
+        sweep = {sweep, "write"};
+      end else begin
+        sweep = {sweep, "core reset"};
+      end
+      $display("test %s", sweep);
+      resets = 0;
+      held = 0;
+      lost = 0;
+      breaks_before = settings_breaks;
+      for (int k = 0; k <= last; k++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          wait_settled();
+          old_value = core_settings;
+          settings_copied.delete();
+          rises = cfg_req_rises;
+          if (kind == 0) begin
+            write_random_setting();
+            allowed = {old_value, model};
+            window_open = 1'b1;
+          end else begin
+            allowed = {old_value, DEFAULTS, model};
+            window_open = 1'b1;
+            pulse_core_reset(core_reset_length());
+          end
+          wait_request_rise(1'b0, rises);
+          sent = cfg_data;
+          if (sent !== model) begin
+            fail($sformatf("%s: holding registers %h at the request, settings %h", sweep, sent, model));
+          end
+          repeat (k) @(posedge hclk);
+          #(phase_offset(HCLK_PERIOD));
+          if (cfg_req && !cfg_ack && (u_core_regs.u_cfg_req_sync.stage1 || u_core_regs.u_cfg_req_sync.stage2)) begin
+            held++;
+          end
+          pulse_hresetn(HRESET_MIN);
+          resets++;
+
+          // the first address phase served is the one after the synchronized release
+          wait (hclk_rst_sync_n === 1'b1);
+          write_random_setting();
+          allowed.push_back(model);
+          wait_settled();
+          window_open = 1'b0;
+
+          // the request in flight arrives first, every later copy carries the new write
+          if (settings_copied.size() == 0 || settings_copied[0] !== sent) begin
+            lost++;
+            fail($sformatf("%s: the transfer in flight at hresetn (%0d hclk cycles after the request) was not delivered", sweep, k));
+          end
+          for (int i = 1; i < settings_copied.size(); i++) begin
+            if (settings_copied[i] !== model) begin
+              fail($sformatf("%s: copy %0d after the request carried %h, expected %h", sweep, i, settings_copied[i], model));
+            end
+          end
+        end
+      end
+      $display("%s: %0d resets, %0d with the request held in the core, %0d copies broke the holding rule, %0d transfers in flight lost",
+               sweep, resets, held, settings_breaks - breaks_before, lost);
+      if (settings_breaks != breaks_before) begin
+        fail($sformatf("%s: %0d copies of holding registers changed since the request was sampled", sweep, settings_breaks - breaks_before));
+      end
+      if (held == 0) begin
+        fail($sformatf("%s: no hresetn landed while the core held the request", sweep));
+      end
+    end
+    set_clocks(HCLK_PERIOD, core_nominal);
+    check_map();
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1264,7 +1555,8 @@ module regs_tb;
 
     // random phase, and a core clock a little off nominal so the phase drifts
     hclk_half = HCLK_PERIOD / 2.0;
-    core_half = CORE_PERIOD * (1.0 + ($urandom_range(0, 6000) - 3000.0) * 1.0e-6) / 2.0;
+    core_nominal = CORE_PERIOD * (1.0 + ($urandom_range(0, 6000) - 3000.0) * 1.0e-6);
+    core_half = core_nominal / 2.0;
     fork
       begin
         #($urandom_range(0, 14285) * 1ps);
@@ -1311,8 +1603,16 @@ module regs_tb;
     test_hresetn_sweep();
     test_core_reset_sweep();
     test_both_resets();
+    test_status_sweep(50.0);
+    test_status_sweep(57.143);
+    test_settings_sweep(100.0);
+    test_settings_sweep(58.824);
 
     $display("transfers %0d, W1C races %0d DETECT and %0d OVERRUN", cfg_copies, detect_races, overrun_races);
+    $display("first status loads after a core reset: %0d", first_loads);
+    if (first_loads == 0) begin
+      fail("no first status load after a core reset was checked");
+    end
     if (errors != 0) begin
       $fatal(1, "FAIL regs_tb seed %0d: %0d errors", seed, errors);
     end
