@@ -320,8 +320,9 @@ was missing from the brief. The plan above is the fixed one.
        minimum reset and its two-flop reset synchronizer comes at least
        53 ns after it. With ``hclk`` below about 23 MHz, which the
        clock-ratio statement allows while ``acquire`` is low, a copy can
-       meet that load. The handshake is frozen, so this stays open.
-     - listed as open
+       meet that load. The handshake was frozen for revision 2; release 2.2
+       mends it (finding F3).
+     - ``make unit-regs`` from release 2.2
    * - E10
      - The tap table gave no net names and the order in which new cells
        are placed was not defined.
@@ -616,3 +617,97 @@ runs, not by a review:
        functional ones for its hold repair, and keeps 0.08 ns of setup and
        0.07 ns of hold in hand (commit e6205fd).
      - sign-off's ``slack``; the flow's final report
+
+Release 2.2
+-----------
+
+Release 2.2 mends three faults of release 2.1 and one more of the same
+cause. The changed plan (the beamformer's start rule, the lane reset's path
+into the lane and the core, and the settings and status handshakes across
+the resets) was reviewed twice by reviewers who had no part in it, against
+the requirements and the specification; findings F5 and F6 come from those
+rounds. The other units that act on the order of window events (the
+accumulator, the null-steering unit, the correlator and the peak detector)
+were read for the same full-rate assumption and need none: a pause only
+delays their steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Every lane pauses for 106 words or more after word 112 of symbol 15,
+       so the window's weights come before its ``window_done``. The
+       beamformer dropped them, the window waited for the next window's
+       weights and was replaced by it: no report for it and every later
+       window numbered one low.
+     - serious
+     - The beamformer starts on a finished window once both its
+       ``window_done`` and its weights have come, in either order, holds
+       weights that come first, and drops them when the window is
+       abandoned before its last word.
+     - ``make unit-beamformer``, ``make unit-pause`` and their planted
+       faults
+   * - F2
+     - The core's copy of a lane reset came from a reset synchronizer,
+       whose output asserts between core edges, and the alignment used it
+       as data. A lane reset could reach ``locked`` before a core edge and
+       ``window_open`` and ``abandon`` after it, and the next lock then
+       continued the old word index and completed a misaligned window.
+     - serious
+     - The core samples the lane reset through a two-flop synchronizer
+       cleared by the core reset. Sign-off's crossing configuration lists
+       the lane resets as synchronized data, so a reset synchronizer there
+       fails its crossings check.
+     - sign-off's ``crossings`` (fails on release 2.1's lane reset paths,
+       run r41)
+   * - F3
+     - A core reset in the cycles after ``sts_req`` rose withdrew the
+       request while the hclk side still held it in its synchronizer. At
+       ``hclk`` below about 23 MHz the hclk side copied up to two hclk
+       periods after the assertion, while the core loaded its next status
+       from about 53 ns after the request (finding E9).
+     - medium
+     - After a core reset the core loads no status until the hclk side's
+       ready flag, which the core reset clears and which rises four hclk
+       edges after its release, has been synchronized into ``core_clk``.
+     - ``make unit-regs`` (status sweep at 20 and 17.5 MHz) and
+       ``make unit-regs-status-fault``
+   * - F4
+     - The same cause in the settings transfer: ``hresetn`` cleared
+       ``cfg_req`` and its acknowledge synchronizer, and at a slow
+       ``core_clk`` the core could still copy on the withdrawn request when
+       the hclk side loaded its next transfer after the release.
+     - medium
+     - ``cfg_req`` and the acknowledge synchronizer are cleared by the core
+       reset's hclk copy, not by ``hresetn``, so a transfer in flight at
+       ``hresetn`` completes before the next load.
+     - ``make unit-regs`` (settings sweep at 10 and 17 MHz) and
+       ``make unit-regs-settings-fault``
+   * - F5
+     - The ready flag of F3 delays the first status load after a core
+       reset past the first settings copy, so the first transfer could show
+       ``CONFIGURED`` at 1, against *Hamburg-ACQ interface*, section *Event
+       flags*.
+     - medium
+     - After a core reset the core takes its first settings copy only after
+       its first status load.
+     - ``make unit-regs`` and ``make unit-regs-first-status-fault``
+   * - F6
+     - With the core's copy of a lane reset synchronized, a lane reset
+       asserted just before a lane edge that writes could cut the write
+       short through the asynchronous clear of the capture, and the
+       written entry's pointer could reach the core a cycle before the
+       reset's copy, so a mixed word could be popped.
+     - medium
+     - The lane also samples its reset through a two-flop synchronizer and
+       stops the capture synchronously, so every write is whole. The
+       core's copy is released four core cycles later, so that the lane's
+       last write, up to four lane cycles after the assertion, is absorbed
+       at the minimum length.
+     - ``lane_reset`` and ``reset_min``; sign-off's ``crossings``

@@ -344,10 +344,11 @@ later than its own.
 Resets
 ------
 
-Each domain has its own active-low asynchronous reset port. A reset asserts
-at once and is released through a two-flop synchronizer in every domain that
-it clears, so the clocks of those domains must run for the release to
-complete.
+Each domain has its own active-low asynchronous reset port. ``core_rst_n``
+and ``hresetn`` assert at once and are released through a two-flop
+synchronizer in every domain that they clear, and a lane reset is sampled
+by a two-flop synchronizer in its lane clock and in ``core_clk``, so the
+clocks of those domains must run for a reset to take effect and end.
 
 .. list-table::
    :header-rows: 1
@@ -358,11 +359,11 @@ complete.
      - Clears
    * - ``core_rst_n``
      - 4 lane_clk cycles, 32.05 ns
-     - the core domain, and each lane's capture valid bit and Gray write
-       pointer
+     - the core domain, each lane's capture valid bit and Gray write
+       pointer, and the hclk side's settings request and status ready flag
    * - ``lane_rst_n<k>``
      - 4 lane_clk cycles, 32.05 ns
-     - lane k's capture valid bit
+     - nothing; lane k stops writing and the core treats it as empty
    * - ``hresetn``
      - 4 hclk cycles, 57.1 ns
      - the hclk registers

@@ -491,14 +491,16 @@ Resets seen at the ports
        ``phy_restart`` are ignored and lane words are dropped. The AHB slave
        keeps working. After the release the core asks for the settings,
        ``CONFIGURED`` follows, and the null-steering unit starts with the
-       copied ``DELTA`` before the first lock. The status copies keep their
-       last values until the first status transfer after the release, which
-       brings the counts back to 0. ``DETECT`` and ``OVERRUN`` keep their
-       values.
+       copied ``DELTA`` before the first lock. The status copies keep the
+       values from before the reset, those of a transfer in flight at the
+       reset included, until the first status transfer after the release,
+       which brings the counts back to 0. ``DETECT`` and ``OVERRUN`` keep
+       their values.
    * - ``lane_rst_n<k>``
-     - Lane k's words are dropped and the core treats the lane as empty. The
-       lock is dropped and the open window abandoned. The search restarts
-       after the release, and the lanes lock again within two symbols.
+     - Lane k writes no word from three lane cycles after the assertion
+       until the release, and the core treats the lane as empty. The lock is
+       dropped and the open window abandoned. The search restarts after the
+       release, and the lanes lock again within two symbols.
    * - ``hresetn``
      - The registers read their reset values, the status copies read 0 and
        AHB transfers are ignored as described above. ``DETECT`` and
@@ -543,10 +545,15 @@ Where requests meet
    * - Report or overrun event in the cycle in which the core loads a status
        transfer
      - The event is kept for the next transfer, which sets the flag.
+   * - ``hresetn`` while a configuration transfer is in flight
+     - The transfer completes, and the core takes the settings from before
+       the reset, whole. The next transfer, started by the next write of a
+       setting or the next core reset, begins only after it.
    * - Core reset while a status transfer is in flight
      - The transfer may still arrive with the counts and events from before
-       the reset. Events not yet loaded are dropped, and no flag is set by
-       the reset.
+       the reset, whole. The first transfer after the reset starts only once
+       that copy is over. Events not yet loaded are dropped, and no flag is
+       set by the reset.
    * - ``hresetn`` while a status transfer is in flight
      - The transfer arrives after the release and sets the flags for its
        events. A transfer that arrived less than about one core cycle before

@@ -629,9 +629,17 @@ by the beamformer.
 Beamformer
 ~~~~~~~~~~
 
-The beamformer starts on a finished window once both ``window_done`` and the
-following ``weights_valid`` have occurred. A ``weights_valid`` with no window
-waiting is ignored. ``SHIFT`` is sampled at the start. The beamformer reads
+The beamformer starts on a finished window once both its ``window_done`` and
+its weights have come, in either order. A window's weights are the
+``weights_valid`` that follows its last snapshot (word 112 of symbol 15), and
+its ``window_done`` follows its last word (word 126 of symbol 15) by four
+cycles. At the full lane rate ``window_done`` comes first. When the lanes
+pause after the last snapshot the weights can come first, and they are held
+in the weight registers until ``window_done``. A window abandoned between its
+last snapshot and its last word never uses its weights, whether they come
+before or after the abandon, and a ``weights_valid`` with no window past its
+last snapshot is ignored. An abandon after a window's last word belongs to
+the next window. ``SHIFT`` is sampled at the start. The beamformer reads
 the finished half over accumulator port A, word 0 to 126, and forms for each
 phase p
 
@@ -755,6 +763,12 @@ pins, at T = 28.
      -
      - 2,100
 
+The table assumes the full lane rate. Valid 0 words only delay the steps
+that follow them. A pause after the last snapshot can bring the weights
+before the window's last word, and the beamformer then starts at
+``window_done`` (see *Beamformer*), so the steps after the window end take
+no longer than in the table.
+
 The first symbol of the next window also leaves port A free, but it ends
 142.5 cycles after the window end, before the weights can be ready, so it is
 not counted. At T = 24 the later passes take 5 × 127 + 7 = 642 cycles and the
@@ -805,10 +819,12 @@ correlation and report normally.
 Resets
 ------
 
-Each domain has its own asynchronous reset port. It asserts at once and is
-released through a two-flop reset synchronizer in every domain that it
-clears. In test mode each synchronized reset is replaced by its port, so the
-tester controls it.
+Each domain has its own asynchronous reset port. ``core_rst_n`` and
+``hresetn`` assert at once and are released through a two-flop reset
+synchronizer in every domain that they clear. A lane reset is sampled
+instead, by a two-flop synchronizer in its lane clock and one in
+``core_clk``, because both use it as data. In test mode each synchronized
+reset is replaced by its port, so the tester controls it.
 
 .. list-table::
    :header-rows: 1
@@ -818,14 +834,17 @@ tester controls it.
      - Clears
      - Leaves
    * - ``core_rst_n``
-     - the core domain, and through a synchronizer in each lane domain that
-       lane's capture valid bit and Gray write pointer
-     - hclk registers, the hclk side of both handshakes, SRAM contents
+     - the core domain, through a synchronizer in each lane domain that
+       lane's capture valid bit and Gray write pointer, and through a
+       synchronizer in the hclk domain the settings request, its
+       acknowledge synchronizer and the status ready flag
+     - the other hclk registers, SRAM contents
    * - ``lane_rst_n<k>``
-     - lane k's capture valid bit, so that the lane stops writing
+     - nothing: it stops lane k's capture and empties the lane in the core
      - lane k's write pointer and buffer
    * - ``hresetn``
-     - the hclk registers, to their reset values
+     - the hclk registers, to their reset values, except those that the
+       core reset clears
      - the core's copies of the settings, both sets of holding registers
 
 A core reset alone returns every count, the lock, ``CONFIGURED``, the
@@ -837,16 +856,24 @@ symbol 0 and the 256x64 macro is written before it is read, so no other
 SRAM needs a start value.
 
 A lane reset alone leaves the Gray write pointer as it is, because clearing
-it asynchronously would change several bits at once. A core-domain copy of
-the reset makes the core treat the lane as empty: the read pointer follows
-the synchronized write pointer, the lock is dropped, the open window is
-abandoned and the search restarts after the release.
+it asynchronously would change several bits at once. The lane samples it
+through a two-flop synchronizer cleared by the lane's copy of the core
+reset, and captures no word while the sampled copy is low, so a write is
+never cut short by the assertion. The core samples it through a two-flop
+synchronizer cleared by the core reset, so that every register of the
+alignment sees the assertion at the same edge, and holds the release back
+four more core cycles. While the core's copy is low the core treats the
+lane as empty: the read pointer follows the synchronized write pointer, the
+lock is dropped, the open window is abandoned and the search restarts after
+the release. Both copies read as asserted while the core reset holds them
+and until they have sampled the released port.
 
 An hclk reset alone leaves the core running on its copies. The registers
 read their reset values, and the next transfer, started by a write or by a
 later core reset, carries all settings including those reset values. A
-transfer in flight when ``hresetn`` asserts may complete, because the
-holding registers have no reset and stay stable.
+transfer in flight when ``hresetn`` asserts completes, because ``hresetn``
+leaves its request, the acknowledge synchronizer and the holding registers
+as they are.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -860,26 +887,39 @@ Minimum lengths
      - Reason
    * - ``core_rst_n``
      - 4 lane_clk cycles, 32.05 ns
-     - four periods of the slowest clock it clears
+     - four periods of the lane clocks, the slowest of the clocks whose
+       registers it holds in reset
    * - ``lane_rst_n<k>``
      - 4 lane_clk cycles, 32.05 ns
-     - four periods of the lane clock, and longer than the 22.4 ns in which
-       the lane's last write reaches the core's read side
+     - four periods of the lane clock and more than two ``core_clk``
+       periods, so that both of its synchronizers sample it
    * - ``hresetn``
      - 4 hclk cycles, 57.1 ns
      - four periods of hclk
 
 The lengths are given for the clocks at their own periods. Where
 ``core_clk`` runs slower, as it may while ``acquire`` is low, a core reset
-lasts at least four ``core_clk`` periods, by the same reason.
+lasts at least four ``core_clk`` periods, by the same reason. A lane reset
+shorter than two ``core_clk`` periods may then pass unseen by the core,
+which is harmless because the core discards every word while ``acquire`` is
+low.
 
 Every flip-flop clears as soon as its reset asserts, so for the core and
 hclk resets these lengths are a margin on the synchronizers and the
-flip-flops' minimum pulse width. A lane reset must also keep the core's
-copy asserted until the lane's last write has been absorbed into the empty
-lane, or that word would be taken as new data after the release. Longer
-resets are always allowed. Resets may be asserted and released in any
-order.
+flip-flops' minimum pulse width. The core reset also clears its hclk
+registers at once and releases them through their own synchronizer, and
+the status ready flag holds back the core's first status load (see
+*Clock-domain crossings*), so ``hclk`` sets no length for it.
+
+The lane's copy of a lane reset stops the capture two lane edges after the
+assertion (three if its first stage resolves late), so the lane's last
+write comes at most four lane cycles (32.05 ns) after the assertion and
+reaches the core's read side 22.4 ns later. The core's copy asserts one to
+two core cycles after the port and is released at least five core cycles
+(35.7 ns) after the port's release, 67.8 ns after the assertion at the
+minimum length. The last write has then been absorbed into the empty lane,
+and it is not taken as new data after the release. Longer resets are always allowed. Resets may be
+asserted and released in any order.
 
 Clock-domain crossings
 ----------------------
@@ -908,6 +948,14 @@ Clock-domain crossings
      - ``hclk``
      - status, 256 bits, and ``cfg_need``
      - holding registers, level request and acknowledge
+   * - ``hclk``
+     - ``core_clk``
+     - status ready flag
+     - two-flop synchronizer
+   * - ``lane_rst_n<k>``
+     - ``core_clk``
+     - lane reset, as data to the alignment
+     - two-flop synchronizer, both edges
    * - every reset port
      - each domain it clears
      - reset
@@ -927,6 +975,11 @@ synchronized ``cfg_ack``, and the core drops ``cfg_ack`` on the synchronized
 ``cfg_req`` low. The holding registers change only while request and
 acknowledge are both low, so the core always copies one complete, stable
 set.
+
+``cfg_req`` and the hclk side's synchronizer of ``cfg_ack`` are cleared by
+the core reset, through its hclk copy, and not by ``hresetn``. A core reset
+clears the core side as well, and ``hresetn`` leaves a transfer in flight to
+complete, so neither reset withdraws a request that the core may still copy.
 
 .. list-table::
    :header-rows: 1
@@ -951,9 +1004,22 @@ Status moves the same way in the other direction. The core loads its holding
 registers whenever ``sts_req`` and the synchronized ``sts_ack`` are both low
 and raises ``sts_req`` in the next cycle. The hclk side copies on the
 synchronized ``sts_req`` while ``sts_ack`` is low and raises ``sts_ack``.
-Transfers repeat without pause. The first load after a core reset comes in
-the second core cycle after the synchronized reset release, before the
-configuration copy can complete.
+Transfers repeat without pause.
+
+A core reset withdraws ``sts_req`` at once, while the hclk side may already
+hold the request in its synchronizer. It then copies up to two hclk periods
+after the reset asserted and drops ``sts_ack`` one period later. After a
+core reset the core therefore makes no load until the hclk side's status
+ready flag, synchronized into ``core_clk``, is high. The core reset clears
+the flag at once through its hclk copy, and the flag rises at the fourth
+``hclk`` edge after ``core_rst_n`` rises (two edges for the synchronizer and
+two for the flag), at least three hclk periods after the core reset ends,
+when any such copy is over. The holding registers have no reset
+and are not loaded meanwhile, so that copy reads the status from before the
+reset. An ``hresetn`` leaves the flag high. The core takes its first copy
+of the settings after a core reset only once it has made its first status
+load, so that the first transfer after the reset shows the core
+unconfigured.
 
 The core keeps one event bit for reports and one for overruns. A report
 (``phy_report_valid``) sets the first and an overrun event the second. Each
