@@ -138,14 +138,17 @@ saturation-fault:
 # unit-regs-status-fault and unit-regs-settings-fault build the bench on a copy of rtl/ with the
 # handshake of release 2.1 planted, and pass only when the bench fails with that sweep's message.
 # Every first status load after a core reset must show the core unconfigured; unit-regs-first-status-fault
-# plants a settings copy that does not wait for it.
+# plants a settings copy that does not wait for it. In test mode every reset synchronizer passes its
+# port, so transfers go on right after a core reset given there; unit-regs-test-mode-fault plants a
+# synchronizer that holds its output asserted in test mode.
 REGS_UNIT_SOURCES = rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/revision_ties.sv rtl/ahb_regs.sv rtl/core_regs.sv $(BENCH_CELLS)
 REGS_SEEDS ?= 1 2 3 4 5 6 7 8
 # $(1) time option, $(2) folder, $(3) folder that holds the rtl/ to build, empty for the design's
 REGS_UNIT_BUILD = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 $(1) \
   --top-module regs_tb -Mdir $(2)/obj -o ../Vregs_tb $(patsubst rtl/%,$(3)rtl/%,$(REGS_UNIT_SOURCES)) tb/unit/regs_tb.sv \
   > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
-.PHONY: unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault
+.PHONY: unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault \
+        unit-regs-test-mode-fault
 unit-regs: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	@rm -rf build/unit_regs
 	$(call REGS_UNIT_BUILD,--timescale 1ns/1ps,build/unit_regs)
@@ -180,6 +183,9 @@ unit-regs-settings-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv tests/cases/se
 
 unit-regs-first-status-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv tests/cases/settings_copy_before_status.patch
 	$(call REGS_UNIT_FAULT,tests/cases/settings_copy_before_status.patch,build/unit_regs_first_status_fault,first status load after a core reset shows the core configured)
+
+unit-regs-test-mode-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv tests/cases/reset_held_in_test_mode.patch
+	$(call REGS_UNIT_FAULT,tests/cases/reset_held_in_test_mode.patch,build/unit_regs_test_mode_fault,settings did not settle)
 
 unit-regs-fault: $(REGS_UNIT_SOURCES) tb/unit/regs_tb.sv
 	rm -rf build/unit_regs_fault
@@ -279,7 +285,7 @@ unit-pause-fault: $(PAUSE_RTL) $(BENCH_CELLS) tb/unit/pause_tb.sv tests/cases/be
 	grep -m4 'ERROR' build/unit_pause_fault/seed1_pause400.log
 
 # continuous integration: each step counts, a step that can't run fails
-CI_STEPS ?= function saturation saturation-fault unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault \
+CI_STEPS ?= function saturation saturation-fault unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault unit-regs-test-mode-fault \
   unit-beamformer unit-beamformer-fault unit-pause unit-pause-fault place equivalence early fpcheck fpcheck-fault pins pins-fault
 ci:
 	@mkdir -p build/ci; pass=0; fail=0; \
@@ -328,7 +334,7 @@ four-state-fault: $(XSIM_DIR)/files.f
 
 # everything from a clean checkout to GDS, the whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = monitor-faults saturation saturation-fault unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault \
+OWN_CHECKS = monitor-faults saturation saturation-fault unit-regs unit-regs-fault unit-regs-status-fault unit-regs-settings-fault unit-regs-first-status-fault unit-regs-test-mode-fault \
   unit-beamformer unit-beamformer-fault unit-pause unit-pause-fault handoff handoff-faults equivalence-final scan-flush scan-flush-fault fpcheck-final pins-final timing-checks-fault four-state four-state-fault long-sim
 # SIGNOFF_FLAGS=--record keeps the figures for the record check
 SIGNOFF_FLAGS ?=

@@ -77,24 +77,26 @@ module regs_tb;
 
   assign core_settings = {core_shift, core_delta, core_forget, core_threshold, core_code, core_enable};
 
+  logic test_mode = 1'b0;
+
   reset_sync u_hclk_reset (
     .clk       (hclk),
     .rst_in_n  (hresetn),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_out_n (hclk_rst_sync_n)
   );
 
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_out_n (core_rst_sync_n)
   );
 
   reset_sync u_hclk_core_reset (
     .clk       (hclk),
     .rst_in_n  (core_rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_out_n (hclk_core_rst_n)
   );
 
@@ -1021,6 +1023,27 @@ module regs_tb;
     end
   endtask
 
+  // test mode passes every reset port around its synchronizer, so after a core reset given in test
+  // mode the settings and status transfers go on as soon as the port is released
+  task automatic test_test_mode();
+    $display("test test mode");
+    quiesce();
+    test_mode = 1'b1;
+    repeat (4) @(posedge hclk);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_settled();
+    write_random_setting();
+    wait_settled();
+    traffic = 1'b1;
+    repeat (300) @(negedge core_clk);
+    stop_traffic();
+    check_status(1'b1, 1'b1);
+    clear_flags();
+    test_mode = 1'b0;
+    repeat (4) @(posedge hclk);
+    check_map();
+  endtask
+
   task automatic test_core_reset_after_transfers();
     int copies;
     $display("test core reset after 1, 2 and 3 transfers");
@@ -1600,6 +1623,7 @@ module regs_tb;
     test_hresetn_mid_bus();
     test_hresetn_after_transfers();
     test_core_reset_after_transfers();
+    test_test_mode();
     test_hresetn_sweep();
     test_core_reset_sweep();
     test_both_resets();
