@@ -946,8 +946,12 @@ Clock-domain crossings
      - holding registers, level request and acknowledge
    * - ``core_clk``
      - ``hclk``
-     - status, 256 bits, and ``cfg_need``
+     - status, 256 bits
      - holding registers, level request and acknowledge
+   * - ``core_clk``
+     - ``hclk``
+     - ``cfg_need``
+     - two-flop synchronizer
    * - ``hclk``
      - ``core_clk``
      - status ready flag
@@ -980,6 +984,8 @@ set.
 the core reset, through its hclk copy, and not by ``hresetn``. A core reset
 clears the core side as well, and ``hresetn`` leaves a transfer in flight to
 complete, so neither reset withdraws a request that the core may still copy.
+The flag that raises ``cfg_req`` in the cycle after a load is cleared by
+``hresetn``, so a load that ``hresetn`` disturbs is never requested.
 
 .. list-table::
    :header-rows: 1
