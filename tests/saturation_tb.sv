@@ -45,6 +45,7 @@ module saturation_tb;
     .report        ('0),
     .report_valid  (1'b0),
     .queue_peak    ('0),
+    .sts_ready     (1'b1),
     .sts_req       (sts_req),
     .sts_data      (sts_data),
     .sts_ack       (sts_ack)
