@@ -218,8 +218,8 @@ ECO 1
 
 The plan of ECO 1 (*Hamburg-ACQ specification*, section *Revision 2 and ECO
 1*) was reviewed by a reviewer who had no part in it and got only the plan,
-whose section *Function* restates the change. The text of the change itself
-was missing from the brief. The plan above is the fixed one.
+whose section *Function* restates the change; the text of the change itself
+was not part of that review. The plan above is the fixed one.
 
 .. list-table::
    :header-rows: 1

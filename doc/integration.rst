@@ -180,6 +180,67 @@ Metal1 to Metal3 and their vias alone; the block's pins, its outline and
 its Metal4 and upper layers stay. Software tells the revisions apart by
 ``ID`` (*Hamburg-ACQ interface*, section *Revisions*).
 
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's registers, ``ID``, pins and outline, and is
+laid out anew. Three behaviours seen at the ports change (*Hamburg-ACQ
+interface*, sections *Resets seen at the ports* and *Where requests meet*):
+
+- A window whose lanes pause after its last snapshot is reported like any
+  other, numbered in order.
+- A lane reset is sampled in its lane clock and in ``core_clk``. The lane
+  writes up to four more words after the assertion, and the core treats
+  the lane as empty from one or two core cycles after the assertion until
+  five or six core cycles after the release, so the search restarts about
+  four core cycles later than in release 2.1.
+- After a core reset the first status transfer waits for a ready flag from
+  the hclk side, which rises at the fourth ``hclk`` edge after
+  ``core_rst_n`` rises, and the first settings copy waits for that first
+  status load, so ``CONFIGURED`` and the lock come that much later, and
+  ``hclk`` must run for them. ``hresetn`` leaves a settings transfer in
+  flight to complete.
+
+Its views here are those of run r43, compared with release 2.1's (run
+r40's commit 6f71a29, whose views were rebuilt with ``make handoff``) by
+``doc/liberty_compare.py``, first points at the slow corner unless the text
+says otherwise. The LEF, pin order and SDC constraints are those of 2.1;
+the GDS, netlist and SPEF belong to the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Arcs
+     - Release 2.2 against release 2.1
+   * - count
+     - 607 against 606: one new setup arc, ``core_rst_n`` to ``hclk``
+       (-0.32 ns at the first point, the release of the core reset's new
+       hclk copy)
+   * - ``core_rst_n`` to the lane clocks, ``hresetn`` to ``hclk``
+     - setup 0.37 to 1.37 ns larger (fast 0.12 to 0.49 ns), ``hresetn``
+       0.90 ns (fast 0.33 ns); the core reset's net reaches one more
+       synchronizer
+   * - ``lane_rst_n<k>``
+     - setup arcs to the lane clock and ``core_clk`` now end at data
+       synchronizers instead of reset synchronizers, within 0.52 ns of 2.1's
+   * - AHB-Lite inputs
+     - ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` setup 0.86 to
+       0.88 ns larger and hold as much smaller (fast 0.31 and 0.27 ns),
+       ``ahb_hwdata`` and ``ahb_haddr`` -0.81 to +0.90 ns; the paths were
+       not traced further
+   * - ``ahb_hrdata``
+     - -1.00 to +0.38 ns (median -0.24 ns)
+   * - clock trees
+     - core 0.08 to 0.10 ns longer (1.714 to 2.201 ns), ``hclk`` 0.12 ns
+       shorter (1.144 to 1.179 ns); ``hclk``'s minimum period 6.870 to
+       7.488 ns, within its 14.285 ns
+   * - ``phy_report_valid``, ``phy_report``
+     - 0.43 ns earlier (3.772 ns; fast 1.525 ns), and -0.15 to +0.19 ns
+
+The port budgets of the locked limits hold (sign-off's ``constrained``
+check, r43). A chip must run its timing again with the new views.
+
 Release 2.1
 -----------
 

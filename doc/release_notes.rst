@@ -1,6 +1,36 @@
 Hamburg-ACQ release notes
 =========================
 
+Release 2.2 (three mends)
+-------------------------
+
+Release 2.2 is commit 82f64a7, built from a clean clone in run r43. It has
+release 2.1's registers, ``ID`` (0x48410003), pins and outline, and mends
+three faults of release 2.1 and a fourth of the same cause (design review
+findings F1 to F6). It is not signed off: sign-off's mutants check catches
+25 of 30 mutants against its bar of 26, and the own floorplan check gives
+52.49% utilization against 53% within half a point; both are listed in
+``signoff/pending`` and in the README. Its runs are in
+runs/r41_release_2_2.rst, its hand-off views against 2.1's in
+*Hamburg-ACQ integration notes*, section *Release 2.2*.
+
+- RTL (commit e58e7d8): the beamformer starts on a finished window once
+  both its ``window_done`` and its weights have come, in either order; a
+  lane reset is sampled by two-flop synchronizers in its lane clock and in
+  ``core_clk``, and the core's copy is released four core cycles later;
+  after a core reset the core loads no status until the hclk side's ready
+  flag has reached it, and takes its first settings copy after that first
+  load; ``cfg_req`` and its acknowledge synchronizer are cleared by the core
+  reset's new hclk copy instead of ``hresetn``.
+- Sign-off configuration: the lane resets are listed as synchronized data
+  in both clocks, and the status ready flag as a synchronized level.
+- Benches: ``make unit-beamformer``, ``make unit-pause`` and the status,
+  settings, first-status and test-mode runs of ``make unit-regs``, each
+  with a planted fault; CI and ``make signoff`` run them. ``make
+  rtl-equivalence`` and ``make rtl-equivalence-2-0`` leave ``make
+  signoff``, since this RTL differs from releases 1.3 and 2.0; they pass
+  at commit 29254ed.
+
 Release 2.1 (power)
 -------------------
 

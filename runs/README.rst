@@ -49,6 +49,9 @@ r37   3449a58  31e25fc routed, flow report    +0.039   0         +0.053 0       
 r38   f0081f4  31e25fc sign-off, clean clone  +0.039   0         +0.052 0        0     1.64   r38_release_2_1.rst
 r39   e6205fd+ 2121fa2 routed, rtl, mutants   +0.079   0         +0.111 0        0     1.64   r38_release_2_1.rst
 r40   6f71a29  2121fa2 release, clean clone   +0.079   0         +0.111 0        0     1.64   r38_release_2_1.rst
+r41   e58e7d8+ e58e7d8 routed, flow report    +0.0715  0         +0.108 0        0     1.63   r41_release_2_2.rst
+r42   e58e7d8+ e58e7d8 placed, crossings      n/a      n/a       n/a    n/a      n/a   \-     r41_release_2_2.rst
+r43   82f64a7  e58e7d8 release, clean clone   +0.0715  0         +0.108 0        0     1.63   r41_release_2_2.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -97,3 +100,9 @@ r38 is the whole sign-off of commit f0081f4 from a clean clone, which
 failed its rtl check on the gated arrays; r39 the working build of the
 ECO margins with the arrays read as registers and sign-off's rtl and
 mutants checks on it; r40 the release run of 2.1 from a clean clone.
+
+r41 holds three working layouts of release 2.2's RTL (the second failed the
+lane crossings' bound at -0.123 ns; the row gives the third, whose DEF the
+release run repeats); r42 is sign-off's crossings check on a placed copy of
+that tree with release 2.1's lane reset synchronizers patched in, which
+fails; r43 the release run of 2.2 from a clean clone.
