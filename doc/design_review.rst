@@ -628,8 +628,9 @@ the resets) was reviewed twice by reviewers who had no part in it, against
 the requirements and the specification; findings F5 and F6 come from those
 rounds. The other units that act on the order of window events (the
 accumulator, the null-steering unit, the correlator and the peak detector)
-were read for the same full-rate assumption and need none: a pause only
-delays their steps.
+were checked against the window timeline for the same full-rate
+assumption: a pause only delays their steps, and the beamformer still
+starts no earlier than the window's ``window_done``.
 
 .. list-table::
    :header-rows: 1
