@@ -47,8 +47,8 @@ Release 2.2 mends three faults of release 2.1 and a fourth of the same
 cause, at the same registers, `ID`, pins and outline, laid out anew (design
 review findings F1 to F6):
 
-- A window whose lanes pause for 106 words or more after its last snapshot
-  is no longer lost: the beamformer starts once both the window's
+- A window whose lanes pause after its last snapshot is reported like any
+  other: the beamformer starts once both the window's
   `window_done` and its weights have come, in either order, holds weights
   that come first and drops them when the window is abandoned before its
   last word (*Hamburg-ACQ specification*, section *Beamformer*).
