@@ -333,7 +333,8 @@ Addresses are byte addresses of 32-bit words.
      - ``QUEUE``
      - RO
      - 0
-     - [4:0] highest snapshot queue occupancy since core reset
+     - [4:0] highest number of snapshots in the queue of the 64x64 macro
+       since core reset; a snapshot waiting in its register is not counted
    * - 0x040 + 4a
      - ``WEIGHT0`` to ``WEIGHT3``
      - RO

@@ -206,10 +206,14 @@ lanes pass the same synchronizer pipeline on one core clock. Every held
 marker is discarded, and the search continues at the next symbol, when the
 time runs out or when a lane that holds a marker reaches a synchronized
 occupancy of 6. The second rule keeps a search that starts with the backlog
-of full skew from overwriting a held entry. A head whose lap bit differs
-from bit 3 of the lane's read pointer has been overwritten, and the search
-discards it like a word without a marker, so the lock never starts on it.
-Words discarded during the search are not lost samples.
+of full skew from overwriting a held entry. In a cycle in which all four
+heads show a marker the core locks, even where the time limit or the
+occupancy of 6 would discard the held markers in that cycle. A restart
+starts the time limit again in the first cycle in which ``phy_restart`` is
+low. A head whose lap bit differs from bit 3 of the lane's read pointer has
+been overwritten, and the search discards it like a word without a marker,
+so the lock never starts on it. Words discarded during the search are not
+lost samples.
 
 A lane's aligned-word register loads the lane's head only in a cycle in
 which that lane is non-empty as the core sees it (synchronized write pointer
@@ -219,7 +223,8 @@ written before the pointer that qualifies it.
 While locked, all four lanes are popped together in each cycle in which all
 four are non-empty. The word index counts 0 to 126 and the symbol index 0 to
 15. A marker must be on all four heads when the word index is 0 and on none
-otherwise. Any other pattern drops the lock.
+otherwise. Any other pattern drops the lock, and that word is not popped,
+so it gives no snapshot.
 
 The search is allowed only while ``acquire`` is high, that is when the core
 has its configuration (``CONFIGURED``), the null-steering unit is ready,
@@ -568,7 +573,8 @@ mantissas with one 10-bit exponent, value m·2\ :sup:`e`:
 * A sum of terms a·m·2\ :sup:`e`, with a complex 16-bit multiplier operand
   a, is formed at the largest exponent E of its terms. Each exact product
   a·m is shifted right by min(E - e, 40) before it is added in a 40-bit
-  accumulator, and the sum has exponent E.
+  accumulator, and the sum has exponent E. A term with a minus sign is
+  subtracted after its shift.
 * Scaling a sum S by the reciprocal of row k normalizes S to (m, e),
   multiplies m by y and normalizes the product with exponent e + z - 31.
 
@@ -617,14 +623,16 @@ Start and abandon
 
 After a core reset the unit waits for the first configuration copy, writes
 δ·I into R with the copied ``DELTA``, empties its queue and only then
-reports ready. The macro has no reset, so this is the only start value of
+reports ready, 6 core cycles after the copy, the earliest cycle in which the
+search can run. The macro has no reset, so this is the only start value of
 R. The positive diagonal also keeps the solve from dividing by zero when an
 antenna is silent.
 
-When a window is abandoned, R keeps what it has absorbed and the snapshot
-count restarts with the new window. Weights solved for a window that was
-abandoned after its last snapshot are shown in the readback but never used
-by the beamformer.
+When a window is abandoned, R keeps what it has absorbed. Snapshots already
+popped or queued are still absorbed, and so is one waiting in its register.
+The snapshot count restarts with the new window. Weights solved for a window
+that was abandoned after its last snapshot are shown in the readback but
+never used by the beamformer.
 
 Beamformer
 ~~~~~~~~~~
@@ -677,18 +685,19 @@ Pass 0 takes each beamformed word one cycle after it is written, into every
 unit at once, and unit j takes its chip from tap -j of the code register.
 Later passes read the finished half from the macro one word a cycle,
 cyclically, at {half, n mod 127}. A token carrying the pass number moves
-down the units one word a step, so unit j restarts j words after unit 0.
-At its token a unit hands its sums to the peak detector and restarts for
-the next pass if pass·T + j < 127, so one lag group reaches the detector
-each step, in the order k = 0 to 126. In the later passes the chip reaches
-unit j through a delay line from unit 0, which takes it from one of P + 1
-fixed taps of the code register, selected by the pass. The 254-bit code
-register rotates one chip for each word taken. The later passes take
-(P - 1)·127 + L steps, where L = 127 - (P - 1)·T units work in the last
-pass. A beamformer write takes the macro before a read, and the read stream
-then waits a cycle. Code and threshold are sampled one cycle after word 0 of
-a window arrives. The correlator starts a window only while idle, and the
-timeline leaves more than 100 cycles, so a window never finds it busy.
+down the units one word a step, so unit j restarts j words after unit 0. At
+its token a unit hands its sums to the peak detector and restarts for the
+next pass if pass·T + j < 127, so one lag group reaches the detector each
+step, in the order k = 0 to 126. In the later passes the chip reaches unit j
+through a delay line from unit 0, which takes it from one of P + 1 fixed
+taps of the code register, selected by the pass. The 254-bit code register
+rotates one chip for each word taken. The later passes take (P - 1)·127 + L
+steps, where L = 127 - (P - 1)·T units work in the last pass. A beamformer
+write takes the macro before a read, and the read stream then waits a cycle.
+``CODE`` and ``THRESHOLD`` are sampled one cycle after the beamformer
+delivers word 0 of a window. The correlator starts a window only while idle,
+and the timeline leaves more than 100 cycles, so a window never finds it
+busy.
 
 The peak detector starts each window with peak 0 at lag 0 and replaces it
 only by a strictly larger magnitude, so the lowest lag wins a tie. After the
@@ -802,16 +811,19 @@ Latency bounds
        (all 508 lags done)
      - 2,100 core cycles
 
-The first bound covers the capture register, the buffer write one lane
-cycle later and the 22.4 ns from the write to the pop given under *Buffer
-depth*.
+A lane word is timed from the ``lane_clk<k>`` edge that captures it, for
+the 7-cycle and the 2,100-cycle bounds and for the *Window timeline*. The
+first bound covers the capture register, the buffer write one lane cycle
+later and the 22.4 ns from the write to the pop given under *Buffer depth*.
 
 Loss of lock
 ------------
 
 The lock is lost by a wrong marker pattern, an overrun, a lane reset,
 ``phy_restart`` or ``acquire`` going low. Every unit then abandons the open
-window and drops its partial work. At the next lock the word, symbol and
+window: its sums are never finished and its weights never used. The
+null-steering unit keeps R and still absorbs the window's snapshots already
+taken (see *Start and abandon*). At the next lock the word, symbol and
 snapshot counts restart at zero in the same accumulator half. A window that
 had already finished (``window_done``) completes its beamforming,
 correlation and report normally.
