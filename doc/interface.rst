@@ -252,12 +252,13 @@ of a read, ``ahb_hrdata`` is 0. Unmapped addresses read 0 and
 ignore writes. Unused bits read 0, and writes to them and to read-only
 registers are ignored.
 
-While ``hresetn`` is low, and at the first two rising edges of ``hclk``
-after it rises, every transfer is ignored: a write has no effect, a read
-returns 0 and the response is OKAY with ``ahb_hreadyout`` high. The first
-address phase sampled at the third rising edge after ``hresetn`` rises is
-served. With ``test_mode`` high the reset port acts directly, and the first
-address phase sampled after ``hresetn`` rises is served.
+While ``hresetn`` is low, and at the first two rising edges of ``hclk`` after
+it rises, every transfer is ignored: a write has no effect, a read returns 0
+and the response is OKAY with ``ahb_hreadyout`` high. The first address phase
+sampled at the third rising edge after ``hresetn`` rises, or at the fourth
+when ``hresetn`` rises close to an ``hclk`` edge, is served. With
+``test_mode`` high the reset port acts directly, and the first address phase
+sampled after ``hresetn`` rises is served.
 
 Registers
 ---------
@@ -431,17 +432,24 @@ Settings and readback
 
 The settings are ``CTRL``, ``THRESHOLD``, ``FORGET``, ``DELTA``, ``SHIFT``
 and ``CODE0`` to ``CODE7``. A write to any of them marks the settings dirty,
-and the next configuration transfer carries all of them to the core
-together. While both domains are out of reset, a written setting reaches the
-core's copy within 20 hclk cycles of the end of its data phase. Each unit
-then uses it at the point given in *Hamburg-ACQ specification*, section
-*Configuration and status*. A register read always shows the value written,
-which the core may not yet use.
+and the next configuration transfer carries all of them to the core together.
+While both domains are out of reset, a written setting reaches the core's
+copy within 20 hclk cycles of the end of its data phase, while ``core_clk``
+runs at its own period; at other ratios each of a transfer's four level
+changes takes one cycle of the sending clock and two or three of the
+receiving one (*Hamburg-ACQ specification*, section *Clock-domain
+crossings*). Each unit then uses it at the point given in *Hamburg-ACQ
+specification*, section *Configuration and status*. A register read always
+shows the value written, which the core may not yet use.
 
 ``STATUS`` bits 0 to 2, ``LOST``, ``WINDOWS``, ``REPORT``, ``QUEUE`` and the
 weights are hclk copies, refreshed by status transfers that repeat without
-pause. A change in the core shows in these registers within 20 hclk cycles.
-After ``hresetn`` they read 0 until the first status transfer.
+pause. A change in the core shows in these registers within 20 hclk cycles,
+while ``core_clk`` runs at its own period; at other ratios each of a
+transfer's four level changes takes one cycle of the sending clock and two or
+three of the receiving one (*Hamburg-ACQ specification*, section
+*Clock-domain crossings*). After ``hresetn`` they read 0 until the first
+status transfer.
 
 Event flags
 -----------
@@ -474,7 +482,8 @@ reset, and the core loads the next transfer only after the acknowledge of
 the previous one. Events carried by a transfer that had not arrived when
 ``hresetn`` asserted, and events during ``hresetn``, are therefore reported
 by the first transfers after the release. If ``hresetn`` asserts within
-about one core cycle after a transfer arrived, the core can miss the
+about one core cycle after a transfer arrived (up to about three core cycles
+when ``core_clk`` runs below its own period), the core can miss the
 acknowledge of that transfer. The same transfer then arrives once more after
 the release and sets the flags for its events again.
 
@@ -558,7 +567,8 @@ Where requests meet
    * - ``hresetn`` while a status transfer is in flight
      - The transfer arrives after the release and sets the flags for its
        events. A transfer that arrived less than about one core cycle before
-       ``hresetn`` asserted arrives a second time.
+       ``hresetn`` asserted (up to about three core cycles when ``core_clk``
+       runs below its own period) arrives a second time.
    * - Accumulator port A, read-add-write and beamformer
      - Read-add-write has priority. The beamformer's read is issued in any
        cycle in which read-add-write does not read. The two never address

@@ -160,15 +160,6 @@ sign-off's extraction, the rest are `signoff`'s.
   planted faults) prove the RTL of their commits equal to release 1.3's
   revision 2 and to release 2.0; release 2.2's RTL differs from both, so
   `make signoff` no longer runs them. They pass at commit 29254ed.
-- Statements of the interface and specification that release 2.2 did not
-  change, found while its plan was reviewed: the 20-hclk bounds of
-  *Settings and readback* assume `core_clk` at its own period; a status
-  transfer can arrive twice after `hresetn` up to about three core cycles
-  after it arrived when `core_clk` is slow, not one; with `hresetn` and a
-  core reset overlapping, the first read that returns `CONFIGURED` = 0 can
-  come from `hresetn`'s reset values; the first access served after
-  `hresetn` is at the third hclk edge, or the fourth when the synchronizer's
-  first stage resolves late.
 - Revision 2: when a lane writes the head entry within about 3.5 ns of the
   core edge that checks it, an event can be counted in `LOST[15:0]` with no
   lane bit set (design review E1). No bench run places a write in that
