@@ -201,7 +201,9 @@ interface*, sections *Resets seen at the ports* and *Where requests meet*):
   ``hclk`` must run for them. ``hresetn`` leaves a settings transfer in
   flight to complete.
 
-Its views here are those of run r43, compared with release 2.1's (run
+Its views here are those of run r43; the release run r44 built the same
+Liberty, LEF, netlist, SDC and pin order byte for byte, and the same GDS and
+SPEF but for their dates. They are compared with release 2.1's (run
 r40's commit 6f71a29, whose views were rebuilt with ``make handoff``) by
 ``doc/liberty_compare.py``, first points at the slow corner unless the text
 says otherwise. The LEF, pin order and SDC constraints are those of 2.1;
@@ -239,7 +241,7 @@ the GDS, netlist and SPEF belong to the new layout.
      - 0.43 ns earlier (3.772 ns; fast 1.525 ns), and -0.15 to +0.19 ns
 
 The port budgets of the locked limits hold (sign-off's ``constrained``
-check, r43). A chip must run its timing again with the new views.
+check, r44). A chip must run its timing again with the new views.
 
 Release 2.1
 -----------

@@ -4,15 +4,17 @@ Hamburg-ACQ release notes
 Release 2.2 (three mends)
 -------------------------
 
-Release 2.2 is commit 82f64a7, built from a clean clone in run r43. It has
-release 2.1's registers, ``ID`` (0x48410003), pins and outline, and mends
-three faults of release 2.1 and a fourth of the same cause (design review
-findings F1 to F6). It is not signed off: sign-off's mutants check catches
-25 of 30 mutants against its bar of 26, and the own floorplan check gives
-52.49% utilization against 53% within half a point; both are listed in
-``signoff/pending`` and in the README. Its runs are in
-runs/r41_release_2_2.rst, its hand-off views against 2.1's in
-*Hamburg-ACQ integration notes*, section *Release 2.2*.
+Release 2.2 is commit a407c7b, built and signed off from a clean clone in
+run r44: ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (30
+passed) and ``signoff run signoff/hamburg_acq.toml --release`` on that
+build SIGNOFF PASS (31 passed, record 18 of 18). It has release 2.1's
+registers, ``ID`` (0x48410003), pins and outline, and mends three faults of
+release 2.1 and a fourth of the same cause (design review findings F1 to
+F6). The own floorplan check gives 52.49% utilization against 53% within
+half a point, listed in ``signoff/pending`` and in the README. Its runs are
+in runs/r41_release_2_2.rst and runs/r44_release_2_2.rst, its
+hand-off views against 2.1's in *Hamburg-ACQ integration notes*, section
+*Release 2.2*.
 
 - RTL (commit e58e7d8): the beamformer starts on a finished window once
   both its ``window_done`` and its weights have come, in either order; a
@@ -25,11 +27,14 @@ runs/r41_release_2_2.rst, its hand-off views against 2.1's in
 - Sign-off configuration: the lane resets are listed as synchronized data
   in both clocks, and the status ready flag as a synchronized level.
 - Benches: ``make unit-beamformer``, ``make unit-pause`` and the status,
-  settings, first-status and test-mode runs of ``make unit-regs``, each
-  with a planted fault; CI and ``make signoff`` run them. ``make
-  rtl-equivalence`` and ``make rtl-equivalence-2-0`` leave ``make
-  signoff``, since this RTL differs from releases 1.3 and 2.0; they pass
-  at commit 29254ed.
+  settings, first-status and test-mode runs of ``make unit-regs``, each with
+  a planted fault; CI and ``make signoff`` run them. The top-level bench's
+  ``registers`` run reads ``WINDOWS`` after its window with ``test_mode``
+  high, so a status transfer stalled in test mode fails it (sign-off's
+  mutants: 26 of 30 over all modules, 17 of 20 in control logic). ``make
+  rtl-equivalence`` and ``make rtl-equivalence-2-0`` leave ``make signoff``,
+  since this RTL differs from releases 1.3 and 2.0; they pass at commit
+  29254ed.
 
 Release 2.1 (power)
 -------------------

@@ -29,9 +29,9 @@ r14   182632c  a326c36 sign-off, release 1.1  +0.057   0         +0.059 0       
 r15   0fc1274  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r15_release_1_1.rst
 r17   b93d2a0  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r17_release_1_1.rst
 r19   fa343e9  a326c36 release, clean clone   +0.057   0         +0.059 0        0     1.65   r19_release_1_2.rst
-r20   fb7044d+ eco/     ECO 1, slack checks    +0.057   0         +0.059 0        0     1.65   r20_eco1.rst
-r21   fb7044d  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        \-    1.65   r21_release_1_3.rst
-r22   522ddad  eco/     ECO 1, clean clone     +0.057   0         +0.059 0        0     1.65   r22_release_1_3.rst
+r20   fb7044d+ eco/    ECO 1, slack checks    +0.057   0         +0.059 0        0     1.65   r20_eco1.rst
+r21   fb7044d  eco/    ECO 1, clean clone     +0.057   0         +0.059 0        \-    1.65   r21_release_1_3.rst
+r22   522ddad  eco/    ECO 1, clean clone     +0.057   0         +0.059 0        0     1.65   r22_release_1_3.rst
 r23   fcba6db  a326c36 slack checks           -0.072   -0.588    +0.059 1        0     1.68   r23_port_buffers_extraction.rst
 r24   40fbf1b  9bb8528 routed, flow report    -0.001   -0.001    +0.057 \-       0     1.70   r24_spares_release_2_0.rst
 r25   7f3c013  9bb8528 routed, flow report    -0.195   \-        +0.060 \-       0     1.71   r24_spares_release_2_0.rst
@@ -52,6 +52,7 @@ r40   6f71a29  2121fa2 release, clean clone   +0.079   0         +0.111 0       
 r41   e58e7d8+ e58e7d8 routed, flow report    +0.0715  0         +0.108 0        0     1.63   r41_release_2_2.rst
 r42   e58e7d8+ e58e7d8 placed, crossings      n/a      n/a       n/a    n/a      n/a   \-     r41_release_2_2.rst
 r43   82f64a7  e58e7d8 release, clean clone   +0.0715  0         +0.108 0        0     1.63   r41_release_2_2.rst
+r44   a407c7b  e58e7d8 release, clean clone   +0.0715  0         +0.108 0        0     1.63   r44_release_2_2.rst
 ===== ======== ======= ====================== ======== ========= ====== ======== ===== ====== ========================
 
 r04 (the mutants check) has a record of its own and no layout; the
@@ -105,4 +106,6 @@ r41 holds three working layouts of release 2.2's RTL (the second failed the
 lane crossings' bound at -0.123 ns; the row gives the third, whose DEF the
 release run repeats); r42 is sign-off's crossings check on a placed copy of
 that tree with release 2.1's lane reset synchronizers patched in, which
-fails; r43 the release run of 2.2 from a clean clone.
+fails; r43 the release run of 2.2 from a clean clone, which its mutants
+check left open. r44 is the release run of 2.2 with the top-level bench
+taken from the lock, signed off from a clean clone.

@@ -13,31 +13,28 @@ SRAM macros.
 
 ![Layout of release 2.2](doc/images/layout_2_2.png)
 
-The picture is the final design of run r43, release 2.2 built from a clean
-clone of commit 82f64a7. It is 1,600 pixels wide, written by `make
-spares-picture SPARES_IMAGE_DEF=build/flow/final.def` and reduced to 16
-colours: accumulator macros in two columns of four in the south-west, the
-null-steering unit's 64x64 and the correlator's 256x64 along the north
-edge with their pins down, lanes on the south edge west of the 180 µm
-keep-out in the south-east corner. The same picture with the spare groups
-outlined (white: gate groups, yellow: flip-flop groups) is
+The picture is release 2.2's final design, drawn from the final DEF of run
+r43, which run r44 (a clean clone of commit a407c7b) built again byte for
+byte. It is 1,600 pixels wide, written by `make spares-picture
+SPARES_IMAGE_DEF=build/flow/final.def` and reduced to 16 colours:
+accumulator macros in two columns of four in the south-west, the
+null-steering unit's 64x64 and the correlator's 256x64 along the north edge
+with their pins down, lanes on the south edge west of the 180 µm keep-out in
+the south-east corner. The same picture with the spare groups outlined
+(white: gate groups, yellow: flip-flop groups) is
 [doc/images/spares_2_2.png](doc/images/spares_2_2.png); release 2.1's are
 [doc/images/layout_2_1.png](doc/images/layout_2_1.png) and
 [doc/images/spares_2_1.png](doc/images/spares_2_1.png).
 
-**Status: release 2.2 is not signed off.** Release 2.2 is built from
-commit 82f64a7 (`ID` 0x48410003, as in 2.0 and 2.1). From a clean clone
-into an empty folder with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN** (29 passed, run r43): every
-check passes but sign-off's mutants check, which catches 25 of 30 mutants
-over all modules against its bar of 26, listed in `signoff/pending` (see
-*Open items*). `signoff run signoff/hamburg_acq.toml --release` on that
-build gave **SIGNOFF FAIL** (30 passed, record 18 of 18; failed: mutants,
-since a release allows nothing open). Of the own checks that `make
+**Status: release 2.2 is signed off.** Release 2.2 is built from commit
+a407c7b (`ID` 0x48410003, as in 2.0 and 2.1). From a clean clone into an
+empty folder with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** (30 passed, run r44), and
+`signoff run signoff/hamburg_acq.toml --release` on that build gave
+**SIGNOFF PASS** (31 passed, record 18 of 18). Of the own checks that `make
 signoff` runs, the floorplan check misses its utilization target (52.49%
-against 53% within half a point, listed in `signoff/pending`), and the
-saturation bench, which r43 ran without the new status ready input, passes
-from commit 4d75f8a on that build; every other own check passed.
+against 53% within half a point, listed in `signoff/pending`; see *Open
+items*); every other own check passed.
 Release 2.1 (commit 6f71a29, run r40) is signed off and stays buildable from
 its commit; see *Building a release*.
 
@@ -78,14 +75,14 @@ runs/r31_clock_gates.rst and runs/r38_release_2_1.rst.
 
 ## Targets and results
 
-Release 2.2's figures are from run r43 (commit 82f64a7) and release 2.1's
+Release 2.2's figures are from run r44 (commit a407c7b) and release 2.1's
 from run r40 (commit 6f71a29, RTL 2121fa2), each built from a clean clone
 into an empty folder with an empty build folder. Releases 1.2 and 2.0 have
 their tables in *Hamburg-ACQ release notes* and the README of their
 commits. "own" marks the project's own scripts, run by `make signoff` on
 sign-off's extraction, the rest are `signoff`'s.
 
-| Target | Specification | Release 2.1 (r40) | Release 2.2 (r43) |
+| Target | Specification | Release 2.1 (r40) | Release 2.2 (r44) |
 |---|---|---|---|
 | core clock, setup at 1.08 V 125 C, 5% OCV, extracted | 140 MHz (7.142 ns), 210 ps uncertainty | +0.079 ns (`func`, core_clk group, `u_nsu.read_data2[34]` to `u_nsu.u_boundary.product_high[0][12]`), +0.094 ns (`shift`, the lane crossing's bound) | +0.0715 ns (`func`, core_clk group, `u_nsu.high_shift[0]` to `u_nsu.u_boundary.product_high[0][20]`), +0.0791 ns (`shift`, the lane crossing's bound) |
 | lane clocks, hclk | 124.8 MHz, 70 MHz | met (36 of 36); lane crossings +0.094 ns within their bound; hclk group +1.137 ns | met (36 of 36); lane crossings +0.079 ns within their bound; hclk group +1.196 ns |
@@ -100,46 +97,39 @@ sign-off's extraction, the rest are `signoff`'s.
 | DRC, LVS | clean | clean (same decks; 290,118 instances compared) | clean (same decks; 290,875 instances compared) |
 | window deadline, bench workload | 508 lags within 2,100 core cycles | 1,950 cycles | 1,950 cycles; window 0 after a 400-cycle lane pause within 1,654 to 1,940 cycles in `make unit-pause` |
 | lost samples, bench workload | 0 | 0 | 0 |
-| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make long-sim`, r40) | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make long-sim`, r43) |
+| 300-symbol run, random phases and skews to 3 words | no loss, every window aligned | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make long-sim`, r40) | 18 windows, 1 alignment, 0 lost, 0 overwritten, 0 duplicated at seed 7 (`make long-sim`, r44) |
 | size | about 87,000 cells and 1.65 mm² planned; at most 174,000 cells | 81,102 logic cells (sign-off's `size`), 85,148 synthesized (sign-off's record), 11,464 registers; 1.64 mm² of cells, spares included | 81,242 logic cells (sign-off's `size`), 84,967 synthesized (sign-off's record), 11,490 registers; 1.63 mm² of cells, spares included |
 | correlator lag units | 24 | 24 | 24 |
 | power, workload at the typical corner | no limit | 134.4 mW (goal 142.6 mW) | 133.7 mW (goal of release 2.1: 142.6 mW) |
 | coverage | 90% of lines and branches | 99.3% of lines, 97.4% of branches | 99.3% of lines, 97.3% of branches |
 | equivalence, RTL to final netlist | proved | sign-off's `equiv` and `rtl` pass (`rtl`: 1,872 of 37,520 compare points on random cycles, not proved); `make equivalence-final`: EQUIVALENT in both jobs, as in 2.0 | sign-off's `equiv` and `rtl` pass (`rtl`: 9,762 of 11,638 registers' next states proved, the rest on 64 random runs of 20,000 cycles); `make equivalence-final`: EQUIVALENT in both jobs, as in 2.1 |
-| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, r40): chains of 854 (848 in chain 10) on core_clk, 314 on each lane clock, 820 on hclk; a cut chain fails | 16 of 16 flushed (`make scan-flush`, r43): chains of 856 (850 in chain 10) on core_clk, 314 on each lane clock, 824 on hclk; a cut chain fails |
-| hand-off models, own | within 20 ps of flat timing | within 7.1 ps (slow) and 1.4 ps (fast), r40 | within 7.1 ps (slow) and 1.4 ps (fast), r43 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; survivor 19 of the draw proved equivalent and replaced; the survivors of 2.0 | **25 of 30**, 17 of 20: one survivor more than 2.1, the core reset's hclk copy held asserted in test mode (*Open items*) |
+| scan, own, routed netlist | 16 chains, single clock domain each | 16 of 16 flushed (`make scan-flush`, r40): chains of 854 (848 in chain 10) on core_clk, 314 on each lane clock, 820 on hclk; a cut chain fails | 16 of 16 flushed (`make scan-flush`, r44): chains of 856 (850 in chain 10) on core_clk, 314 on each lane clock, 824 on hclk; a cut chain fails |
+| hand-off models, own | within 20 ps of flat timing | within 7.1 ps (slow) and 1.4 ps (fast), r40 | within 7.1 ps (slow) and 1.4 ps (fast), r44 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; survivor 19 of the draw proved equivalent and replaced; the survivors of 2.0 | 26 of 30, 17 of 20; the survivors of 2.1 (*Open items*) |
 | settings and status transfers at other clock ratios | any ratio, `hclk` up to 70 MHz, `core_clk` up to 140 MHz and slower only with acquisition off | the same `handshake` episodes, passed | the same `handshake` episodes, passed; `make unit-regs` adds `hclk` at 20 and 17.5 MHz and `core_clk` at 10 and 17 MHz with a reset of the sending side in each cycle of a transfer |
 
 ## Open items and known weaknesses
 
-- Sign-off's mutants check catches 25 of 30 mutants over all modules on
-  release 2.2 (bar 26; 17 of 20 in control logic, bar 14; r43). The
-  survivor that 2.2 adds holds the core reset's new hclk copy
-  (`u_hclk_core_reset`) asserted in test mode, which stalls the settings
-  and status transfers there; the top-level bench is locked and reads no
-  transfer while `test_mode` is high. `make unit-regs` covers it with a
-  core reset in test mode and fails on a synchronizer held asserted there,
-  but sign-off counts only the top-level bench. Listed in
-  `signoff/pending`. The other four survivors have no bench run that
-  reaches them (runs/r16, r18; numbered 2, 4, 7 and 13 in this draw): the
-  solve's wait moved to an earlier step, which delays the weights by 9
-  cycles within their 160-cycle bound; the chips of units 5 to 23 negated
-  in the later passes, which the exact |I| + |Q| does not see; `busy`,
-  which matters only for a window that arrives while one is correlated,
-  which the window timeline excludes; `threshold_held`'s reset, loaded at
-  every window start. In control logic 95, 103 and 104 survive (17 of 20).
+- Sign-off's mutants check: four survivors over all modules remain, with no
+  bench run that reaches them (runs/r16, r18; numbered 2, 4, 7 and 13 in
+  release 2.2's draw, run r44): the solve's wait moved to an earlier step,
+  which delays the weights by 9 cycles within their 160-cycle bound; the
+  chips of units 5 to 23 negated in the later passes, which the exact
+  |I| + |Q| does not see; `busy`, which matters only for a window that
+  arrives while one is correlated, which the window timeline excludes;
+  `threshold_held`'s reset, loaded at every window start. The bars allow
+  for them. In control logic 95, 103 and 104 survive (17 of 20).
 - The lane crossings' 3.5 ns bound is the tightest path in every layout
-  (+0.079 ns in r43). Its margin moved by about 0.2 ns between layouts of
+  (+0.079 ns in r44). Its margin moved by about 0.2 ns between layouts of
   nearly equal netlists in r41, one of which failed at -0.123 ns; the bound
   ignores clock latency, so the timing ECO can only size cells on it
   (runs/r41_release_2_2.rst).
 - The core insertion delay is 2.463 ns at the slow corner (own clock check,
-  r43), above release 2.1's target of 2.0 ns (2.1: 2.324 ns). Release 2.1's
+  r44), above release 2.1's target of 2.0 ns (2.1: 2.324 ns). Release 2.1's
   analysis holds: the latest sinks sit behind the null-steering unit's
   arithmetic gate, six tree levels below it, and the timing ECO delays some
-  capture clocks on purpose for setup (44 delay buffers in r43). The core
-  skew is 0.511 ns of the 0.6 ns allowed.
+  capture clocks on purpose for setup (44 delay buffers in the final design
+  of r44). The core skew is 0.511 ns of the 0.6 ns allowed.
 - The metal-only trial (`make rev4-signoff`, `ID` 4 by the revision tie
   cells on the release's final database) ran on release 2.1's layout at
   commit 29254ed and failed sign-off's frozen check on one Metal4 wire there
@@ -152,7 +142,7 @@ sign-off's extraction, the rest are `signoff`'s.
   their hold as much smaller, `phy_report_valid` 0.43 ns earlier; a chip
   must run its timing again with the new views.
 - The own floorplan check gives 52.49% utilization on the frozen outline,
-  0.51 points below the target of 53% within half a point (r43): the layout
+  0.51 points below the target of 53% within half a point (r44): the layout
   has 16,460 µm² less cell area than release 2.1's, from a smaller netlist
   and less timing repair. Listed in `signoff/pending`; no cells are added to
   reach a size.
@@ -177,7 +167,7 @@ sign-off's extraction, the rest are `signoff`'s.
 - The rtl check is not a full proof: on release 2.2, 1,876 of 11,638
   registers' next states rest on random runs of 20,000 cycles, mostly in
   the null-steering unit's arithmetic, the beamformer's multipliers and
-  the peak detector's magnitudes (r43).
+  the peak detector's magnitudes (r44).
 - The weights arrive 143 to 150 cycles after a window's last snapshot in
   the null-steering unit's unit bench, against 160.
 - The kit's density and extra DRC rules were not run on release 2.1's or
@@ -196,7 +186,7 @@ sign-off's extraction, the rest are `signoff`'s.
   loaded its estimates add 1.4 to 1.9 fF to each net (runs/r27); the tree
   stage's repair still runs with both corners loaded, and its estimates
   were not measured against sign-off's. The flow's final report gave
-  sign-off's slack figures in r43 (+0.0715 and +0.1083 ns against
+  sign-off's slack figures in r44 (+0.0715 and +0.1083 ns against
   +0.071527 and +0.108252 ns).
 
 ## Building and testing
@@ -214,15 +204,13 @@ the register block at a saturated `LOST` count (`make saturation`), and the
 unit benches of the register blocks (`make unit-regs`), the beamformer
 (`make unit-beamformer`) and a lane pause in the whole block (`make
 unit-pause`), each with its planted faults. From a clean clone of commit
-a780d20 (release 2.2's build with its records on top) with an empty HOME,
-alone on the machine at 8 threads, `.ci/run` passed 20 of 20 steps in
-12 min 59 s (function 317 s, saturation 11 s, its fault 13 s, unit-regs
-28 s, its five faults 17 to 24 s, unit-beamformer 13 s, its fault 11 s,
-unit-pause 17 s, its fault 13 s, place 71 s, equivalence 22 s, early 77 s,
-floorplan check 17 s, its planted faults 69 s, pins 2 s, its fault 2 s).
-At commit 6cb8878 it had passed 19 of 20 in 11 min 48 s: the saturation
-bench left the new status ready input open and timed out (mended in
-4d75f8a). Release 2.1's CI figures are in its commit's README.
+a407c7b (release 2.2's build) with an empty HOME and `TOOL_THREADS=4`,
+beside the sign-off of release run r44, `.ci/run` passed 20 of 20 steps in
+13 min 41 s (function 367 s, saturation 11 s, its fault 11 s,
+unit-regs 25 s, its five faults 17 to 27 s, unit-beamformer 11 s, its
+fault 11 s, unit-pause 17 s, its fault 14 s, place 68 s, equivalence 20 s,
+early 70 s, floorplan check 21 s, its planted faults 73 s, pins 2 s, its
+fault 2 s). Release 2.1's CI figures are in its commit's README.
 Other targets:
 
 | target | what it does |
@@ -275,7 +263,7 @@ Every release is built from a clean clone checked out at its commit, with
 
 | release | commit | how to build it |
 |---|---|---|
-| 2.2 (three mends) | 82f64a7 (run r43) | `make signoff`; not signed off (mutants, see *Open items*) |
+| 2.2 (three mends) | a407c7b (run r44) | `make signoff` |
 | 2.1 (power) | 6f71a29 (run r40) | `make signoff`; `make rev4-signoff` runs the metal-only trial |
 | 2.0 (revision 3) | 31067ee (run r29) | `make signoff`; `make rev4-signoff` runs the metal-only trial |
 | 1.3 (revision 2, ECO 1) | 522ddad (run r22) | `make signoff` builds release 1.2 and ECO 1 on it and signs off both; `make eco1-signoff` signs off revision 2 alone |
@@ -283,7 +271,7 @@ Every release is built from a clean clone checked out at its commit, with
 | 1.1 | b93d2a0 (run r17) | `make signoff` |
 | 1.0 | e949448 (run r13) | `make signoff` |
 
-Releases 1.0, 1.1 and 2.2 are not signed off. The release runs of 1.1 to 2.2
+Releases 1.0 and 1.1 are not signed off. The release runs of 1.1 to 2.2
 added `SIGNOFF_FLAGS=--record`, and each release run then ran `signoff run
 --release` on the build (*Hamburg-ACQ release notes*).
 
