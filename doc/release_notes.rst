@@ -4,14 +4,15 @@ Hamburg-ACQ release notes
 Release 2.2 (three mends)
 -------------------------
 
-Release 2.2 is commit a407c7b, built and signed off from a clean clone in
-run r44: ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (30
-passed) and ``signoff run signoff/hamburg_acq.toml --release`` on that
-build SIGNOFF PASS (31 passed, record 18 of 18). It has release 2.1's
-registers, ``ID`` (0x48410003), pins and outline, and mends three faults of
-release 2.1 and a fourth of the same cause (design review findings F1 to
-F6). The own floorplan check gives 52.49% utilization against 53% within
-half a point, listed in ``signoff/pending`` and in the README. Its runs are
+Release 2.2 is commit a407c7b, built from a clean clone in run r44. It is
+not signed off, for one reason: the own floorplan check gives 52.49%
+utilization against 53% within half a point, listed in ``signoff/pending``
+and in the README. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF
+PASS (30 passed), ``signoff run signoff/hamburg_acq.toml --release`` on
+that build SIGNOFF PASS (31 passed, record 18 of 18), and every other own
+check passed. It has release 2.1's registers, ``ID`` (0x48410003), pins and
+outline, and mends three faults of release 2.1 and a fourth of the same
+cause (design review findings F1 to F6). Its runs are
 in runs/r41_release_2_2.rst and runs/r44_release_2_2.rst, its
 hand-off views against 2.1's in *Hamburg-ACQ integration notes*, section
 *Release 2.2*.

@@ -107,5 +107,6 @@ lane crossings' bound at -0.123 ns; the row gives the third, whose DEF the
 release run repeats); r42 is sign-off's crossings check on a placed copy of
 that tree with release 2.1's lane reset synchronizers patched in, which
 fails; r43 the release run of 2.2 from a clean clone, which its mutants
-check left open. r44 is the release run of 2.2 with the top-level bench
-taken from the lock, signed off from a clean clone.
+check left open. r44 is the release run of 2.2 from a clean clone, with
+the top-level bench taken from the lock: SIGNOFF PASS, and every own check
+passed but the floorplan check's utilization.

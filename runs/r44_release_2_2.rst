@@ -1,5 +1,5 @@
-r44: release 2.2 signed off
-===========================
+r44: release run of 2.2
+=======================
 
 Release 2.2's RTL, constraints and flow are those of run r43 (RTL e58e7d8).
 Commit a407c7b takes the top-level bench from the lock: its ``registers``

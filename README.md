@@ -26,15 +26,15 @@ the south-east corner. The same picture with the spare groups outlined
 [doc/images/layout_2_1.png](doc/images/layout_2_1.png) and
 [doc/images/spares_2_1.png](doc/images/spares_2_1.png).
 
-**Status: release 2.2 is signed off.** Release 2.2 is built from commit
-a407c7b (`ID` 0x48410003, as in 2.0 and 2.1). From a clean clone into an
-empty folder with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** (30 passed, run r44), and
-`signoff run signoff/hamburg_acq.toml --release` on that build gave
-**SIGNOFF PASS** (31 passed, record 18 of 18). Of the own checks that `make
-signoff` runs, the floorplan check misses its utilization target (52.49%
-against 53% within half a point, listed in `signoff/pending`; see *Open
-items*); every other own check passed.
+**Status: release 2.2 is not signed off**, for one reason: the own
+floorplan check misses its utilization target (52.49% against 53% within
+half a point, run r44; listed in `signoff/pending`; see *Open items*).
+Release 2.2 is built from commit a407c7b (`ID` 0x48410003, as in 2.0 and
+2.1). From a clean clone into an empty folder with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** (30 passed, run
+r44), and `signoff run signoff/hamburg_acq.toml --release` on that build
+gave **SIGNOFF PASS** (31 passed, record 18 of 18); every other own check
+that `make signoff` runs passed.
 Release 2.1 (commit 6f71a29, run r40) is signed off and stays buildable from
 its commit; see *Building a release*.
 
@@ -243,11 +243,12 @@ Other targets:
 | `make rev4-layout`, `make rev4-signoff` | the metal-only trial: `ID` set to 4 on a copy of the final database, and its sign-off checks (`signoff/hamburg_acq_rev4.toml`) |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
 
-Required tools: the installed `signoff` command (the project's sign-off;
-only SIGNOFF PASS is signed off), OpenROAD-flow-scripts, OpenROAD, Yosys,
-Verilator 5, KLayout, ImageMagick's `convert` for the picture, Python 3
-with NumPy, and the synthesis, layout,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
+Required tools: the installed `signoff` command (the project's sign-off; a
+release is signed off only when one run of `make signoff` gives SIGNOFF
+PASS and every own check that it runs passes), OpenROAD-flow-scripts,
+OpenROAD, Yosys, Verilator 5, KLayout, ImageMagick's `convert` for the
+picture, Python 3 with NumPy, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst).
 `build/` holds every result and is not committed. Flow stages are redone
 when the content of one of their sources changes, not its date.
 
@@ -263,7 +264,7 @@ Every release is built from a clean clone checked out at its commit, with
 
 | release | commit | how to build it |
 |---|---|---|
-| 2.2 (three mends) | a407c7b (run r44) | `make signoff` |
+| 2.2 (three mends) | a407c7b (run r44) | `make signoff`; not signed off: the own floorplan check's utilization, 52.49% against 53% within half a point |
 | 2.1 (power) | 6f71a29 (run r40) | `make signoff`; `make rev4-signoff` runs the metal-only trial |
 | 2.0 (revision 3) | 31067ee (run r29) | `make signoff`; `make rev4-signoff` runs the metal-only trial |
 | 1.3 (revision 2, ECO 1) | 522ddad (run r22) | `make signoff` builds release 1.2 and ECO 1 on it and signs off both; `make eco1-signoff` signs off revision 2 alone |
@@ -271,7 +272,7 @@ Every release is built from a clean clone checked out at its commit, with
 | 1.1 | b93d2a0 (run r17) | `make signoff` |
 | 1.0 | e949448 (run r13) | `make signoff` |
 
-Releases 1.0 and 1.1 are not signed off. The release runs of 1.1 to 2.2
+Releases 1.0, 1.1 and 2.2 are not signed off. The release runs of 1.1 to 2.2
 added `SIGNOFF_FLAGS=--record`, and each release run then ran `signoff run
 --release` on the build (*Hamburg-ACQ release notes*).
 
